@@ -1,0 +1,601 @@
+..
+   ===========================================================================
+   spec.rst  -  Carnarvon-CORR block specification
+   ===========================================================================
+
+==============================
+Carnarvon-CORR specification
+==============================
+
+1 Design
+========
+
+Carnarvon-CORR is the over-the-air synchronization correlator of the radio
+unit's timing chip. It captures the received 12-bit I/Q stream at 30.72 Msps,
+transforms one 1,024-sample window per repetition, multiplies the spectrum by
+the conjugate of up to four candidate reference spectra, accumulates up to 64
+repetitions coherently, and transforms each product back to a correlation in
+the lag domain. For each candidate the peak lag is found, refined by
+three-point parabolic interpolation, and its carrier phase is measured by a
+CORDIC. A PI timing servo turns the selected candidates' offsets into a
+frequency-control word for the clock synthesizer and a phase word for the
+local NCO.
+
+The block is built in two levels. The partition ``corr_part`` holds one
+candidate and is hardened once and placed four times as ``u_part0`` to
+``u_part3``. The top ``corr_top`` holds the capture path, the FFT engine, the
+peak search, the servo, the packet parser and the memory BIST controller with
+its test access port. The process is IHP SG13G2, and timing is closed at the
+slow corner (1.08 V, 125 C) with the core clock at 115 MHz (8.695 ns).
+
+The port and register level behaviour, the packet formats and the outcome of
+every conflict are given in the interface specification
+(*Carnarvon-CORR interface*). This document gives the function, the number
+formats, the pipeline, the memories, the clocking and the physical plan.
+
+2 Function
+==========
+
+2.1 Epoch
+---------
+
+An epoch is started by a start packet. Its configuration (candidate mask,
+repetition count, product shifts, servo mask and gains, base frequency word
+and capture spacing) is copied into working registers when it starts, so that
+a write during an epoch applies to the next one. The epoch runs the phases
+below in order.
+
+.. list-table:: Phases of an epoch
+   :header-rows: 1
+
+   * - Phase
+     - Repeated
+     - Cycles
+   * - Capture of 1,024 samples
+     - once per repetition
+     - 3,833 (sample rate)
+   * - Forward transform, 10 stages of 512 butterflies
+     - once per repetition
+     - 5,240
+   * - Broadcast to the masked partitions, one product each
+     - once per repetition
+     - 520
+   * - Readback of one candidate's partial correlation
+     - once per masked candidate
+     - 520
+   * - Inverse transform
+     - once per masked candidate
+     - 5,240
+   * - Peak search, interpolation and phase
+     - once per masked candidate
+     - about 60
+   * - Servo update and result packet
+     - once
+     - about 20
+
+A capture may overlap the previous repetition's transform and broadcast once
+the first forward stage has read the buffer (section 2.2). With the mask at
+all four candidates and one repetition, the processing from the first forward
+butterfly to the result packet is about 29,000 cycles, against the limit of
+34,000.
+
+2.2 Sample capture
+------------------
+
+Samples enter on ``sample_clk`` when ``smp_valid`` is high, pass an
+eight-entry asynchronous FIFO with Gray-coded pointers and flop storage, and
+are counted on the core side by a 10-bit sample counter. The counter starts
+at 0 with the first sample after either side of the FIFO leaves reset.
+
+A capture falls due at every sample whose counter value is 0, which is the
+local sequence period of 1,024 samples (3,833 core cycles). A due capture is
+taken when all of the following hold:
+
+* an epoch is running, has not been aborted and still needs a repetition;
+* the capture buffer is free, which means that the first forward stage has
+  finished reading the previous capture, or that no capture is held;
+* the epoch has taken no capture yet, or at least ``SPACING`` core cycles
+  have passed since its previous capture started (reset value 5,800).
+
+A due capture that is not taken while the epoch still needs one is skipped
+and counted in the epoch's status (saturating at 255). The first due point
+after the start is taken unless the buffer is still held.
+
+Each captured sample is written to the capture buffer as two 16-bit values,
+the sample multiplied by 8 (I in bits 15:0, Q in bits 31:16). Samples 0 to 511
+of the window go to capture SRAM 0 at address *n*, and 512 to 1023 to capture
+SRAM 1 at address *n* - 512.
+
+2.3 Number formats
+------------------
+
+All data words hold a complex value as two's-complement 16-bit parts, real
+(I) in the low half and imaginary (Q) in the high half. The rules below define
+the arithmetic exactly, and the reference model follows them bit for bit.
+
+* ``rnd(v, n)`` is ``floor((v + 2^(n-1)) / 2^n)``, rounding half up, for n >
+  0.
+* ``sat16(v)`` clamps v to -32768 and 32767.
+* ``bitrev(i)`` reverses the 10 bits of a storage index.
+* ``parity(i)`` is the XOR of the 10 bits of a storage index.
+
+2.4 Twiddle factors
+-------------------
+
+The twiddle ROM holds 512 entries for k = 0 to 511, each with
+``wr = floor(16384 * cos(2 pi k / 1024) + 0.5)`` and
+``wi = floor(-16384 * sin(2 pi k / 1024) + 0.5)``. The ROM is a generated
+case table, committed with its generator.
+
+2.5 Forward transform
+---------------------
+
+The forward transform is a radix-2 decimation in frequency over 10 stages,
+with natural-order input and bit-reversed output. In stage s (0 to 9) the
+span is h = 512 >> s, and every storage index i whose bit 9 - s is clear is
+paired with i + h, with twiddle index ``k = (i mod h) << s``. The butterfly is
+given below, with a and b the two inputs and W = (wr, wi).
+
+* ``a'.re = sat16(rnd(a.re + b.re, 1))``, and likewise the imaginary part.
+* d = a - b, full precision.
+* ``b'.re = sat16(rnd(d.re * wr - d.im * wi, 15))``.
+* ``b'.im = sat16(rnd(d.re * wi + d.im * wr, 15))``.
+
+Stage 0 reads its operands from the capture buffer (samples i and i + 512)
+and every later stage from the FFT banks. After stage 9, storage index i holds
+``X[bitrev(i)] / 1024``. The order of butterflies within a stage is free, and
+every stage completes before the next one reads.
+
+2.6 FFT banks
+-------------
+
+Storage index i lies in FFT bank ``parity(i)`` at address ``i >> 1``. The two
+operands of every butterfly differ in one index bit, so they lie in different
+banks, and each bank does one read and one write per cycle. Reading one
+address j from both banks gives storage indices 2j and 2j + 1, which are the
+two bins of one broadcast beat.
+
+2.7 Product and accumulation
+----------------------------
+
+Each beat of a broadcast carries storage indices 2j and 2j + 1. Every
+partition holds the reference spectrum in the same bit-reversed order, in
+word j of its reference SRAM (index 2j in bits 31:0, 2j + 1 in bits 63:32).
+For each of the two bins, with X the received bin, R the reference bin and s
+the candidate's ``part_shift`` (0 to 15):
+
+* ``p.re = X.re * R.re + X.im * R.im``
+* ``p.im = X.im * R.re - X.re * R.im``
+* ``q = sat16(rnd(p, 12 + s))`` for each part
+* ``acc = q`` on the first repetition (``bc_first``), else ``sat16(acc + q)``
+
+The accumulator of storage index 2j lies in partial bank 0 at address j, and
+that of 2j + 1 in partial bank 1 at address j.
+
+2.8 Readback and inverse transform
+----------------------------------
+
+Readback copies one candidate's partial banks into the FFT banks, word j of
+both partial banks to address j of both FFT banks, with the halves exchanged
+where ``parity(2j)`` is 1. The inverse transform is a radix-2 decimation in
+time over 10 stages, with bit-reversed input and natural-order output. In
+stage s the span is h = 1 << s, every storage index i whose bit s is clear
+is paired with i + h, and the twiddle index is ``k = (i mod h) * (512 >> s)``.
+The butterfly uses the conjugate twiddle:
+
+* ``t.re = b.re * wr + b.im * wi``, ``t.im = b.im * wr - b.re * wi``, full
+  precision.
+* ``a'.re = sat16(rnd(a.re * 16384 + t.re, 15))``, and likewise the
+  imaginary part.
+* ``b'.re = sat16(rnd(a.re * 16384 - t.re, 15))``, and likewise the
+  imaginary part.
+
+After stage 9, storage index n holds the correlation at lag n.
+
+2.9 Peak search, interpolation and phase
+----------------------------------------
+
+The power of each lag is ``P[n] = y.re^2 + y.im^2``, an unsigned 32-bit value.
+The peak lag L is the lag with the largest power, and the lowest such lag
+where several are equal. With ``Pm = P[(L - 1) mod 1024]`` and
+``Pp = P[(L + 1) mod 1024]``:
+
+* ``num = Pp - Pm``
+* ``den = 2 * (2 * P[L] - Pm - Pp)``
+* ``fine = 0`` if den is 0, else ``sign(num) * floor(|num| * 256 / den)``
+
+fine is the fractional lag in 1/256 of a sample and lies between -128 and
+128. It is computed by a serial divider.
+
+The carrier phase of the peak is computed from y[L] by a 14-iteration CORDIC
+in vectoring mode on 20-bit signed x and y, with a 16-bit angle z in units of
+2 pi / 65536:
+
+* start with x = y[L].re, y = y[L].im and z = 0, and where x < 0 negate both x
+  and y and set z = 32768;
+* for i = 0 to 13, where y >= 0, ``x, y, z = x + (y >>> i), y - (x >>> i),
+  z + A[i]``, and otherwise ``x, y, z = x - (y >>> i), y + (x >>> i),
+  z - A[i]``, where ``>>>`` is an arithmetic shift that rounds down;
+* the phase is z modulo 65536.
+
+The angle table A, ``floor(atan(2^-i) * 32768 / pi + 0.5)``, is listed below.
+
+.. list-table:: CORDIC angle table
+   :header-rows: 1
+
+   * - i
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+     - 12
+     - 13
+   * - A[i]
+     - 8192
+     - 4836
+     - 2555
+     - 1297
+     - 651
+     - 326
+     - 163
+     - 81
+     - 41
+     - 20
+     - 10
+     - 5
+     - 3
+     - 1
+
+The candidate's result is L, fine, the phase and ``P[L] >> 16``.
+
+2.10 Timing servo
+-----------------
+
+The servo runs once at the end of every epoch that was not aborted, when
+``SERVO_CTRL.ENABLE`` is set and the servo mask selects at least one candidate
+of the epoch. Each selected candidate c gives an offset in 1/256 of a sample,
+``off_c = Ls * 256 + fine_c``, where Ls is L_c - 1024 for L_c of 512 or more
+and L_c otherwise. Then:
+
+* ``e`` is the sum of ``off_c`` over the selected candidates.
+* ``integ = sat40(integ + e * KI)``, a 40-bit signed integrator.
+* ``u = sat32((e * KP + integ) >>> 8)``.
+* ``synth_fcw = FCW_BASE + u``, modulo 2^32.
+* ``synth_phase`` is the phase of the lowest-numbered selected candidate.
+
+KP and KI are signed 16-bit values. The integrator is cleared by the core
+reset and by ``SERVO_CTRL.CLEAR``. The two words change together in the cycle
+in which ``synth_strobe`` is high for one cycle, and hold until the next
+update. After reset both words are 0.
+
+2.11 Memory BIST
+----------------
+
+The BIST controller tests all 16 SRAMs in parallel with March C- (up w0; up
+r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0), once with a solid data
+background and once with alternating bits (0x5555 pattern), through the
+SRAMs' BIST pins. Single-port SRAMs are written and read on their one port.
+Two-port SRAMs are written on port A and read on port B. It is started and
+read through the test access port. Each partition's collar expands the
+top's command into data and compares its own three SRAMs' read data locally,
+keeping a sticky fail flag for each. The run takes about 10,300 cycles.
+
+3 Broadcast-to-accumulate pipeline
+==================================
+
+The pipeline from the FFT banks to the partial-bank write is fixed and the
+same for all four partitions. Edges are counted from the edge at which the
+FFT banks sample read address j. The broadcast control (``bc_valid``,
+``bc_addr``, ``bc_first``) leads the data by one cycle, so that the partition
+addresses its reference SRAM from a registered port.
+
+.. list-table:: Broadcast-to-accumulate edges
+   :header-rows: 1
+
+   * - Edge
+     - Register
+     - Place
+   * - 0
+     - FFT banks sample address j
+     - top, at the banks
+   * - 1
+     - Bank read data, with no logic before it, and broadcast control launch
+     - top, at the banks
+   * - 2
+     - Broadcast data launch (bins 2j and 2j + 1 put in order), and the
+       partition's control input register, which addresses the reference
+       SRAM
+     - top spine, partition port edge
+   * - 3
+     - Partition data input register, and the reference SRAM samples
+       address j
+     - partition
+   * - 4
+     - Multiply stage 1, with the reference read data registered before any
+       logic
+     - partition datapath
+   * - 5
+     - Multiply stage 2, and the partial banks sample address j
+     - partition datapath
+   * - 6
+     - Conjugate-product sum with scaling and rounding, and partial-bank read
+       data registered
+     - partition datapath
+   * - 7
+     - Accumulate with saturation
+     - partition datapath
+   * - 8
+     - Partial-bank write address, data and enable; the banks write at edge 9
+     - partition, at the banks
+
+The top's read of address j and every partition's write of pair j are thus
+nine edges apart, within the limit of 10 cycles. An assertion in each level
+checks its share of it (edges 0 to 2 in the top, edges 2 to 9 in the
+partition), so that all four candidates stay bin-aligned.
+
+A product's accumulation time, printed as ``accumulate_cycles``, counts from
+its first accepted beat to its last, inclusive: 512 cycles at two bins per
+cycle. The sizing parameter ``BINS_PER_CYCLE`` is 2. At 1, the broadcast and
+readback data are 32 bits, a product takes 1,024 beats, and bin 2j + ``sel``
+travels in the beat that carries the low address bit ``sel``. The value 1 is
+elaborated but not verified.
+
+4 Memories
+==========
+
+The block has 16 SRAMs of the kit's bit-masked BIST family, listed below.
+
+.. list-table:: SRAMs
+   :header-rows: 1
+
+   * - Level
+     - Instances
+     - Macro
+     - Use
+   * - top
+     - 2
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - capture buffer, samples 0 to 511 and 512 to 1023
+   * - top
+     - 2
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - FFT banks, parity 0 and 1
+   * - partition
+     - 1 each
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - reference spectrum, two bins per word
+   * - partition
+     - 2 each
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - partial-correlation banks, even and odd storage index
+
+Every SRAM sits behind a wrapper module. Its read data is registered before
+any logic, its ``*_DLY`` pins are tied high, its ``*_BIST_CLK`` pins share the
+net of its ``*_CLK``, its bit masks are all ones, and its memory enables are
+forced low while ``scan_en`` is high. The wrapper holds the SRAM's clock gate,
+which opens only in cycles in which the SRAM is enabled or in BIST. Around a
+change of ``*_BIST_EN`` there is one idle cycle before and one after in which
+no read or write is issued, as the SRAM datasheet requires.
+
+At the slow corner the access time is 6.4 to 6.7 ns at a realistic clock
+slew. After a 5% derate, 0.26 ns of setup uncertainty and about 0.25 ns of
+clock variation between gated branches, the read path keeps about 0.9 ns of
+the 8.695 ns period, so every read-data register is placed beside its SRAM's
+pins. Address and data inputs need up to 1.2 ns of hold at the slow corner.
+
+5 Clocks, resets and modes
+==========================
+
+5.1 Clocks
+----------
+
+The three clocks are listed below. The sample clock and the test clock are
+asynchronous to the core clock and to each other.
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``core_clk``
+     - 8.695 ns (115 MHz)
+     - everything below, partitions included, except the two rows below
+   * - ``sample_clk``
+     - 32.552 ns (30.72 MHz)
+     - sample input register and FIFO write side
+   * - ``tap_tck``
+     - 40 ns (25 MHz)
+     - test access port and its data registers
+
+Clock gates are ``sg13g2_slgcp_1`` behind a wrapper, with their scan enable
+driven by ``test_mode``. The top has one gate for each unit (capture write
+path, FFT engine, peak, servo, BIST controller) and one for each SRAM. Each
+partition has one root gate beside its clock port, enabled by its
+``part_clk_en`` register, and one gate for each SRAM behind it. The
+``part_clk_en`` register and the partition's reset synchronizer are clocked
+ahead of the root gate, on the free-running clock.
+
+5.2 Crossings
+-------------
+
+The crossings are listed below. Every other signal stays in its domain.
+
+.. list-table:: Clock-domain crossings
+   :header-rows: 1
+
+   * - From
+     - To
+     - Signal
+     - Scheme
+   * - ``sample_clk``
+     - ``core_clk``
+     - FIFO write pointer
+     - Gray code through a two-stage synchronizer
+   * - ``core_clk``
+     - ``sample_clk``
+     - FIFO read pointer
+     - Gray code through a two-stage synchronizer
+   * - ``sample_clk``
+     - ``core_clk``
+     - FIFO data
+     - held in flop storage, read behind the synchronized pointer
+   * - ``sample_rst_n``
+     - ``core_clk``
+     - sample-side reset flag
+     - reset synchronizer, clears the read side
+   * - ``core_rst_n``
+     - ``sample_clk``
+     - core-side reset flag
+     - reset synchronizer, clears the write side
+   * - ``tap_tck``
+     - ``core_clk``
+     - BIST run request
+     - two-stage synchronizer, level
+   * - ``core_clk``
+     - ``tap_tck``
+     - BIST done and fail flags
+     - two-stage synchronizer on done, flags held stable while done is high
+
+5.3 Resets
+----------
+
+Each domain has its own asynchronous reset port (``core_rst_n``,
+``sample_rst_n``, ``tap_trst_n``), asserted asynchronously and released
+through a two-stage synchronizer. The partition receives a registered core
+reset and synchronizes it again locally. The effect of a reset of one domain
+alone is given in the interface specification, section 6.
+
+5.4 Modes
+---------
+
+The three timing modes are listed below.
+
+.. list-table:: Timing modes
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - all at their functional periods
+   * - ``shift``
+     - 1
+     - 1
+     - ``core_clk``, ``sample_clk`` and ``tap_tck`` at 25 MHz from the tester
+   * - ``bist``
+     - 0
+     - 0
+     - ``core_clk`` at 115 MHz with the SRAMs' BIST inputs selected
+
+Scan flops replace every flop. Each chain holds flops of one clock domain
+only, so no lockup latches are needed. The top has six chains: chains 0 to 3
+run through the top's core-domain flops and then through chain k of
+``u_part0`` to ``u_part3`` in turn, chain 4 holds the sample domain and
+chain 5 the test clock domain. No chain ends on a synchronizer's first stage.
+
+6 Floorplan
+===========
+
+6.1 Partition
+-------------
+
+The partition is a rectangle of 1,670 by 835 um (2:1) at 52% starting
+utilization. In its own frame the ports lie on the south edge, in its eastern
+half, on Metal4. The reference SRAM stands at the western end of the south
+edge with its pins facing north. The two partial banks stand along the north
+edge with their pins facing south. The multiply and accumulate lanes fill the
+band between them, lane 0 under bank 0 and lane 1 under bank 1. Signals use
+Metal1 to Metal5. The grid uses Metal5 straps over the SRAMs' Metal4 supply
+pins and TopMetal1 straps, which are the partition's supply pins.
+
+6.2 Top
+-------
+
+The top places ``u_part0`` north-west (R0), ``u_part1`` north-east (MY),
+``u_part2`` south-west (MX) and ``u_part3`` south-east (R180), so that every
+partition's ports face the spine and lie near the die's centre line. The
+channels between partitions are at most 30 um wide, and the east and west
+margins are at least 60 um. The spine runs east to west between the two rows.
+From west to east it holds the capture unit and its two SRAMs, the FFT banks
+at the centre with the broadcast and readback registers beside the
+partitions' ports, and the peak, servo and synthesizer output registers at
+the east end. The sample input and test ports are on the west edge, the
+packet ports and ``core_clk`` on the south edge at the central channel, and
+the synthesizer outputs on the east edge. Signals route up to TopMetal1, and
+TopMetal2 carries power.
+
+7 Clock tree
+============
+
+The insertion delay from ``core_clk`` to any flop or SRAM clock pin is at most
+5.1 ns, partitions included. Its budget at the slow corner is given below.
+
+.. list-table:: Insertion delay budget
+   :header-rows: 1
+
+   * - Segment
+     - Budget
+   * - Clock pin through the central channel to the spine centre
+     - 0.9 ns
+   * - Root unit gates and spine trunk to the partitions' clock pins
+     - 1.1 ns
+   * - Partition clock pin, root gate and tree to flops and SRAMs
+     - 2.4 ns
+   * - Margin
+     - 0.7 ns
+
+The fronthaul and synthesizer neighbours are balanced to 5.1 ns. The packet
+and synthesizer port registers are therefore clocked as late as the
+insertion cap allows, and their port budgets are checked against the
+neighbours' 5.1 ns latency as well as against the mean arrival. The top's
+interface registers are balanced to the partitions' registers within 0.3 ns,
+using the latency that the partition's timing views give. The IHP fanout
+limit of 8 applies to the tree.
+
+8 Power
+=======
+
+Full load is the average power of four-candidate epochs run back to back.
+Idle, with clocks running, the sample stream flowing, no epoch and the SRAMs
+deselected, is at most 15% of full load. In the one-candidate load, over the
+busy partition's accumulation, each gated partition draws at most 12% of the
+busy partition's power. All three figures come from testbench activity on
+the routed netlists.
+
+The peak is the four-product window of the epoch, about 4.5 us long, in
+which all four partitions and both FFT banks are busy. From the SRAMs'
+typical energies it draws about 112 mW of SRAM power alone, against about
+19 mW averaged over the epoch, and it lasts far longer than any decap can
+carry. Static IR drop is therefore judged over that window at both levels.
+Supply enters through five TopMetal2 taps per rail, on the north and south
+edges. The drop is shared between the levels: at 1.25 times the window's
+power the top may drop 1.0% and the partition 0.6%, which sums to 2.0%.
+
+9 Derived sizes and margins
+===========================
+
+The partition's macros take 451,400 um2 (150,100 for the reference SRAM and
+150,650 for each bank). 16,000 cells at about 17 um2 after scan insertion
+take about 272,000 um2, so at 52% the core is about 1.39 mm2, or 1,670 by
+835 um. Two partitions side by side with a 30 um channel and 60 um margins
+give a die width of 3,490 um. The spine's SRAMs (two of 416 by 191 um and two
+of 685 by 220 um) and its logic fit a band of about 520 um, so the first die
+estimate is 3,490 by 2,190 um.
+
+The epoch budget with four candidates and one repetition is
+5,240 + 520 + 4 x (520 + 5,240 + 60) + 20, or about 29,060 cycles, against
+the limit of 34,000. One repetition needs about 5,760 cycles of transform
+and broadcast, while a sequence period is 3,833 cycles, so with sequences in
+every period every second one is accumulated.

@@ -1,0 +1,3 @@
+# ============================================================================
+# function.toml  -  function settings of corr_part
+# ============================================================================

@@ -1,0 +1,3 @@
+# ============================================================================
+# timing.toml  -  timing settings of corr_part
+# ============================================================================

@@ -1,0 +1,3 @@
+# ============================================================================
+# layout.toml  -  layout settings of corr_top
+# ============================================================================
