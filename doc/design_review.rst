@@ -1,0 +1,163 @@
+..
+   ===========================================================================
+   design_review.rst  -  review findings against the plan and their cover
+   ===========================================================================
+
+==============================
+Carnarvon-CORR design review
+==============================
+
+1 Scope
+=======
+
+The plan was reviewed against the requirements by reviewers who had no part
+in it. Each finding below is a concrete case worked through the plan, with
+its severity, the change it caused (or the reason for none) and the bench
+run, planted fault or sign-off run that covers it. Bench runs are named by
+their ``+test`` argument. A second pass over the plan added the findings
+S1 to S3.
+
+2 Findings
+==========
+
+The findings of the first pass are listed below.
+
+.. list-table:: First-pass findings
+   :header-rows: 1
+   :widths: 6 34 9 30 21
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Cover
+   * - R1
+     - A reference load for candidate 2 arrives while partition 0
+       accumulates. Selecting the write by clock enable on the shared bus
+       writes the word into partition 0 as well, and a load between
+       repetitions changes a reference in mid-sum.
+     - serious
+     - Each partition has its own ``bc_ref_wr``. A load is held while any
+       broadcast or readback runs and while its target accumulates, and
+       products wait for a load in progress (interface, section 4).
+     - ``refload``
+   * - R2
+     - With ``part_clk_en`` or the local reset synchronizer behind the root
+       gate, a gated partition never wakes or loses beat 0 after reset, and
+       in BIST 12 of 16 SRAMs would pass untested.
+     - serious
+     - The enable register and reset synchronizer run on the free clock.
+       The top raises the enable four cycles ahead of the first beat, holds
+       it 12 cycles after the last, and forces it during BIST.
+     - ``reset_core``, and ``bist_fault`` with a stuck bit planted in
+       partition 2's reference SRAM model
+   * - R3
+     - Capturing ``bc_addr`` and reading the reference SRAM on the same edge
+       needs an unregistered path of about 1 mm from the port.
+     - moderate
+     - Control leads data by one cycle and is registered at the port. The
+       top's read and every partition's write are nine edges apart
+       (specification, section 3).
+     - RTL assertions in ``fft`` and ``corr_part``, active in every bench
+       run
+   * - R4
+     - Counting the pipeline into the product time gives 520 cycles, so
+       bins per product would read 1,040 against the goal of 1,024.
+     - moderate
+     - ``accumulate_cycles`` counts from the first accepted beat to the
+       last, inclusive, and the latency is stated apart.
+     - ``workload`` prints the figures; sign-off goal ``accumulate_bins``
+   * - R5
+     - A partition draws about 25.9 mW during its product but 0.6 mW over
+       the epoch, so a grid judged at the epoch average hides the drop of
+       every product.
+     - serious
+     - Static drop is judged over the four-product window at both levels,
+       and the workload prints the window's start and end.
+     - Sign-off ``ir`` at both levels, power window from the ``workload``
+       run's window figures
+   * - R6
+     - ``core_rst_n`` and ``scan_out`` matched only a catch-all budget of
+       10 ns against an 8.695 ns period.
+     - serious
+     - The locked limits give the test access port 10 ns, every port 10 ns
+       in ``shift`` and all others 4.0 ns in ``func`` and ``bist``.
+     - ``signoff run --early`` at the top in every mode, in CI
+   * - R7
+     - A ``part_shift`` write in mid-epoch scales part of a product by one
+       value and the rest by another.
+     - moderate
+     - Epoch configuration is copied into working registers at the start.
+     - ``config_backpressure``
+   * - R8
+     - One repetition needs about 5,760 cycles but a sequence period is
+       3,833, so back-to-back repetitions fall further behind each time.
+     - moderate
+     - Captures are spaced at least ``SPACING`` (5,800) cycles apart, and
+       a capture due earlier is skipped and counted.
+     - ``multirep``
+   * - R9
+     - At a realistic clock slew the SRAM read is 7.0 ns after derate, and
+       gated branches cost about 0.25 ns, so the read path keeps about
+       0.9 ns, not 1.2 ns.
+     - minor
+     - Figures corrected, and every read-data register is placed beside
+       its SRAM.
+     - Placed timing at the slow corner, SRAM read paths in the run records
+   * - R10
+     - Cell ceilings of twice the estimates let synthesis grow far past
+       them before the size check fails.
+     - moderate
+     - No change. The ceiling is the specification's, and the planned size
+       is set by ``BINS_PER_CYCLE`` at the first synthesis.
+     - First synthesis counts, reported in the README
+   * - R11
+     - TopMetal2 runs east to west, so only TopMetal1 in the channels and
+       margins carries current north to south over the partition rows.
+     - moderate
+     - Margins of at least 60 um with wide TopMetal1 straps, and the
+       partitions' straps are not counted on.
+     - Sign-off ``ir`` at the top with the five taps per rail as the only
+       sources
+
+The findings of the second pass are listed below.
+
+.. list-table:: Second-pass findings
+   :header-rows: 1
+   :widths: 6 34 9 30 21
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Cover
+   * - S1
+     - A sample reset between two captures of a 64-repetition sum moves
+       the capture grid, so later repetitions add a correlation about 100
+       lags away and the epoch reports a good status.
+     - serious
+     - A sample-domain reset during an epoch aborts it. No further capture
+       or broadcast starts, the servo is not updated and the result
+       carries the aborted flag (interface, section 6).
+     - ``reset_sample``
+   * - S2
+     - A product waiting for a reference load leaves its capture in the
+       buffer, and a later capture that meets the spacing rule overwrites
+       it before the transform has read it.
+     - serious
+     - A capture is taken only when the first forward stage has read the
+       previous one, in addition to the spacing rule, and is otherwise
+       skipped and counted (specification, section 2.2).
+     - ``refload``, with a load paused by its sender during a
+       multi-repetition sum
+   * - S3
+     - The packet and synthesizer neighbours are balanced to 5.1 ns, while
+       the block's own tree is planned at about 4.4 ns. Budgets taken from
+       the block's own latency lose 0.7 ns of setup on inputs and of hold
+       on outputs at chip level.
+     - moderate
+     - The port registers are clocked as late as the insertion cap allows,
+       and the port budgets are also checked against the neighbours'
+       5.1 ns latency (specification, section 7).
+     - Top constraints in every mode, and the clock tree's port-register
+       latency once the tree is built
