@@ -281,7 +281,10 @@ inverted on odd bit positions when the background is alternating. A read
 with ``bist_compare`` is compared once its read data is registered, and a
 mismatch sets the SRAM's ``bist_fail`` bit, which clears when ``bist_en``
 rises. The top keeps ``bist_op`` idle for at least two cycles after raising
-``bist_en`` and before lowering it.
+``bist_en`` and before lowering it. No broadcast beat may follow a reference
+write in the next cycle, and a readback request reaches the port at least
+three cycles after the last ``bc_valid``. Assertions in the partition check
+both rules.
 
 The top raises a partition's ``part_clk_en`` at least four cycles before the
 first beat of a broadcast, reference load or readback for that partition,
@@ -549,7 +552,8 @@ selects BYPASS.
      - 32 bits, 0x1C0A8001, selected after reset
    * - 0b0100
      - ``MBIST_CTRL``
-     - 1 bit, run; a rise from 0 to 1 at Update-DR starts a run
+     - 1 bit, run; a rise from 0 to 1 at Update-DR starts a run, and a fall
+       stops it
    * - 0b0101
      - ``MBIST_STATUS``
      - 18 bits captured: bit 0 done, bit 1 running, bits 17:2 fail flags

@@ -344,9 +344,9 @@ partition), so that all four candidates stay bin-aligned.
 A product's accumulation time, printed as ``accumulate_cycles``, counts from
 its first accepted beat to its last, inclusive: 512 cycles at two bins per
 cycle. The sizing parameter ``BINS_PER_CYCLE`` is 2. At 1, the broadcast and
-readback data are 32 bits, a product takes 1,024 beats, and bin 2j + ``sel``
-travels in the beat that carries the low address bit ``sel``. The value 1 is
-elaborated but not verified.
+readback data are 32 bits, ``bc_addr`` and ``rb_addr`` are 10 bits (word j
+and a select bit), a product takes 1,024 beats, and a reference word arrives
+as two beats, low half first. The value 1 is elaborated but not verified.
 
 4 Memories
 ==========
@@ -462,8 +462,13 @@ The crossings are listed below. Every other signal stays in its domain.
      - two-stage synchronizer, level
    * - ``core_clk``
      - ``tap_tck``
-     - BIST done and fail flags
-     - two-stage synchronizer on done, flags held stable while done is high
+     - BIST done and running
+     - two-stage synchronizer, level
+   * - ``core_clk``
+     - ``tap_tck``
+     - BIST fail flags
+     - held stable while done is high, read only behind the synchronized
+       done
 
 5.3 Resets
 ----------
