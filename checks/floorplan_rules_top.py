@@ -1,0 +1,505 @@
+#!/usr/bin/env python3
+# ============================================================================
+# floorplan_rules_top.py  -  floorplan and scan rules of corr_top
+# ============================================================================
+"""Hold a corr_top layout (DEF) and the flow's settings to the top floorplan:
+partitions, spine SRAMs, ports, power grid, supply taps and scan chains.
+Every miss, missing file or unparsed line is a failure."""
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+PART = "corr_part"
+FFT_BANK = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+CAPTURE_SRAM = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+PART_PLACES = {
+    "u_part0": ("west", "north", "N"),
+    "u_part1": ("east", "north", "FN"),
+    "u_part2": ("west", "south", "FS"),
+    "u_part3": ("east", "south", "S"),
+}
+WEST_PORTS = re.compile(r"^(sample_clk|sample_rst_n|smp_.*|tap_.*|scan_.*|test_mode)$")
+SOUTH_PORTS = re.compile(r"^(pkt_.*|core_clk|core_rst_n)$")
+EAST_PORTS = re.compile(r"^synth_.*$")
+LAYER_ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+PASS_THROUGH = {"A": ("X", "Y"), "CLK": ("GCLK",)}
+TAP_EDGE_UM = 200.0
+PART_CHAINS = 4
+WIDE_STRAP_UM = 10.0
+
+
+class RuleError(Exception):
+    """An input that cannot be read or parsed."""
+
+
+# ----------------------------------------------------------------------------
+# LEF
+# ----------------------------------------------------------------------------
+def read_lef(paths):
+    macros = {}
+    for path in paths:
+        if not Path(path).is_file():
+            raise RuleError(f"LEF {path} is missing")
+        text = Path(path).read_text(errors="replace")
+        for match in re.finditer(r"^MACRO (\S+)\n(.*?)^END \1", text, re.S | re.M):
+            name, body = match.groups()
+            size = re.search(r"SIZE ([\d.]+) BY ([\d.]+) ;", body)
+            if not size:
+                raise RuleError(f"LEF {path}: macro {name} has no SIZE")
+            pins = {}
+            for pin in re.finditer(r"^  PIN (\S+)\n(.*?)^  END \1", body, re.S | re.M):
+                pin_name, pin_body = pin.groups()
+                direction = re.search(r"DIRECTION (\w+)", pin_body)
+                use = re.search(r"USE (\w+)", pin_body)
+                rects = []
+                for port in re.finditer(r"LAYER (\S+) ;\s*((?:RECT[^;]*;\s*)+)", pin_body):
+                    for rect in re.finditer(r"RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)", port.group(2)):
+                        rects.append((port.group(1), *map(float, rect.groups())))
+                pins[pin_name] = {
+                    "direction": direction.group(1) if direction else "INOUT",
+                    "use": use.group(1) if use else "SIGNAL",
+                    "rects": rects,
+                }
+            macros[name] = {"size": (float(size.group(1)), float(size.group(2))), "pins": pins}
+    return macros
+
+
+# ----------------------------------------------------------------------------
+# DEF
+# ----------------------------------------------------------------------------
+def statements(lines):
+    buffer = []
+    for line in lines:
+        buffer.append(line.strip())
+        if line.rstrip().endswith(";"):
+            yield " ".join(buffer)
+            buffer = []
+    if buffer and any(buffer):
+        raise RuleError(f"unterminated DEF statement: {' '.join(buffer)[:80]}")
+
+
+def read_def(path):
+    if not Path(path).is_file():
+        raise RuleError(f"DEF {path} is missing")
+    lines = Path(path).read_text(errors="replace").splitlines()
+    design = {"components": {}, "pins": {}, "nets": {}, "special": {}}
+    section = None
+    body = []
+    for line in lines:
+        head = line.split()
+        if not head:
+            continue
+        if section is None:
+            if head[0] == "UNITS":
+                design["dbu"] = float(head[3])
+            elif head[0] == "DIEAREA":
+                if "dbu" not in design:
+                    raise RuleError(f"DEF {path}: DIEAREA before UNITS")
+                design["die"] = [float(v) / design["dbu"] for v in re.findall(r"-?\d+", line)]
+            elif head[0] in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS"):
+                section, body = head[0], []
+            continue
+        if head[0] == "END" and len(head) > 1 and head[1] == section:
+            parse_section(design, section, body)
+            section = None
+            continue
+        body.append(line)
+    for key in ("dbu", "die"):
+        if key not in design:
+            raise RuleError(f"DEF {path} has no {key}")
+    if not design["components"] or not design["pins"] or not design["nets"]:
+        raise RuleError(f"DEF {path} lacks components, pins or nets")
+    return design
+
+
+def parse_section(design, section, body):
+    dbu = design["dbu"]
+    for text in statements(body):
+        if not text.startswith("- "):
+            raise RuleError(f"unparsed {section} line: {text[:80]}")
+        if section == "COMPONENTS":
+            match = re.match(r"- (\S+) (\S+) .*?\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\w+)", text)
+            if not match:
+                if not re.search(r"\+ (PLACED|FIXED|FIRM|COVER)\b", text):
+                    name, master = text.split()[1:3]
+                    design["components"][name] = {"master": master, "placed": False}
+                    continue
+                raise RuleError(f"unparsed component: {text[:80]}")
+            name, master, status, x, y, orient = match.groups()
+            design["components"][name] = {"master": master, "placed": True, "status": status,
+                                          "x": int(x) / dbu, "y": int(y) / dbu, "orient": orient}
+        elif section == "PINS":
+            match = re.match(r"- (\S+) \+ NET (\S+)", text)
+            if not match:
+                raise RuleError(f"unparsed pin: {text[:80]}")
+            use = re.search(r"\+ USE (\w+)", text)
+            direction = re.search(r"\+ DIRECTION (\w+)", text)
+            shapes = []
+            for port in re.finditer(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s*"
+                                    r"\+ (?:PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\w+)", text):
+                layer, x0, y0, x1, y1, px, py, _ = port.groups()
+                shapes.append((layer, (int(px) + int(x0)) / dbu, (int(py) + int(y0)) / dbu,
+                               (int(px) + int(x1)) / dbu, (int(py) + int(y1)) / dbu))
+            design["pins"].setdefault(match.group(1), {"net": match.group(2),
+                                                       "use": use.group(1) if use else "SIGNAL",
+                                                       "direction": direction.group(1) if direction else "",
+                                                       "shapes": []})["shapes"].extend(shapes)
+        elif section == "NETS":
+            name = text.split()[1]
+            design["nets"][name] = re.findall(r"\( (\S+) (\S+) \)", text)
+        elif section == "SPECIALNETS":
+            name = text.split()[1]
+            stripes = []
+            for wire in re.finditer(r"(\S+) (\d+) \+ SHAPE STRIPE \( (-?\d+) (-?\d+) \) \( (\*|-?\d+) (\*|-?\d+) \)", text):
+                layer, width, x0, y0, x1, y1 = wire.groups()
+                x1 = x0 if x1 == "*" else x1
+                y1 = y0 if y1 == "*" else y1
+                stripes.append((layer, int(width) / dbu, int(x0) / dbu, int(y0) / dbu, int(x1) / dbu, int(y1) / dbu))
+            design["special"][name] = stripes
+
+
+# ----------------------------------------------------------------------------
+# Settings
+# ----------------------------------------------------------------------------
+def read_config(path):
+    if not Path(path).is_file():
+        raise RuleError(f"config {path} is missing")
+    values = {}
+    for line in Path(path).read_text().splitlines():
+        match = re.match(r"^\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
+        if match:
+            values[match.group(1)] = match.group(2)
+    for key in ("TOP_MARGIN", "TOP_CHANNEL", "MAX_ROUTING_LAYER", "SCAN_CHAIN_CLOCKS"):
+        if key not in values:
+            raise RuleError(f"config {path} has no {key}")
+    return values
+
+
+# ----------------------------------------------------------------------------
+# Geometry helpers
+# ----------------------------------------------------------------------------
+def transform(component, size, x, y):
+    width, height = size
+    orient = component["orient"]
+    if orient in ("FN", "S"):
+        x = width - x
+    if orient in ("FS", "S"):
+        y = height - y
+    if orient not in ("N", "FN", "FS", "S"):
+        raise RuleError(f"orientation {orient} is not handled")
+    return component["x"] + x, component["y"] + y
+
+
+def box_of(component, size):
+    return (component["x"], component["y"], component["x"] + size[0], component["y"] + size[1])
+
+
+# ----------------------------------------------------------------------------
+# Rules
+# ----------------------------------------------------------------------------
+class Rules:
+    def __init__(self, design, macros, config):
+        self.design = design
+        self.macros = macros
+        self.config = config
+        self.failures = 0
+        self.die = design["die"]
+        self.centre_x = (self.die[0] + self.die[2]) / 2.0
+        self.centre_y = (self.die[1] + self.die[3]) / 2.0
+
+    def result(self, rule, ok, text):
+        print(f"check {rule} {'pass' if ok else 'FAIL'} {text}")
+        if not ok:
+            self.failures += 1
+
+    def size(self, master):
+        if master not in self.macros:
+            raise RuleError(f"no LEF for {master}")
+        return self.macros[master]["size"]
+
+    def instances(self, master):
+        return sorted((name, comp) for name, comp in self.design["components"].items()
+                      if comp["master"] == master)
+
+    def partitions(self):
+        found = dict(self.instances(PART))
+        self.result("partitions", sorted(found) == sorted(PART_PLACES),
+                    f"instances {', '.join(sorted(found)) or 'none'}")
+        if sorted(found) != sorted(PART_PLACES):
+            raise RuleError("the partitions are not u_part0 to u_part3")
+        size = self.size(PART)
+        boxes = {}
+        for name, (side, row, orient) in PART_PLACES.items():
+            comp = found[name]
+            box = box_of(comp, size)
+            boxes[name] = box
+            at_side = (box[2] <= self.centre_x) if side == "west" else (box[0] >= self.centre_x)
+            at_row = (box[3] <= self.centre_y) if row == "south" else (box[1] >= self.centre_y)
+            self.result("partition_place", at_side and at_row and comp["orient"] == orient,
+                        f"{name} {side} {row} {comp['orient']} at {comp['x']:.2f} {comp['y']:.2f}")
+        margin = float(self.config["TOP_MARGIN"])
+        channel = float(self.config["TOP_CHANNEL"])
+        west_margin = min(boxes["u_part0"][0], boxes["u_part2"][0]) - self.die[0]
+        east_margin = self.die[2] - max(boxes["u_part1"][2], boxes["u_part3"][2])
+        gap = min(boxes["u_part1"][0], boxes["u_part3"][0]) - max(boxes["u_part0"][2], boxes["u_part2"][2])
+        self.result("margins", west_margin >= margin and east_margin >= margin,
+                    f"west {west_margin:.2f} um, east {east_margin:.2f} um, at least {margin:g}")
+        self.result("channel", 0 < gap <= channel, f"central channel {gap:.2f} um, at most {channel:g}")
+        self.spine = (max(boxes["u_part2"][3], boxes["u_part3"][3]), min(boxes["u_part0"][1], boxes["u_part1"][1]))
+        self.channel = (max(boxes["u_part0"][2], boxes["u_part2"][2]), min(boxes["u_part1"][0], boxes["u_part3"][0]))
+        self.result("spine", self.spine[1] > self.spine[0],
+                    f"spine {self.spine[0]:.2f} to {self.spine[1]:.2f} um ({self.spine[1] - self.spine[0]:.2f} um)")
+
+        # Ports of every partition on its spine-facing edge, in the die's middle half
+        for name, comp in found.items():
+            facing = self.spine[0] if comp["y"] < self.centre_y else self.spine[1]
+            reach = size[0] / 2.0 + channel
+            stray = []
+            for pin_name, pin in self.macros[PART]["pins"].items():
+                if pin["use"] in ("POWER", "GROUND"):
+                    continue
+                for layer, x0, y0, x1, y1 in pin["rects"]:
+                    ax, ay = transform(comp, size, (x0 + x1) / 2.0, (y0 + y1) / 2.0)
+                    if abs(ay - facing) > 1.0 or abs(ax - self.centre_x) > reach:
+                        stray.append(pin_name)
+            self.result("partition_ports", not stray,
+                        f"{name}: every port on the spine edge within {reach:.0f} um of the centre line"
+                        if not stray else f"{name}: {len(stray)} ports off, such as {stray[:3]}")
+
+    def srams(self):
+        banks = self.instances(FFT_BANK)
+        captures = self.instances(CAPTURE_SRAM)
+        self.result("srams", len(banks) == 2 and len(captures) == 2,
+                    f"{len(banks)} FFT banks and {len(captures)} capture SRAMs")
+        if len(banks) != 2 or len(captures) != 2:
+            return
+        spine_middle = (self.spine[0] + self.spine[1]) / 2.0
+        for master, group in ((FFT_BANK, banks), (CAPTURE_SRAM, captures)):
+            size = self.size(master)
+            for name, comp in group:
+                box = box_of(comp, size)
+                inside = box[1] >= self.spine[0] and box[3] <= self.spine[1]
+                pin_y = [transform(comp, size, 0, (r[2] + r[4]) / 2.0)[1]
+                         for pin in self.macros[master]["pins"].values() if pin["use"] == "SIGNAL"
+                         for r in pin["rects"]]
+                faces = all(abs(y - spine_middle) < abs((box[1] + box[3]) / 2.0 - spine_middle) + 1.0
+                            for y in pin_y) and pin_y
+                self.result("sram_place", inside and bool(faces),
+                            f"{name} in the spine with its pins facing the spine's middle"
+                            if inside and faces else f"{name} outside the spine or pins facing away")
+        bank_size = self.size(FFT_BANK)
+        bank_centres = [(c["x"] + bank_size[0] / 2.0) for _, c in banks]
+        centred = all(abs(x - self.centre_x) <= 5.0 for x in bank_centres)
+        self.result("fft_banks", centred, f"FFT bank centres at {', '.join(f'{x:.1f}' for x in bank_centres)} um, "
+                    f"die centre {self.centre_x:.1f} um")
+        capture_east = max(c["x"] + self.size(CAPTURE_SRAM)[0] for _, c in captures)
+        bank_west = min(c["x"] for _, c in banks)
+        self.result("capture_west", capture_east < bank_west,
+                    f"capture SRAMs end at {capture_east:.1f} um, west of the FFT banks at {bank_west:.1f} um")
+
+    def ports(self):
+        west, south, east = self.die[0], self.die[1], self.die[2]
+        misplaced = []
+        count = 0
+        for name, pin in self.design["pins"].items():
+            if pin["use"] in ("POWER", "GROUND"):
+                continue
+            base = name.split("[")[0]
+            if not pin["shapes"]:
+                misplaced.append(f"{name} unplaced")
+                continue
+            count += 1
+            layer, x0, y0, x1, y1 = pin["shapes"][0]
+            if LAYER_ORDER.index(layer) > LAYER_ORDER.index(self.config["MAX_ROUTING_LAYER"]):
+                misplaced.append(f"{name} on {layer}")
+            if WEST_PORTS.match(base):
+                ok = abs(x0 - west) < 1.0 and self.spine[0] <= y0 and y1 <= self.spine[1]
+            elif SOUTH_PORTS.match(base):
+                ok = abs(y0 - south) < 1.0 and self.channel[0] <= x0 and x1 <= self.channel[1]
+            elif EAST_PORTS.match(base):
+                ok = abs(x1 - east) < 1.0 and self.spine[0] <= y0 and y1 <= self.spine[1]
+            else:
+                ok = False
+            if not ok:
+                misplaced.append(name)
+        self.result("ports", count > 0 and not misplaced,
+                    f"{count} ports on their edges" if not misplaced
+                    else f"{len(misplaced)} ports off their edge, such as {misplaced[:4]}")
+
+    def grid(self):
+        height = self.die[3] - self.die[1]
+        width = self.die[2] - self.die[0]
+        for net in ("VDD", "VSS"):
+            stripes = self.design["special"].get(net, [])
+            across = [s for s in stripes if s[0] == "TopMetal2" and s[3] == s[5]
+                      and s[4] - s[2] >= 0.99 * width]
+            self.result("grid_tm2", len(across) >= 2, f"{net}: {len(across)} TopMetal2 straps across the die")
+            upright = [s for s in stripes if s[0] == "TopMetal1" and s[2] == s[4]]
+            full = [s for s in upright if abs(s[5] - s[3]) >= 0.9 * height and s[1] >= WIDE_STRAP_UM - 1.0]
+            regions = {"west margin": (self.die[0], self.die[0] + float(self.config["TOP_MARGIN"])),
+                       "central channel": self.channel,
+                       "east margin": (self.die[2] - float(self.config["TOP_MARGIN"]), self.die[2])}
+            for region, (low, high) in regions.items():
+                inside = [s for s in full if low <= s[2] - s[1] / 2.0 and s[2] + s[1] / 2.0 <= high]
+                self.result("grid_tm1", bool(inside),
+                            f"{net}: {len(inside)} TopMetal1 straps over the full height in the {region}")
+            spine = [s for s in upright if s[1] < WIDE_STRAP_UM + 1.0 and min(s[3], s[5]) >= self.spine[0] - 25
+                     and max(s[3], s[5]) <= self.spine[1] + 25]
+            self.result("grid_spine", len(spine) >= 10, f"{net}: {len(spine)} TopMetal1 straps in the spine")
+            signal_top = [s for s in stripes if s[0] == "TopMetal2"]
+            self.result("grid_layers", all(s[0] in LAYER_ORDER for s in stripes) and bool(signal_top),
+                        f"{net}: supply on {', '.join(sorted({s[0] for s in stripes}))}")
+
+    def taps(self):
+        for net in ("VDD", "VSS"):
+            pin = self.design["pins"].get(net)
+            shapes = pin["shapes"] if pin else []
+            on_edge = [s for s in shapes if s[0] == "TopMetal2"
+                       and (s[2] - self.die[1] <= TAP_EDGE_UM or self.die[3] - s[4] <= TAP_EDGE_UM)]
+            self.result("taps", len(shapes) == 5 and len(on_edge) == 5,
+                        f"{net}: {len(shapes)} pins, {len(on_edge)} TopMetal2 taps within {TAP_EDGE_UM:g} um "
+                        f"of the north or south edge")
+
+    def scan(self):
+        clocks = self.config["SCAN_CHAIN_CLOCKS"].split()
+        pins_of = {}
+        for net, members in self.design["nets"].items():
+            for inst, pin in members:
+                pins_of[(inst, pin)] = net
+        loads = self.design["nets"]
+
+        def driver(net):
+            for inst, pin in loads.get(net, []):
+                if inst == "PIN":
+                    port = self.design["pins"].get(pin)
+                    if port and port["direction"] == "INPUT":
+                        return ("PIN", pin)
+                    continue
+                master = self.design["components"][inst]["master"]
+                lef_pin = self.macros.get(master, {}).get("pins", {}).get(pin)
+                if lef_pin and lef_pin["direction"] == "OUTPUT":
+                    return (inst, pin)
+            return None
+
+        def clock_root(inst):
+            net = pins_of.get((inst, "CLK"))
+            for _ in range(64):
+                if net is None:
+                    return None
+                source = driver(net)
+                if source is None:
+                    return None
+                if source[0] == "PIN":
+                    return source[1]
+                master = self.design["components"][source[0]]["master"]
+                entry = next((pin for pin, outs in PASS_THROUGH.items() if source[1] in outs), None)
+                if entry is None:
+                    return None
+                net = pins_of.get((source[0], entry))
+            return None
+
+        flops = {name for name, comp in self.design["components"].items() if comp["master"].startswith("sg13g2_sdf")}
+        if not flops:
+            self.result("scan", False, "no scan flop: not swapped")
+            return
+        open_pins = [f for f in flops if (f, "SCD") not in pins_of]
+        if open_pins:
+            self.result("scan", False, f"not stitched: {len(open_pins)} SCD pins open")
+            return
+        def reach(net):
+            """Loads of a net, looking through buffers, inverters and delay cells."""
+            found, queue, visited = set(), [net], set()
+            while queue:
+                current = queue.pop()
+                if current is None or current in visited:
+                    continue
+                visited.add(current)
+                for inst, pin in loads.get(current, []):
+                    if inst == "PIN":
+                        found.add((inst, pin))
+                        continue
+                    master = self.design["components"][inst]["master"]
+                    if re.match(r"sg13g2_(buf|dlygate)", master) and pin == "A":
+                        queue.append(pins_of.get((inst, "X")))
+                    elif re.match(r"sg13g2_inv", master) and pin == "A":
+                        queue.append(pins_of.get((inst, "Y")))
+                    elif (inst, pin) != driver(current):
+                        found.add((inst, pin))
+            return found
+
+        seen = set()
+        for index, clock in enumerate(clocks):
+            net = f"scan_in[{index}]"
+            chain = []
+            while True:
+                terminals = reach(net)
+                following = [inst for inst, pin in terminals if pin == "SCD" and inst in flops]
+                if len(following) != 1:
+                    break
+                flop = following[0]
+                if flop in seen:
+                    self.result("scan_chain", False, f"chain {index} loops at {flop}")
+                    return
+                seen.add(flop)
+                chain.append(flop)
+                net = pins_of.get((flop, "Q"))
+            ends = reach(net) if net else set()
+            end_ok = ("PIN", f"scan_out[{index}]") in ends or ("u_part0", f"scan_in[{index}]") in ends
+            domains = {clock_root(f) for f in chain}
+            last = chain[-1] if chain else None
+            first_stage = False
+            if last:
+                data = driver(pins_of.get((last, "D"), ""))
+                while data and data[0] != "PIN" and data[1] == "X" and re.match(
+                        r"sg13g2_(buf|dlygate)", self.design["components"][data[0]]["master"]):
+                    data = driver(pins_of.get((data[0], "A"), ""))
+                if data is None or data[0] == "PIN":
+                    first_stage = True
+                elif data[1] == "Q" and data[0] in flops and clock_root(data[0]) != clock:
+                    first_stage = True
+            ok = bool(chain) and domains == {clock} and end_ok and not first_stage
+            end_name = f"u_part0/scan_in[{index}]" if ("u_part0", f"scan_in[{index}]") in ends else f"scan_out[{index}]"
+            self.result("scan_chain", ok,
+                        f"chain {index}: {len(chain)} flops on {', '.join(sorted(str(d) for d in domains))}"
+                        f" into {end_name if end_ok else 'no chain end'}"
+                        f"{', ends on a possible synchronizer stage' if first_stage else ''}")
+        for index in range(PART_CHAINS):
+            tail = pins_of.get(("u_part3", f"scan_out[{index}]"))
+            handed = tail is not None and ("PIN", f"scan_out[{index}]") in reach(tail)
+            self.result("scan_ports", handed, f"scan_out[{index}] driven by u_part3/scan_out[{index}]"
+                        if handed else f"scan_out[{index}] not driven by u_part3")
+        missing = flops - seen
+        self.result("scan_cover", not missing,
+                    f"every scan flop on a chain" if not missing else f"{len(missing)} scan flops on no chain")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--config", required=True)
+    parser.add_argument("--lef", action="append", default=[])
+    args = parser.parse_args()
+    try:
+        macros = read_lef(args.lef)
+        design = read_def(args.def_path)
+        config = read_config(args.config)
+        rules = Rules(design, macros, config)
+        rules.partitions()
+        rules.srams()
+        rules.ports()
+        rules.grid()
+        rules.taps()
+        rules.scan()
+    except RuleError as error:
+        print(f"check input FAIL {error}")
+        sys.exit(1)
+    if rules.failures:
+        print(f"floorplan_rules_top: {rules.failures} checks failed")
+        sys.exit(1)
+    print("floorplan_rules_top: all checks passed")
+
+
+if __name__ == "__main__":
+    main()

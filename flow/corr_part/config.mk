@@ -1,0 +1,70 @@
+# ============================================================================
+# config.mk  -  layout flow settings of corr_part
+# ============================================================================
+
+PART_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+FLOW_COMMON   := $(abspath $(PART_FLOW_DIR)/../common)
+
+export PLATFORM               = ihp-sg13g2
+export DESIGN_NAME            = corr_part
+export DESIGN_NICKNAME        = corr_part
+
+# ----------------------------------------------------------------------------
+# Netlist, constraints and views
+# ----------------------------------------------------------------------------
+# PART_NETLIST and PART_SDC come from flow/corr_part.mk.
+export SYNTH_NETLIST_FILES    = $(PART_NETLIST)
+export SDC_FILE               = $(PART_SDC)
+
+PART_SRAM_DIR                 = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+PART_SRAMS                    = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+export ADDITIONAL_LEFS        = $(foreach m,$(PART_SRAMS),$(PART_SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS         = $(foreach m,$(PART_SRAMS),$(PART_SRAM_DIR)/gds/$(m).gds)
+export ADDITIONAL_LIBS        = $(foreach m,$(PART_SRAMS),$(PART_SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export LIB_FILES              = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_LIBS)
+export LOAD_ADDITIONAL_FILES  = 0
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# Core of 3,480 sites by 221 rows (1,670.40 x 835.38 um), 21 sites and
+# 3 rows of margin on every side.
+export DIE_AREA               = 0 0 1690.56 858.06
+export CORE_AREA              = 10.08 11.34 1680.48 846.72
+export PLACE_SITE             = CoreSite
+
+export FOOTPRINT_TCL          = $(PART_FLOW_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL    = $(PART_FLOW_DIR)/macro_place.tcl
+export MACRO_PLACE_HALO       = 40 40
+export TAPCELL_TCL            = $(PART_FLOW_DIR)/rows.tcl
+export PDN_TCL                = $(PART_FLOW_DIR)/pdn.tcl
+export MAKE_TRACKS            = $(FLOW_COMMON)/tracks.tcl
+export FASTROUTE_TCL          = $(FLOW_COMMON)/layers.tcl
+
+export MIN_ROUTING_LAYER      = Metal2
+export MAX_ROUTING_LAYER      = Metal5
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+export POST_FLOORPLAN_TCL     = $(FLOW_COMMON)/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_COMMON)/scan_stitch.tcl
+export SCAN_ENABLE_PORT       = scan_en
+export SCAN_IN_PORT           = scan_in
+export SCAN_OUT_PORT          = scan_out
+export SCAN_CHAIN_CLOCKS      = core_clk core_clk core_clk core_clk
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+export PLACE_DENSITY          = 0.60
+export GPL_TIMING_DRIVEN      = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export SKIP_REPORT_METRICS    = 1
+
+# ----------------------------------------------------------------------------
+# Clock tree and routing
+# ----------------------------------------------------------------------------
+export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 100
+export HOLD_SLACK_MARGIN      = 0.1

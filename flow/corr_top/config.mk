@@ -1,0 +1,111 @@
+# ============================================================================
+# config.mk  -  layout flow settings of the correlator top level
+# ============================================================================
+
+export DESIGN_NAME     = corr_top
+export DESIGN_NICKNAME = corr_top
+export PLATFORM        = ihp-sg13g2
+
+TOP_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+FLOW_COMMON  := $(abspath $(TOP_FLOW_DIR)/../common)
+
+# ----------------------------------------------------------------------------
+# Inputs, passed in by flow/corr_top.mk
+# ----------------------------------------------------------------------------
+# TOP_NETLIST     synthesized netlist, partitions and SRAMs as macros
+# TOP_SDC         place-and-route constraints
+# PART_LEF        partition abstract
+# PART_LIB_SLOW   partition timing view, slow corner
+# PART_LIB_FAST   partition timing view, fast corner
+export SYNTH_NETLIST_FILES = $(TOP_NETLIST)
+export SDC_FILE            = $(TOP_SDC)
+
+SRAM_DIR   = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_NAMES = RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+
+export ADDITIONAL_LEFS       = $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/lef/$(name).lef) $(PART_LEF)
+export ADDITIONAL_GDS        = $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/gds/$(name).gds)
+export LOAD_ADDITIONAL_FILES = 0
+
+# Timing: both corners, macros' views in each
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/lib/$(name)_slow_1p08V_125C.lib) \
+                        $(PART_LIB_SLOW)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/lib/$(name)_fast_1p32V_m55C.lib) \
+                        $(PART_LIB_FAST)
+export LIB_FILES      = $(SLOW_LIB_FILES)
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# The die follows from the partition's outline: two partitions and the
+# central channel between 60 um margins, and the spine between the two rows.
+# The core is rounded up to whole sites and rows (0.48 x 3.78 um), and the die
+# adds one row on the north and south edges, so that the rails' vias at
+# the core's edges stay inside it.
+TOP_MARGIN      = 60
+TOP_CHANNEL     = 30
+TOP_SPINE       = 540
+TOP_PORT_STRIP  = 10
+TOP_EDGE        = 3.78
+PART_SIZE      := $(shell awk '$$1 == "SIZE" { print $$2, $$4; exit }' $(PART_LEF) 2>/dev/null)
+PART_WIDTH      = $(word 1,$(PART_SIZE))
+PART_HEIGHT     = $(word 2,$(PART_SIZE))
+TOP_CORE_WIDTH := $(shell awk 'BEGIN { w = 2 * $(PART_WIDTH) + $(TOP_CHANNEL) + 2 * $(TOP_MARGIN); \
+                      n = int(w / 0.48); if (n * 0.48 < w - 1e-6) n++; printf "%.2f", n * 0.48 }')
+TOP_CORE_HEIGHT := $(shell awk 'BEGIN { h = 2 * $(PART_HEIGHT) + $(TOP_SPINE); \
+                      n = int(h / 3.78); if (n * 3.78 < h - 1e-6) n++; printf "%.2f", n * 3.78 }')
+TOP_DIE_HEIGHT := $(shell awk 'BEGIN { printf "%.2f", $(TOP_CORE_HEIGHT) + 2 * $(TOP_EDGE) }')
+TOP_CORE_TOP   := $(shell awk 'BEGIN { printf "%.2f", $(TOP_CORE_HEIGHT) + $(TOP_EDGE) }')
+
+export DIE_AREA  = 0 0 $(TOP_CORE_WIDTH) $(TOP_DIE_HEIGHT)
+export CORE_AREA = 0 $(TOP_EDGE) $(TOP_CORE_WIDTH) $(TOP_CORE_TOP)
+export TOP_MARGIN TOP_CHANNEL TOP_PORT_STRIP
+
+export MAKE_TRACKS          = $(FLOW_COMMON)/tracks.tcl
+export FASTROUTE_TCL        = $(FLOW_COMMON)/layers.tcl
+export MACRO_PLACEMENT_TCL  = $(TOP_FLOW_DIR)/macros.tcl
+export PDN_TCL              = $(TOP_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL         = $(TOP_FLOW_DIR)/taps.tcl
+
+# Keep-outs around the macros are drawn by macros.tcl, small on the SRAMs'
+# pin edges so that the read-data registers sit beside the pins.
+export MACRO_PLACE_HALO     = 0 0
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+# Chains 0 to 3 take core flops and go on into u_part0, chain 4 takes the
+# sample domain and chain 5 the test clock domain.
+export POST_FLOORPLAN_TCL    = $(FLOW_COMMON)/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan.tcl
+export SCAN_STITCH_TCL       = $(FLOW_COMMON)/scan_stitch.tcl
+export SCAN_ENABLE_PORT      = scan_en
+export SCAN_IN_PORT          = scan_in
+export SCAN_OUT_PORT         = scan_out
+export SCAN_CHAIN_CLOCKS     = core_clk core_clk core_clk core_clk sample_clk tap_tck
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+export PRE_IO_PLACEMENT_TCL  = $(TOP_FLOW_DIR)/pins.tcl
+export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/repair.tcl
+
+# The south edge has only the 30 um channel for 42 pins, so two layers
+# and a one-track pitch.
+export IO_PLACER_H     = Metal3
+export IO_PLACER_V     = Metal2 Metal4
+export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
+
+export PLACE_DENSITY          = 0.55
+export GPL_TIMING_DRIVEN      = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export SKIP_REPORT_METRICS    = 1
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1

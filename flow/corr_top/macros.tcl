@@ -1,0 +1,155 @@
+# ============================================================================
+# macros.tcl  -  partitions and spine SRAMs at fixed places
+# ============================================================================
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set core_top    [expr {[$core yMax] / double($dbu)}]
+set die_width   [expr {[[$block getDieArea] dx] / double($dbu)}]
+set centre_x    [expr {$die_width / 2.0}]
+
+set margin  $::env(TOP_MARGIN)
+set channel $::env(TOP_CHANNEL)
+
+# Metal4 pins of the partitions and the SRAMs' Metal2 pins sit on 0.48 um
+# columns, and rows are 3.78 um high.
+set column 0.48
+set row    3.78
+
+proc ::snap {value step} {
+    return [expr {round($value / $step) * $step}]
+}
+
+proc ::macros_of {master_name} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} {
+            lappend found $inst
+        }
+    }
+    return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
+proc ::master_size {inst} {
+    set master [$inst getMaster]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]]
+}
+
+proc ::fix_macro {inst x y orient} {
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+    $inst setPlacementStatus FIRM
+    puts [format "macro %-40s %-7s at %9.3f %9.3f" [$inst getName] $orient $x $y]
+}
+
+# Keep-out around a macro, for pin access and the wrappers' registers.
+proc ::halo {inst distance} {
+    set box   [$inst getBBox]
+    set block [ord::get_db_block]
+    set die   [$block getDieArea]
+    set grow  [expr {round($distance * [$block getDbUnitsPerMicron])}]
+    odb::dbBlockage_create $block \
+        [expr {max([$die xMin], [$box xMin] - $grow)}] [expr {max([$die yMin], [$box yMin] - $grow)}] \
+        [expr {min([$die xMax], [$box xMax] + $grow)}] [expr {min([$die yMax], [$box yMax] + $grow)}]
+}
+
+# ----------------------------------------------------------------------------
+# Partitions
+# ----------------------------------------------------------------------------
+set partitions [macros_of corr_part]
+if {[llength $partitions] != 4} {
+    error "macros.tcl: expected 4 corr_part instances, found [llength $partitions]"
+}
+lassign [master_size [lindex $partitions 0]] part_width part_height
+
+# Mirrored copies put their pins at x + width - pin, so the sum is snapped.
+set west_x  [snap $margin $column]
+set east_x  [expr {[snap [expr {$margin + $part_width + $channel + $part_width}] $column] - $part_width}]
+if {$east_x - ($west_x + $part_width) > $channel} {
+    set east_x [expr {$east_x - $column}]
+}
+set south_y $core_bottom
+set north_y [expr {$core_top - $part_height}]
+
+set part_place {
+    0 {west  north R0}
+    1 {east  north MY}
+    2 {west  south MX}
+    3 {east  south R180}
+}
+foreach inst $partitions {
+    if {![regexp {u_part([0-3])$} [$inst getName] -> index]} {
+        error "macros.tcl: partition [$inst getName] is not u_part0 to u_part3"
+    }
+    lassign [dict get $part_place $index] side row_name orient
+    set x [expr {$side eq "west" ? $west_x : $east_x}]
+    set y [expr {$row_name eq "north" ? $north_y : $south_y}]
+    fix_macro $inst $x $y $orient
+    halo $inst 2.0
+}
+
+set spine_bottom [expr {$south_y + $part_height}]
+set spine_top    $north_y
+
+# The central channels and the margins beside the partitions carry the packet
+# ports, the clock and the grid. Logic placed there crosses into the spine
+# through a few gcells and overflows them, so global placement keeps out of
+# them (soft blockages), while buffers can still be legalized there.
+proc ::soft_blockage {x0 y0 x1 y1} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+    $blockage setSoft
+}
+set channel_west [expr {$west_x + $part_width}]
+foreach {y0 y1} [list $core_bottom $spine_bottom $spine_top $core_top] {
+    soft_blockage $channel_west $y0 $east_x $y1
+    soft_blockage 0.0 $y0 $west_x $y1
+    soft_blockage [expr {$east_x + $part_width}] $y0 $die_width $y1
+}
+set east_margin  [expr {$die_width - $east_x - $part_width}]
+set gap          [expr {$east_x - $west_x - $part_width}]
+puts [format "spine %.2f to %.2f um, channel %.2f um, margins %.2f and %.2f um" \
+    $spine_bottom $spine_top $gap $west_x $east_margin]
+if {$gap > $channel || $west_x < $margin || $east_margin < $margin} {
+    error "macros.tcl: channel or margins out of bounds"
+}
+
+# ----------------------------------------------------------------------------
+# Spine SRAMs
+# ----------------------------------------------------------------------------
+# Each pair is stacked with its bottom-edge pins facing each other across the
+# spine: the north one at R0, the south one mirrored (MX). A strip between the
+# SRAMs and the partitions leaves room for the partitions' Metal4 pins to
+# escape.
+set port_strip $::env(TOP_PORT_STRIP)
+
+proc ::place_pair {pair x bottom top strip} {
+    if {[llength $pair] != 2} {
+        error "macros.tcl: expected a pair of SRAMs, found [llength $pair]"
+    }
+    lassign $pair north south
+    lassign [master_size $north] width height
+    set north_y [expr {floor(($top - $strip - $height) / 0.005) * 0.005}]
+    set south_y [expr {ceil(($bottom + $strip) / 0.005) * 0.005}]
+    fix_macro $north $x $north_y R0
+    fix_macro $south $x $south_y MX
+}
+
+# FFT banks on the die's centre line
+set banks [macros_of RM_IHPSG13_2P_512x32_c2_bm_bist]
+lassign [master_size [lindex $banks 0]] bank_width bank_height
+set bank_x [snap [expr {$centre_x - $bank_width / 2.0}] $column]
+place_pair $banks $bank_x $spine_bottom $spine_top $port_strip
+
+# Capture buffer at the west end, beside the sample input's logic
+set captures [macros_of RM_IHPSG13_1P_512x32_c2_bm_bist]
+set capture_x [snap [expr {$margin + 100.0}] $column]
+place_pair $captures $capture_x $spine_bottom $spine_top $port_strip
+
+foreach inst [concat $banks $captures] {
+    halo $inst 5.0
+}
