@@ -436,8 +436,9 @@ PART_PIN_GROUPS = [
     ("BIST", ["bist_en", "bist_addr", "bist_op", "bist_pattern", "bist_compare", "bist_fail"]),
     ("control", ["core_rst_n", "part_clk_en", "scan_en", "test_mode", "scan_in", "scan_out", "core_clk"]),
 ]
-PART_CORE_UM = (1670.0, 835.0)
-PART_UTILIZATION_MAX = 52.0
+PART_CORE_UM = (1538.88, 771.12)
+PART_UTILIZATION = 52.0
+PART_UTILIZATION_TOLERANCE = 1.0
 PART_SCAN_CHAINS = 4
 PART_MAX_FANOUT = 8
 PART_SIGNAL_TOP = "Metal5"
@@ -456,20 +457,24 @@ def rule_core(block, results):
 
 
 def rule_utilization(block, results):
-    scale2 = block.scale ** 2
-    core_area = (block.core[2] - block.core[0]) * (block.core[3] - block.core[1]) / scale2
+    if block.start is None:
+        results.add("utilization", False, "no floorplan DEF given (--start-def), so the starting utilization is unknown")
+        return
+    start = block.start
+    scale2 = start.scale ** 2
+    core_area = (start.core[2] - start.core[0]) * (start.core[3] - start.core[1]) / scale2
     cell_area = macro_area = 0.0
-    for component in block.design.components.values():
-        master = block.library.macros[component.master]
+    for component in start.design.components.values():
+        master = start.library.macros[component.master]
         area = master.width * master.height
         if master.cell_class == "BLOCK":
             macro_area += area
         elif not re.search(r"fill|decap", component.master):
             cell_area += area
     percent = 100.0 * (cell_area + macro_area) / core_area
-    results.add("utilization", percent <= PART_UTILIZATION_MAX + 0.5,
-                f"{percent:.1f}% (cells {cell_area:,.0f} um2, macros {macro_area:,.0f} um2, "
-                f"core {core_area:,.0f} um2; plan at most {PART_UTILIZATION_MAX:.0f}%)")
+    results.add("utilization", abs(percent - PART_UTILIZATION) <= PART_UTILIZATION_TOLERANCE,
+                f"{percent:.1f}% at the floorplan (cells {cell_area:,.0f} um2, macros {macro_area:,.0f} um2, "
+                f"core {core_area:,.0f} um2; plan {PART_UTILIZATION:.0f}% within {PART_UTILIZATION_TOLERANCE:.0f})")
 
 
 def rule_macros(block, results):
@@ -720,6 +725,7 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--start-def", help="floorplan DEF, for the starting utilization")
     args = parser.parse_args()
 
     try:
@@ -727,6 +733,7 @@ def main():
         design = read_def(args.def_path)
         settings = read_config(args.config)
         block = Block(design, library, settings)
+        block.start = Block(read_def(args.start_def), library, settings) if args.start_def else None
         results = Results()
         for rule in LEVELS[args.level]:
             rule(block, results)

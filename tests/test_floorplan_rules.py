@@ -21,9 +21,11 @@ LEFS = [
 ]
 
 
-def run_rules(case):
+def run_rules(case, start="start_good.def"):
     command = [sys.executable, str(ROOT / "checks" / "floorplan_rules.py"), "--level", "corr_part",
                "--def", str(CASES / case), "--config", str(ROOT / "flow" / "corr_part" / "config.mk")]
+    if start:
+        command += ["--start-def", str(CASES / start)]
     for lef in LEFS:
         command += ["--lef", str(lef)]
     return subprocess.run(command, capture_output=True, text=True, cwd=ROOT)
@@ -61,3 +63,10 @@ def test_missing_def_stops_the_check():
     result = run_rules("absent.def")
     assert result.returncode == 2
     assert "missing" in result.stderr
+
+
+@pytest.mark.parametrize("start", ["start_sparse.def", None])
+def test_starting_utilization_off_plan_fails(start):
+    result = run_rules("good.def", start=start)
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "utilization" in failed_rules(result), result.stdout

@@ -3,11 +3,11 @@ DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN corr_part ;
 UNITS DISTANCE MICRONS 1000 ;
-DIEAREA ( 0 0 ) ( 1690560 858060 ) ;
+DIEAREA ( 0 0 ) ( 1559040 793800 ) ;
 COMPONENTS 19 ;
     - u_reference.u_sram RM_IHPSG13_1P_512x64_c2_bm_bist + FIXED ( 600000 11340 ) FS ;
-    - u_bank0.u_sram RM_IHPSG13_2P_512x32_c2_bm_bist + FIXED ( 10080 623700 ) N ;
-    - u_bank1.u_sram RM_IHPSG13_2P_512x32_c2_bm_bist + FIXED ( 994560 623700 ) N ;
+    - u_bank0.u_sram RM_IHPSG13_2P_512x32_c2_bm_bist + FIXED ( 10080 559440 ) N ;
+    - u_bank1.u_sram RM_IHPSG13_2P_512x32_c2_bm_bist + FIXED ( 863040 559440 ) N ;
     - u_root_gate.u_cell sg13g2_slgcp_1 + PLACED ( 1300320 30240 ) N ;
     - tie_high sg13g2_tiehi + PLACED ( 1300320 34020 ) N ;
     - scan_en_buffer sg13g2_buf_4 + PLACED ( 1300320 37800 ) N ;
@@ -18,781 +18,781 @@ COMPONENTS 19 ;
     - g_lane\[0\].u_lane.sum\[2\]$_DFF_PP0_ sg13g2_sdfrbpq_1 + PLACED ( 320160 400680 ) N ;
     - g_lane\[0\].u_lane.sum\[3\]$_DFF_PP0_ sg13g2_sdfrbpq_1 + PLACED ( 320160 404460 ) N ;
     - scan_out_buffer_1 sg13g2_buf_2 + PLACED ( 320160 408240 ) N ;
-    - g_lane\[1\].u_lane.sum\[0\]$_DFF_PP0_ sg13g2_sdfrbpq_1 + PLACED ( 1300000 400680 ) N ;
-    - g_lane\[1\].u_lane.sum\[1\]$_DFF_PP0_ sg13g2_sdfrbpq_1 + PLACED ( 1300000 404460 ) N ;
-    - scan_out_buffer_2 sg13g2_buf_2 + PLACED ( 1300000 408240 ) N ;
-    - g_lane\[1\].u_lane.sum\[2\]$_DFF_PP0_ sg13g2_sdfrbpq_1 + PLACED ( 1320160 400680 ) N ;
-    - g_lane\[1\].u_lane.sum\[3\]$_DFF_PP0_ sg13g2_sdfrbpq_1 + PLACED ( 1320160 404460 ) N ;
-    - scan_out_buffer_3 sg13g2_buf_2 + PLACED ( 1320160 408240 ) N ;
+    - g_lane\[1\].u_lane.sum\[0\]$_DFF_PP0_ sg13g2_sdfrbpq_1 + PLACED ( 1160000 400680 ) N ;
+    - g_lane\[1\].u_lane.sum\[1\]$_DFF_PP0_ sg13g2_sdfrbpq_1 + PLACED ( 1160000 404460 ) N ;
+    - scan_out_buffer_2 sg13g2_buf_2 + PLACED ( 1160000 408240 ) N ;
+    - g_lane\[1\].u_lane.sum\[2\]$_DFF_PP0_ sg13g2_sdfrbpq_1 + PLACED ( 1180160 400680 ) N ;
+    - g_lane\[1\].u_lane.sum\[3\]$_DFF_PP0_ sg13g2_sdfrbpq_1 + PLACED ( 1180160 404460 ) N ;
+    - scan_out_buffer_3 sg13g2_buf_2 + PLACED ( 1180160 408240 ) N ;
 END COMPONENTS
 PINS 189 ;
     - bc_valid + NET bc_valid + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 865440 400 ) N ;
+        + FIXED ( 799680 400 ) N ;
     - bc_addr[0] + NET bc_addr[0] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 869280 400 ) N ;
+        + FIXED ( 803520 400 ) N ;
     - bc_addr[1] + NET bc_addr[1] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 873120 400 ) N ;
+        + FIXED ( 807360 400 ) N ;
     - bc_addr[2] + NET bc_addr[2] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 876960 400 ) N ;
+        + FIXED ( 811200 400 ) N ;
     - bc_addr[3] + NET bc_addr[3] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 880800 400 ) N ;
+        + FIXED ( 815040 400 ) N ;
     - bc_addr[4] + NET bc_addr[4] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 884640 400 ) N ;
+        + FIXED ( 818880 400 ) N ;
     - bc_addr[5] + NET bc_addr[5] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 888480 400 ) N ;
+        + FIXED ( 822720 400 ) N ;
     - bc_addr[6] + NET bc_addr[6] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 892320 400 ) N ;
+        + FIXED ( 826560 400 ) N ;
     - bc_addr[7] + NET bc_addr[7] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 896160 400 ) N ;
+        + FIXED ( 830400 400 ) N ;
     - bc_addr[8] + NET bc_addr[8] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 900000 400 ) N ;
+        + FIXED ( 834240 400 ) N ;
     - bc_first + NET bc_first + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 903840 400 ) N ;
+        + FIXED ( 838080 400 ) N ;
     - bc_ref_wr + NET bc_ref_wr + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 907680 400 ) N ;
+        + FIXED ( 841920 400 ) N ;
     - bc_data[0] + NET bc_data[0] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 911520 400 ) N ;
+        + FIXED ( 845760 400 ) N ;
     - bc_data[1] + NET bc_data[1] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 915360 400 ) N ;
+        + FIXED ( 849600 400 ) N ;
     - bc_data[2] + NET bc_data[2] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 919200 400 ) N ;
+        + FIXED ( 853440 400 ) N ;
     - bc_data[3] + NET bc_data[3] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 923040 400 ) N ;
+        + FIXED ( 857280 400 ) N ;
     - bc_data[4] + NET bc_data[4] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 926880 400 ) N ;
+        + FIXED ( 861120 400 ) N ;
     - bc_data[5] + NET bc_data[5] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 930720 400 ) N ;
+        + FIXED ( 864960 400 ) N ;
     - bc_data[6] + NET bc_data[6] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 934560 400 ) N ;
+        + FIXED ( 868800 400 ) N ;
     - bc_data[7] + NET bc_data[7] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 938400 400 ) N ;
+        + FIXED ( 872640 400 ) N ;
     - bc_data[8] + NET bc_data[8] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 942240 400 ) N ;
+        + FIXED ( 876480 400 ) N ;
     - bc_data[9] + NET bc_data[9] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 946080 400 ) N ;
+        + FIXED ( 880320 400 ) N ;
     - bc_data[10] + NET bc_data[10] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 949920 400 ) N ;
+        + FIXED ( 884160 400 ) N ;
     - bc_data[11] + NET bc_data[11] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 953760 400 ) N ;
+        + FIXED ( 888000 400 ) N ;
     - bc_data[12] + NET bc_data[12] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 957600 400 ) N ;
+        + FIXED ( 891840 400 ) N ;
     - bc_data[13] + NET bc_data[13] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 961440 400 ) N ;
+        + FIXED ( 895680 400 ) N ;
     - bc_data[14] + NET bc_data[14] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 965280 400 ) N ;
+        + FIXED ( 899520 400 ) N ;
     - bc_data[15] + NET bc_data[15] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 969120 400 ) N ;
+        + FIXED ( 903360 400 ) N ;
     - bc_data[16] + NET bc_data[16] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 972960 400 ) N ;
+        + FIXED ( 907200 400 ) N ;
     - bc_data[17] + NET bc_data[17] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 976800 400 ) N ;
+        + FIXED ( 911040 400 ) N ;
     - bc_data[18] + NET bc_data[18] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 980640 400 ) N ;
+        + FIXED ( 914880 400 ) N ;
     - bc_data[19] + NET bc_data[19] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 984480 400 ) N ;
+        + FIXED ( 918720 400 ) N ;
     - bc_data[20] + NET bc_data[20] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 988320 400 ) N ;
+        + FIXED ( 922560 400 ) N ;
     - bc_data[21] + NET bc_data[21] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 992160 400 ) N ;
+        + FIXED ( 926400 400 ) N ;
     - bc_data[22] + NET bc_data[22] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 996000 400 ) N ;
+        + FIXED ( 930240 400 ) N ;
     - bc_data[23] + NET bc_data[23] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 999840 400 ) N ;
+        + FIXED ( 934080 400 ) N ;
     - bc_data[24] + NET bc_data[24] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1003680 400 ) N ;
+        + FIXED ( 937920 400 ) N ;
     - bc_data[25] + NET bc_data[25] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1007520 400 ) N ;
+        + FIXED ( 941760 400 ) N ;
     - bc_data[26] + NET bc_data[26] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1011360 400 ) N ;
+        + FIXED ( 945600 400 ) N ;
     - bc_data[27] + NET bc_data[27] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1015200 400 ) N ;
+        + FIXED ( 949440 400 ) N ;
     - bc_data[28] + NET bc_data[28] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1019040 400 ) N ;
+        + FIXED ( 953280 400 ) N ;
     - bc_data[29] + NET bc_data[29] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1022880 400 ) N ;
+        + FIXED ( 957120 400 ) N ;
     - bc_data[30] + NET bc_data[30] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1026720 400 ) N ;
+        + FIXED ( 960960 400 ) N ;
     - bc_data[31] + NET bc_data[31] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1030560 400 ) N ;
+        + FIXED ( 964800 400 ) N ;
     - bc_data[32] + NET bc_data[32] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1034400 400 ) N ;
+        + FIXED ( 968640 400 ) N ;
     - bc_data[33] + NET bc_data[33] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1038240 400 ) N ;
+        + FIXED ( 972480 400 ) N ;
     - bc_data[34] + NET bc_data[34] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1042080 400 ) N ;
+        + FIXED ( 976320 400 ) N ;
     - bc_data[35] + NET bc_data[35] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1045920 400 ) N ;
+        + FIXED ( 980160 400 ) N ;
     - bc_data[36] + NET bc_data[36] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1049760 400 ) N ;
+        + FIXED ( 984000 400 ) N ;
     - bc_data[37] + NET bc_data[37] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1053600 400 ) N ;
+        + FIXED ( 987840 400 ) N ;
     - bc_data[38] + NET bc_data[38] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1057440 400 ) N ;
+        + FIXED ( 991680 400 ) N ;
     - bc_data[39] + NET bc_data[39] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1061280 400 ) N ;
+        + FIXED ( 995520 400 ) N ;
     - bc_data[40] + NET bc_data[40] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1065120 400 ) N ;
+        + FIXED ( 999360 400 ) N ;
     - bc_data[41] + NET bc_data[41] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1068960 400 ) N ;
+        + FIXED ( 1003200 400 ) N ;
     - bc_data[42] + NET bc_data[42] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1072800 400 ) N ;
+        + FIXED ( 1007040 400 ) N ;
     - bc_data[43] + NET bc_data[43] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1076640 400 ) N ;
+        + FIXED ( 1010880 400 ) N ;
     - bc_data[44] + NET bc_data[44] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1080480 400 ) N ;
+        + FIXED ( 1014720 400 ) N ;
     - bc_data[45] + NET bc_data[45] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1084320 400 ) N ;
+        + FIXED ( 1018560 400 ) N ;
     - bc_data[46] + NET bc_data[46] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1088160 400 ) N ;
+        + FIXED ( 1022400 400 ) N ;
     - bc_data[47] + NET bc_data[47] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1092000 400 ) N ;
+        + FIXED ( 1026240 400 ) N ;
     - bc_data[48] + NET bc_data[48] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1095840 400 ) N ;
+        + FIXED ( 1030080 400 ) N ;
     - bc_data[49] + NET bc_data[49] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1099680 400 ) N ;
+        + FIXED ( 1033920 400 ) N ;
     - bc_data[50] + NET bc_data[50] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1103520 400 ) N ;
+        + FIXED ( 1037760 400 ) N ;
     - bc_data[51] + NET bc_data[51] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1107360 400 ) N ;
+        + FIXED ( 1041600 400 ) N ;
     - bc_data[52] + NET bc_data[52] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1111200 400 ) N ;
+        + FIXED ( 1045440 400 ) N ;
     - bc_data[53] + NET bc_data[53] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1115040 400 ) N ;
+        + FIXED ( 1049280 400 ) N ;
     - bc_data[54] + NET bc_data[54] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1118880 400 ) N ;
+        + FIXED ( 1053120 400 ) N ;
     - bc_data[55] + NET bc_data[55] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1122720 400 ) N ;
+        + FIXED ( 1056960 400 ) N ;
     - bc_data[56] + NET bc_data[56] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1126560 400 ) N ;
+        + FIXED ( 1060800 400 ) N ;
     - bc_data[57] + NET bc_data[57] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1130400 400 ) N ;
+        + FIXED ( 1064640 400 ) N ;
     - bc_data[58] + NET bc_data[58] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1134240 400 ) N ;
+        + FIXED ( 1068480 400 ) N ;
     - bc_data[59] + NET bc_data[59] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1138080 400 ) N ;
+        + FIXED ( 1072320 400 ) N ;
     - bc_data[60] + NET bc_data[60] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1141920 400 ) N ;
+        + FIXED ( 1076160 400 ) N ;
     - bc_data[61] + NET bc_data[61] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1145760 400 ) N ;
+        + FIXED ( 1080000 400 ) N ;
     - bc_data[62] + NET bc_data[62] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1149600 400 ) N ;
+        + FIXED ( 1083840 400 ) N ;
     - bc_data[63] + NET bc_data[63] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1153440 400 ) N ;
+        + FIXED ( 1087680 400 ) N ;
     - part_shift[0] + NET part_shift[0] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1157280 400 ) N ;
+        + FIXED ( 1091520 400 ) N ;
     - part_shift[1] + NET part_shift[1] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1161120 400 ) N ;
+        + FIXED ( 1095360 400 ) N ;
     - part_shift[2] + NET part_shift[2] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1164960 400 ) N ;
+        + FIXED ( 1099200 400 ) N ;
     - part_shift[3] + NET part_shift[3] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1168800 400 ) N ;
+        + FIXED ( 1103040 400 ) N ;
     - rb_req + NET rb_req + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1188000 400 ) N ;
+        + FIXED ( 1122240 400 ) N ;
     - rb_addr[0] + NET rb_addr[0] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1191840 400 ) N ;
+        + FIXED ( 1126080 400 ) N ;
     - rb_addr[1] + NET rb_addr[1] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1195680 400 ) N ;
+        + FIXED ( 1129920 400 ) N ;
     - rb_addr[2] + NET rb_addr[2] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1199520 400 ) N ;
+        + FIXED ( 1133760 400 ) N ;
     - rb_addr[3] + NET rb_addr[3] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1203360 400 ) N ;
+        + FIXED ( 1137600 400 ) N ;
     - rb_addr[4] + NET rb_addr[4] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1207200 400 ) N ;
+        + FIXED ( 1141440 400 ) N ;
     - rb_addr[5] + NET rb_addr[5] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1211040 400 ) N ;
+        + FIXED ( 1145280 400 ) N ;
     - rb_addr[6] + NET rb_addr[6] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1214880 400 ) N ;
+        + FIXED ( 1149120 400 ) N ;
     - rb_addr[7] + NET rb_addr[7] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1218720 400 ) N ;
+        + FIXED ( 1152960 400 ) N ;
     - rb_addr[8] + NET rb_addr[8] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1222560 400 ) N ;
+        + FIXED ( 1156800 400 ) N ;
     - rb_valid + NET rb_valid + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1226400 400 ) N ;
+        + FIXED ( 1160640 400 ) N ;
     - rb_data[0] + NET rb_data[0] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1230240 400 ) N ;
+        + FIXED ( 1164480 400 ) N ;
     - rb_data[1] + NET rb_data[1] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1234080 400 ) N ;
+        + FIXED ( 1168320 400 ) N ;
     - rb_data[2] + NET rb_data[2] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1237920 400 ) N ;
+        + FIXED ( 1172160 400 ) N ;
     - rb_data[3] + NET rb_data[3] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1241760 400 ) N ;
+        + FIXED ( 1176000 400 ) N ;
     - rb_data[4] + NET rb_data[4] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1245600 400 ) N ;
+        + FIXED ( 1179840 400 ) N ;
     - rb_data[5] + NET rb_data[5] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1249440 400 ) N ;
+        + FIXED ( 1183680 400 ) N ;
     - rb_data[6] + NET rb_data[6] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1253280 400 ) N ;
+        + FIXED ( 1187520 400 ) N ;
     - rb_data[7] + NET rb_data[7] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1257120 400 ) N ;
+        + FIXED ( 1191360 400 ) N ;
     - rb_data[8] + NET rb_data[8] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1260960 400 ) N ;
+        + FIXED ( 1195200 400 ) N ;
     - rb_data[9] + NET rb_data[9] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1264800 400 ) N ;
+        + FIXED ( 1199040 400 ) N ;
     - rb_data[10] + NET rb_data[10] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1268640 400 ) N ;
+        + FIXED ( 1202880 400 ) N ;
     - rb_data[11] + NET rb_data[11] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1272480 400 ) N ;
+        + FIXED ( 1206720 400 ) N ;
     - rb_data[12] + NET rb_data[12] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1276320 400 ) N ;
+        + FIXED ( 1210560 400 ) N ;
     - rb_data[13] + NET rb_data[13] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1280160 400 ) N ;
+        + FIXED ( 1214400 400 ) N ;
     - rb_data[14] + NET rb_data[14] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1284000 400 ) N ;
+        + FIXED ( 1218240 400 ) N ;
     - rb_data[15] + NET rb_data[15] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1287840 400 ) N ;
+        + FIXED ( 1222080 400 ) N ;
     - rb_data[16] + NET rb_data[16] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1291680 400 ) N ;
+        + FIXED ( 1225920 400 ) N ;
     - rb_data[17] + NET rb_data[17] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1295520 400 ) N ;
+        + FIXED ( 1229760 400 ) N ;
     - rb_data[18] + NET rb_data[18] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1299360 400 ) N ;
+        + FIXED ( 1233600 400 ) N ;
     - rb_data[19] + NET rb_data[19] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1303200 400 ) N ;
+        + FIXED ( 1237440 400 ) N ;
     - rb_data[20] + NET rb_data[20] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1307040 400 ) N ;
+        + FIXED ( 1241280 400 ) N ;
     - rb_data[21] + NET rb_data[21] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1310880 400 ) N ;
+        + FIXED ( 1245120 400 ) N ;
     - rb_data[22] + NET rb_data[22] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1314720 400 ) N ;
+        + FIXED ( 1248960 400 ) N ;
     - rb_data[23] + NET rb_data[23] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1318560 400 ) N ;
+        + FIXED ( 1252800 400 ) N ;
     - rb_data[24] + NET rb_data[24] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1322400 400 ) N ;
+        + FIXED ( 1256640 400 ) N ;
     - rb_data[25] + NET rb_data[25] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1326240 400 ) N ;
+        + FIXED ( 1260480 400 ) N ;
     - rb_data[26] + NET rb_data[26] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1330080 400 ) N ;
+        + FIXED ( 1264320 400 ) N ;
     - rb_data[27] + NET rb_data[27] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1333920 400 ) N ;
+        + FIXED ( 1268160 400 ) N ;
     - rb_data[28] + NET rb_data[28] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1337760 400 ) N ;
+        + FIXED ( 1272000 400 ) N ;
     - rb_data[29] + NET rb_data[29] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1341600 400 ) N ;
+        + FIXED ( 1275840 400 ) N ;
     - rb_data[30] + NET rb_data[30] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1345440 400 ) N ;
+        + FIXED ( 1279680 400 ) N ;
     - rb_data[31] + NET rb_data[31] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1349280 400 ) N ;
+        + FIXED ( 1283520 400 ) N ;
     - rb_data[32] + NET rb_data[32] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1353120 400 ) N ;
+        + FIXED ( 1287360 400 ) N ;
     - rb_data[33] + NET rb_data[33] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1356960 400 ) N ;
+        + FIXED ( 1291200 400 ) N ;
     - rb_data[34] + NET rb_data[34] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1360800 400 ) N ;
+        + FIXED ( 1295040 400 ) N ;
     - rb_data[35] + NET rb_data[35] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1364640 400 ) N ;
+        + FIXED ( 1298880 400 ) N ;
     - rb_data[36] + NET rb_data[36] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1368480 400 ) N ;
+        + FIXED ( 1302720 400 ) N ;
     - rb_data[37] + NET rb_data[37] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1372320 400 ) N ;
+        + FIXED ( 1306560 400 ) N ;
     - rb_data[38] + NET rb_data[38] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1376160 400 ) N ;
+        + FIXED ( 1310400 400 ) N ;
     - rb_data[39] + NET rb_data[39] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1380000 400 ) N ;
+        + FIXED ( 1314240 400 ) N ;
     - rb_data[40] + NET rb_data[40] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1383840 400 ) N ;
+        + FIXED ( 1318080 400 ) N ;
     - rb_data[41] + NET rb_data[41] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1387680 400 ) N ;
+        + FIXED ( 1321920 400 ) N ;
     - rb_data[42] + NET rb_data[42] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1391520 400 ) N ;
+        + FIXED ( 1325760 400 ) N ;
     - rb_data[43] + NET rb_data[43] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1395360 400 ) N ;
+        + FIXED ( 1329600 400 ) N ;
     - rb_data[44] + NET rb_data[44] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1399200 400 ) N ;
+        + FIXED ( 1333440 400 ) N ;
     - rb_data[45] + NET rb_data[45] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1403040 400 ) N ;
+        + FIXED ( 1337280 400 ) N ;
     - rb_data[46] + NET rb_data[46] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1406880 400 ) N ;
+        + FIXED ( 1341120 400 ) N ;
     - rb_data[47] + NET rb_data[47] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1410720 400 ) N ;
+        + FIXED ( 1344960 400 ) N ;
     - rb_data[48] + NET rb_data[48] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1414560 400 ) N ;
+        + FIXED ( 1348800 400 ) N ;
     - rb_data[49] + NET rb_data[49] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1418400 400 ) N ;
+        + FIXED ( 1352640 400 ) N ;
     - rb_data[50] + NET rb_data[50] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1422240 400 ) N ;
+        + FIXED ( 1356480 400 ) N ;
     - rb_data[51] + NET rb_data[51] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1426080 400 ) N ;
+        + FIXED ( 1360320 400 ) N ;
     - rb_data[52] + NET rb_data[52] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1429920 400 ) N ;
+        + FIXED ( 1364160 400 ) N ;
     - rb_data[53] + NET rb_data[53] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1433760 400 ) N ;
+        + FIXED ( 1368000 400 ) N ;
     - rb_data[54] + NET rb_data[54] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1437600 400 ) N ;
+        + FIXED ( 1371840 400 ) N ;
     - rb_data[55] + NET rb_data[55] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1441440 400 ) N ;
+        + FIXED ( 1375680 400 ) N ;
     - rb_data[56] + NET rb_data[56] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1445280 400 ) N ;
+        + FIXED ( 1379520 400 ) N ;
     - rb_data[57] + NET rb_data[57] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1449120 400 ) N ;
+        + FIXED ( 1383360 400 ) N ;
     - rb_data[58] + NET rb_data[58] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1452960 400 ) N ;
+        + FIXED ( 1387200 400 ) N ;
     - rb_data[59] + NET rb_data[59] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1456800 400 ) N ;
+        + FIXED ( 1391040 400 ) N ;
     - rb_data[60] + NET rb_data[60] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1460640 400 ) N ;
+        + FIXED ( 1394880 400 ) N ;
     - rb_data[61] + NET rb_data[61] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1464480 400 ) N ;
+        + FIXED ( 1398720 400 ) N ;
     - rb_data[62] + NET rb_data[62] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1468320 400 ) N ;
+        + FIXED ( 1402560 400 ) N ;
     - rb_data[63] + NET rb_data[63] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1472160 400 ) N ;
+        + FIXED ( 1406400 400 ) N ;
     - bist_en + NET bist_en + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1491360 400 ) N ;
+        + FIXED ( 1425600 400 ) N ;
     - bist_addr[0] + NET bist_addr[0] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1495200 400 ) N ;
+        + FIXED ( 1429440 400 ) N ;
     - bist_addr[1] + NET bist_addr[1] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1499040 400 ) N ;
+        + FIXED ( 1433280 400 ) N ;
     - bist_addr[2] + NET bist_addr[2] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1502880 400 ) N ;
+        + FIXED ( 1437120 400 ) N ;
     - bist_addr[3] + NET bist_addr[3] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1506720 400 ) N ;
+        + FIXED ( 1440960 400 ) N ;
     - bist_addr[4] + NET bist_addr[4] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1510560 400 ) N ;
+        + FIXED ( 1444800 400 ) N ;
     - bist_addr[5] + NET bist_addr[5] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1514400 400 ) N ;
+        + FIXED ( 1448640 400 ) N ;
     - bist_addr[6] + NET bist_addr[6] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1518240 400 ) N ;
+        + FIXED ( 1452480 400 ) N ;
     - bist_addr[7] + NET bist_addr[7] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1522080 400 ) N ;
+        + FIXED ( 1456320 400 ) N ;
     - bist_addr[8] + NET bist_addr[8] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1525920 400 ) N ;
+        + FIXED ( 1460160 400 ) N ;
     - bist_op[0] + NET bist_op[0] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1529760 400 ) N ;
+        + FIXED ( 1464000 400 ) N ;
     - bist_op[1] + NET bist_op[1] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1533600 400 ) N ;
+        + FIXED ( 1467840 400 ) N ;
     - bist_op[2] + NET bist_op[2] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1537440 400 ) N ;
+        + FIXED ( 1471680 400 ) N ;
     - bist_pattern[0] + NET bist_pattern[0] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1541280 400 ) N ;
+        + FIXED ( 1475520 400 ) N ;
     - bist_pattern[1] + NET bist_pattern[1] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1545120 400 ) N ;
+        + FIXED ( 1479360 400 ) N ;
     - bist_compare + NET bist_compare + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1548960 400 ) N ;
+        + FIXED ( 1483200 400 ) N ;
     - bist_fail[0] + NET bist_fail[0] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1552800 400 ) N ;
+        + FIXED ( 1487040 400 ) N ;
     - bist_fail[1] + NET bist_fail[1] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1556640 400 ) N ;
+        + FIXED ( 1490880 400 ) N ;
     - bist_fail[2] + NET bist_fail[2] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1560480 400 ) N ;
+        + FIXED ( 1494720 400 ) N ;
     - core_rst_n + NET core_rst_n + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1579680 400 ) N ;
+        + FIXED ( 1513920 400 ) N ;
     - part_clk_en + NET part_clk_en + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1583520 400 ) N ;
+        + FIXED ( 1517760 400 ) N ;
     - scan_en + NET scan_en + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1587360 400 ) N ;
+        + FIXED ( 1521600 400 ) N ;
     - test_mode + NET test_mode + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1591200 400 ) N ;
+        + FIXED ( 1525440 400 ) N ;
     - scan_in[0] + NET scan_in[0] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1595040 400 ) N ;
+        + FIXED ( 1529280 400 ) N ;
     - scan_in[1] + NET scan_in[1] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1598880 400 ) N ;
+        + FIXED ( 1533120 400 ) N ;
     - scan_in[2] + NET scan_in[2] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1602720 400 ) N ;
+        + FIXED ( 1536960 400 ) N ;
     - scan_in[3] + NET scan_in[3] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1606560 400 ) N ;
+        + FIXED ( 1540800 400 ) N ;
     - scan_out[0] + NET scan_out[0] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1610400 400 ) N ;
+        + FIXED ( 1544640 400 ) N ;
     - scan_out[1] + NET scan_out[1] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1614240 400 ) N ;
+        + FIXED ( 1548480 400 ) N ;
     - scan_out[2] + NET scan_out[2] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1618080 400 ) N ;
+        + FIXED ( 1552320 400 ) N ;
     - scan_out[3] + NET scan_out[3] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1621920 400 ) N ;
+        + FIXED ( 1556160 400 ) N ;
     - core_clk + NET core_clk + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -400 ) ( 150 400 )
-        + FIXED ( 1625760 400 ) N ;
+        + FIXED ( 1560000 400 ) N ;
     - VDD + NET VDD + SPECIAL + DIRECTION INOUT + USE POWER
       + PORT
-        + LAYER TopMetal1 ( -1100 -417910 ) ( 1100 417910 )
-        + FIXED ( 23680 429030 ) N ;
+        + LAYER TopMetal1 ( -1100 -385780 ) ( 1100 385780 )
+        + FIXED ( 23680 396900 ) N ;
     - VSS + NET VSS + SPECIAL + DIRECTION INOUT + USE GROUND
       + PORT
-        + LAYER TopMetal1 ( -1100 -417910 ) ( 1100 417910 )
-        + FIXED ( 61480 429030 ) N ;
+        + LAYER TopMetal1 ( -1100 -385780 ) ( 1100 385780 )
+        + FIXED ( 61480 396900 ) N ;
 END PINS
 SPECIALNETS 2 ;
     - VDD ( * VDD )
-      + ROUTED Metal1 440 + SHAPE FOLLOWPIN ( 10080 15120 ) ( 1680480 15120 )
+      + ROUTED Metal1 440 + SHAPE FOLLOWPIN ( 10080 15120 ) ( 1548960 15120 )
       NEW Metal5 2000 + SHAPE STRIPE ( 10705 30000 ) ( 794000 30000 )
-      NEW TopMetal1 2200 + SHAPE STRIPE ( 23680 11120 ) ( 23680 846940 )
+      NEW TopMetal1 2200 + SHAPE STRIPE ( 23680 11120 ) ( 23680 782680 )
       + USE POWER ;
     - VSS ( * VSS )
-      + ROUTED Metal1 440 + SHAPE FOLLOWPIN ( 10080 52920 ) ( 1680480 52920 )
+      + ROUTED Metal1 440 + SHAPE FOLLOWPIN ( 10080 52920 ) ( 1548960 52920 )
       NEW Metal5 2000 + SHAPE STRIPE ( 10705 67800 ) ( 794000 67800 )
-      NEW TopMetal1 2200 + SHAPE STRIPE ( 61480 11120 ) ( 61480 846940 )
+      NEW TopMetal1 2200 + SHAPE STRIPE ( 61480 11120 ) ( 61480 782680 )
       + USE GROUND ;
 END SPECIALNETS
 NETS 199 ;
