@@ -194,7 +194,8 @@ $(PART_DIR)/place.def: $(PART_DIR)/place.odb
 part-picture: $(PART_PICTURE)
 
 PART_RULES_DEF ?= $(PART_DIR)/place.def
-part-rules: $(PART_RULES_DEF)
+part-rules: $(PART_RULES_DEF) $(PART_DIR)/floorplan.def
 	$(PYTHON) checks/floorplan_rules.py --level corr_part --def $(PART_RULES_DEF) \
+	    --start-def $(PART_DIR)/floorplan.def \
 	    --config $(PART_FLOW)/config.mk --lef $(KIT_TECH_LEF) --lef $(KIT_CELL_LEF) \
 	    $(foreach lef,$(corr_part_MACRO_LEFS),--lef $(lef))
