@@ -8,7 +8,7 @@
 array set opt {
     top "" out "" files "" incdirs "" defines "" sdc "" sdc_dirs ""
     libs "" macro_libs "" lefs "" blackboxes "" dont_use "" keep_cells ""
-    threads 1 effort medium
+    threads 1 effort medium goal balanced
 }
 foreach word $argv {
     set split [string first = $word]
@@ -106,7 +106,7 @@ if {$opt(sdc) ne ""} {
 # Synthesis
 # ----------------------------------------------------------------------------
 file delete -force $opt(out)/stages
-synthesize -effort $opt(effort) -stages $opt(out)/stages
+synthesize -effort $opt(effort) -goal $opt(goal) -stages $opt(out)/stages
 
 # ----------------------------------------------------------------------------
 # Results and reports

@@ -47,6 +47,10 @@ sim_random_start  = --two-state=random:$(1) --two-state-module $(2)
 SYNTH_SCRIPT   := tools/synth.tcl
 SYNTH_THREADS  ?= $(NUM_CORES)
 SYNTH_EFFORT   ?= medium
+# The balanced goal built ripple-carry products that missed 8.695 ns by 1.0 ns
+# in the partition's lanes; the speed goal met it with 0.78 ns to spare for
+# 6% more cell area.
+SYNTH_GOAL     ?= speed
 SYNTH_KEEP     ?= sg13g2_slgcp_1
 
 define synth_rule
@@ -65,7 +69,7 @@ $(1)_SYNTH_ARGS = top=$$($(1)_TOP) \
     "blackboxes=$$(strip $$($(1)_BLACKBOXES))" \
     "dont_use=$(KIT_DONT_USE)" \
     "keep_cells=$(SYNTH_KEEP)" \
-    threads=$(SYNTH_THREADS) effort=$(SYNTH_EFFORT)
+    threads=$(SYNTH_THREADS) effort=$(SYNTH_EFFORT) goal=$(SYNTH_GOAL)
 
 $$($(1)_SYNTH_DIR)/inputs.sha256: FORCE
 	$$(call content_stamp,$$@,$(SYNTH_SCRIPT) $$($(1)_RTL) $$($(1)_SDC) $$(wildcard $$(addsuffix /*.sdc,$$($(1)_SDC_DIRS))) \
