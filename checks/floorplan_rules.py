@@ -436,7 +436,7 @@ PART_PIN_GROUPS = [
     ("BIST", ["bist_en", "bist_addr", "bist_op", "bist_pattern", "bist_compare", "bist_fail"]),
     ("control", ["core_rst_n", "part_clk_en", "scan_en", "test_mode", "scan_in", "scan_out", "core_clk"]),
 ]
-PART_CORE_UM = (1538.88, 771.12)
+PART_CORE_UM = (1573.44, 786.24)
 PART_UTILIZATION = 52.0
 PART_UTILIZATION_TOLERANCE = 1.0
 PART_SCAN_CHAINS = 4

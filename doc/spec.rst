@@ -516,7 +516,7 @@ chain 5 the test clock domain. No chain ends on a synchronizer's first stage.
 6.1 Partition
 -------------
 
-The partition's core is 1,538.88 by 771.12 um (2:1), which is 52% starting
+The partition's core is 1,573.44 by 786.24 um (2:1), which is 52% starting
 utilization of its macros and its measured cells after the scan swap
 (section 9). In its own frame the ports lie on the south edge, in its eastern
 half, on Metal4. The reference SRAM stands at the western end of the south
@@ -595,11 +595,11 @@ power the top may drop 1.0% and the partition 0.6%, which sums to 2.0%.
 The partition's macros take 451,400 um2 (150,100 for the reference SRAM and
 150,650 for each bank). The plan's 16,000 cells at about 17 um2 after scan
 insertion would take about 272,000 um2 and a core of 1.39 mm2 at 52%. The
-first synthesis gives 12,081 cells, and 164,410 um2 once every flop is a scan
-flop, so at 52% the core is 1.187 mm2, or 1,538.88 by 771.12 um on the site
-grid. With the die margin of 10 um the partition is 1,559.04 by 793.80 um.
-Two partitions side by side with a 30 um channel and 60 um margins give a die
-width of about 3,270 um. The spine's SRAMs (two of 416 by 191 um and two
+synthesis gives 13,652 cells, and 192,419 um2 once every flop is a scan flop,
+so at 52% the core is 1.237 mm2, or 1,573.44 by 786.24 um on the site grid.
+With the die margin of 10 um the partition is 1,593.60 by 808.92 um. Two
+partitions side by side with a 30 um channel and 60 um margins give a die
+width of about 3,340 um. The spine's SRAMs (two of 416 by 191 um and two
 of 685 by 220 um) and its logic fit a band of about 520 um, so the first die
 estimate is 3,490 by 2,190 um.
 

@@ -58,10 +58,11 @@ set_output_delay {*}$core_edge -min 0.0       $scan_out
 # analysis.
 if {$constraint_mode eq "flow"} {
     set test_controls [get_ports {scan_en test_mode}]
-    # The flow leaves both free so that the shift paths get hold repair, and
-    # bounds them like asynchronous inputs so that their trees are timed.
-    set_max_delay -ignore_clock_latency 8.695 -from $test_controls
-    set_false_path -hold -from $test_controls
+    # The flow leaves both free so that the shift paths get hold repair. A
+    # zero input delay on the core clock times their buffer trees, because a
+    # maximum delay from an input without an arrival leaves every scan
+    # enable pin unconstrained.
+    set_input_delay {*}$core_edge 0.0 $test_controls
 }
 
 # ----------------------------------------------------------------------------

@@ -27,11 +27,11 @@ export LOAD_ADDITIONAL_FILES  = 0
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# Core of 3,206 sites by 204 rows (1,538.88 x 771.12 um), 52% utilization
+# Core of 3,278 sites by 208 rows (1,573.44 x 786.24 um), 52% utilization
 # of the measured cells and macros at 2:1, with 21 sites and 3 rows of
 # margin on every side.
-export DIE_AREA               = 0 0 1559.04 793.80
-export CORE_AREA              = 10.08 11.34 1548.96 782.46
+export DIE_AREA               = 0 0 1593.60 808.92
+export CORE_AREA              = 10.08 11.34 1583.52 797.58
 export PLACE_SITE             = CoreSite
 
 export FOOTPRINT_TCL          = $(PART_FLOW_DIR)/pins.tcl

@@ -35,8 +35,8 @@ def port_bits():
 def case(first_stage_last=False):
     components = [
         "    - u_reference.u_sram RM_IHPSG13_1P_512x64_c2_bm_bist + FIXED ( 10080 11340 ) FS ;",
-        "    - u_bank0.u_sram RM_IHPSG13_2P_512x32_c2_bm_bist + FIXED ( 10080 559440 ) N ;",
-        "    - u_bank1.u_sram RM_IHPSG13_2P_512x32_c2_bm_bist + FIXED ( 863040 559440 ) N ;",
+        "    - u_bank0.u_sram RM_IHPSG13_2P_512x32_c2_bm_bist + FIXED ( 10080 574560 ) N ;",
+        "    - u_bank1.u_sram RM_IHPSG13_2P_512x32_c2_bm_bist + FIXED ( 897600 574560 ) N ;",
         "    - u_root_gate.u_cell sg13g2_slgcp_1 + PLACED ( 1300320 30240 ) N ;",
         "    - tie_high sg13g2_tiehi + PLACED ( 1300320 34020 ) N ;",
         "    - scan_en_buffer sg13g2_buf_4 + PLACED ( 1300320 37800 ) N ;",
@@ -76,7 +76,7 @@ def case(first_stage_last=False):
         nets[f"scan_out[{chain}]"] = [f"( {buffer} X )", f"( PIN scan_out[{chain}] )"]
 
     pins = []
-    x = 799680
+    x = 816960
     for bits in port_bits():
         for name, direction in bits:
             nets.setdefault(name, [f"( PIN {name} )"])
@@ -89,19 +89,19 @@ def case(first_stage_last=False):
     for supply, use, offset in (("VDD", "POWER", 0), ("VSS", "GROUND", 37800)):
         pins += [f"    - {supply} + NET {supply} + SPECIAL + DIRECTION INOUT + USE {use}",
                  "      + PORT",
-                 "        + LAYER TopMetal1 ( -1100 -385780 ) ( 1100 385780 )",
-                 f"        + FIXED ( {23680 + offset} 396900 ) N ;"]
+                 "        + LAYER TopMetal1 ( -1100 -393340 ) ( 1100 393340 )",
+                 f"        + FIXED ( {23680 + offset} 404460 ) N ;"]
 
     special = []
     for supply, offset in (("VDD", 0), ("VSS", 37800)):
         special += [f"    - {supply} ( * {supply} )",
-                    f"      + ROUTED Metal1 440 + SHAPE FOLLOWPIN ( 10080 {15120 + offset} ) ( 1548960 {15120 + offset} )",
+                    f"      + ROUTED Metal1 440 + SHAPE FOLLOWPIN ( 10080 {15120 + offset} ) ( 1583520 {15120 + offset} )",
                     f"      NEW Metal5 2000 + SHAPE STRIPE ( 10705 {30000 + offset} ) ( 794000 {30000 + offset} )",
-                    f"      NEW TopMetal1 2200 + SHAPE STRIPE ( {23680 + offset} 11120 ) ( {23680 + offset} 782680 )",
+                    f"      NEW TopMetal1 2200 + SHAPE STRIPE ( {23680 + offset} 11120 ) ( {23680 + offset} 797800 )",
                     f"      + USE {'POWER' if supply == 'VDD' else 'GROUND'} ;"]
 
     lines = ["VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', "DESIGN corr_part ;",
-             "UNITS DISTANCE MICRONS 1000 ;", "DIEAREA ( 0 0 ) ( 1559040 793800 ) ;",
+             "UNITS DISTANCE MICRONS 1000 ;", "DIEAREA ( 0 0 ) ( 1593600 808920 ) ;",
              f"COMPONENTS {len(components)} ;", *components, "END COMPONENTS",
              f"PINS {len(pins) // 4} ;", *pins, "END PINS",
              f"SPECIALNETS {len(special) // 5} ;", *special, "END SPECIALNETS",
@@ -122,8 +122,8 @@ def start(text, cells):
 
 def main():
     text = case()
-    # sg13g2_sdfrbpq_1 is 63.5 um2, so 2,600 of them bring the outline to 52%.
-    (HERE / "start_good.def").write_text(start(text, 2600))
+    # sg13g2_sdfrbpq_1 is 63.5 um2, so 3,020 of them bring the outline to 52%.
+    (HERE / "start_good.def").write_text(start(text, 3020))
     (HERE / "start_sparse.def").write_text(start(text, 1000))
     (HERE / "good.def").write_text(text)
     (HERE / "first_stage_last.def").write_text(case(first_stage_last=True))
@@ -132,7 +132,7 @@ def main():
                          "u_reference.u_sram RM_IHPSG13_1P_512x64_c2_bm_bist + FIXED ( 600000 11340 ) FS")
     (HERE / "macro_moved.def").write_text(moved)
 
-    west = text.replace("+ FIXED ( 799680 400 ) N", "+ FIXED ( 120000 400 ) N", 1)
+    west = text.replace("+ FIXED ( 816960 400 ) N", "+ FIXED ( 120000 400 ) N", 1)
     (HERE / "pin_west.def").write_text(west)
 
     (HERE / "unstitched.def").write_text(re.sub(r" \( \S+ SCD \)", "", text))
