@@ -260,7 +260,7 @@ class Rules:
             for pin_name, pin in self.macros[PART]["pins"].items():
                 if pin["use"] in ("POWER", "GROUND"):
                     continue
-                for layer, x0, y0, x1, y1 in pin["rects"]:
+                for _, x0, y0, x1, y1 in pin["rects"]:
                     ax, ay = transform(comp, size, (x0 + x1) / 2.0, (y0 + y1) / 2.0)
                     if abs(ay - facing) > 1.0 or abs(ax - self.centre_x) > reach:
                         stray.append(pin_name)
@@ -348,8 +348,8 @@ class Rules:
             spine = [s for s in upright if s[1] < WIDE_STRAP_UM + 1.0 and min(s[3], s[5]) >= self.spine[0] - 25
                      and max(s[3], s[5]) <= self.spine[1] + 25]
             self.result("grid_spine", len(spine) >= 10, f"{net}: {len(spine)} TopMetal1 straps in the spine")
-            signal_top = [s for s in stripes if s[0] == "TopMetal2"]
-            self.result("grid_layers", all(s[0] in LAYER_ORDER for s in stripes) and bool(signal_top),
+            on_tm2 = [s for s in stripes if s[0] == "TopMetal2"]
+            self.result("grid_layers", all(s[0] in LAYER_ORDER for s in stripes) and bool(on_tm2),
                         f"{net}: supply on {', '.join(sorted({s[0] for s in stripes}))}")
 
     def taps(self):
@@ -393,7 +393,6 @@ class Rules:
                     return None
                 if source[0] == "PIN":
                     return source[1]
-                master = self.design["components"][source[0]]["master"]
                 entry = next((pin for pin, outs in PASS_THROUGH.items() if source[1] in outs), None)
                 if entry is None:
                     return None
@@ -472,7 +471,7 @@ class Rules:
                         if handed else f"scan_out[{index}] not driven by u_part3")
         missing = flops - seen
         self.result("scan_cover", not missing,
-                    f"every scan flop on a chain" if not missing else f"{len(missing)} scan flops on no chain")
+                    "every scan flop on a chain" if not missing else f"{len(missing)} scan flops on no chain")
 
 
 def main():

@@ -71,18 +71,21 @@ TOP_STAGE_ENV     = LIB_FILES="$(KIT_SLOW_LIB) $(corr_top_MACRO_LIBS)" \
 TOP_CHECKS        = flow/common/stage_checks.tcl
 
 TOP_VIEW_INPUTS       := $(TOP_PART_LEF) $(TOP_PART_LIB_SLOW) $(TOP_PART_LIB_FAST)
-TOP_FLOORPLAN_INPUTS  := $(TOP_NETLIST) $(TOP_SDC) $(TOP_VIEW_INPUTS) $(TOP_FLOW)/config.mk \
-    $(TOP_FLOW)/macros.tcl $(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/taps.tcl \
-    flow/common/tracks.tcl flow/common/layers.tcl flow/common/scan_swap.tcl
-TOP_GPL_INPUTS        := $(TOP_DIR)/floorplan.odb $(TOP_FLOW)/config.mk $(TOP_FLOW)/pins.tcl \
+TOP_SDC_FILES         := $(sort $(TOP_SDC) $(wildcard $(dir $(TOP_SDC))*.sdc))
+TOP_FLOORPLAN_INPUTS  := flow/corr_top.mk $(TOP_NETLIST) $(TOP_SDC_FILES) $(TOP_VIEW_INPUTS) $(TOP_FLOW)/config.mk \
+    $(TOP_FLOW)/macros.tcl $(TOP_FLOW)/rows.tcl $(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/taps.tcl \
+    $(TOP_FLOW)/layers.tcl flow/common/tracks.tcl flow/common/scan_swap.tcl
+TOP_GPL_INPUTS        := $(TOP_DIR)/floorplan.odb $(TOP_SDC_FILES) $(TOP_FLOW)/config.mk $(TOP_FLOW)/pins.tcl \
     $(TOP_FLOW)/scan.tcl flow/common/scan_stitch.tcl
-TOP_PLACE_INPUTS      := $(TOP_DIR)/gpl.odb $(TOP_FLOW)/config.mk $(TOP_FLOW)/repair.tcl
+TOP_PLACE_INPUTS      := $(TOP_DIR)/gpl.odb $(TOP_SDC_FILES) $(TOP_FLOW)/config.mk $(TOP_FLOW)/repair.tcl
 
-# $(call top_export,STAGE,ORFS_ODB,ORFS_SDC) keeps a stage's database, its
-# constraints, a DEF and a netlist under $(TOP_DIR).
+# $(call top_export,STAGE,ORFS_ODB) keeps a stage's database, its
+# constraints, a DEF and a netlist under $(TOP_DIR). The scan swap rebuilds
+# every flop, which drops the exceptions bound to them from the constraints
+# that the flow writes back, so each stage reads the project's own file again.
 define top_export
 cp $(TOP_RESULTS)/$(2) $(TOP_DIR)/$(1).odb
-cp $(TOP_RESULTS)/$(3) $(TOP_DIR)/$(1).sdc
+echo "source $(abspath $(TOP_SDC))" > $(TOP_DIR)/$(1).sdc
 STAGE_DB=$(TOP_DIR)/$(1).odb STAGE_DEF=$(TOP_DIR)/$(1).def STAGE_NETLIST=$(TOP_DIR)/$(1).v \
     $(ROUTER) $(TOP_ROUTER_FLAGS) flow/common/export_stage.tcl > $(TOP_DIR)/logs/$(1)_export.log 2>&1 \
     || { tail -n 20 $(TOP_DIR)/logs/$(1)_export.log; exit 1; }
@@ -110,7 +113,7 @@ $(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.sha256
 	@$(TOP_ORFS) do-1_synth do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell \
 	    do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc > $(TOP_DIR)/logs/floorplan.log 2>&1 \
 	    || { tail -n 40 $(TOP_DIR)/logs/floorplan.log; echo "floorplan failed"; exit 1; }
-	@$(call top_export,floorplan,2_floorplan.odb,2_floorplan.sdc)
+	@$(call top_export,floorplan,2_floorplan.odb)
 	@$(call top_check,floorplan,macros supply area)
 
 $(TOP_DIR)/gpl.sha256: FORCE $(TOP_DIR)/floorplan.odb
@@ -123,7 +126,7 @@ $(TOP_DIR)/gpl.odb: $(TOP_DIR)/gpl.sha256
 	@$(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp \
 	    > $(TOP_DIR)/logs/gpl.log 2>&1 \
 	    || { tail -n 40 $(TOP_DIR)/logs/gpl.log; echo "global placement failed"; exit 1; }
-	@$(call top_export,gpl,3_3_place_gp.odb,2_floorplan.sdc)
+	@$(call top_export,gpl,3_3_place_gp.odb)
 	@$(call top_check,gpl,constraints macros supply scan timing area)
 
 $(TOP_DIR)/place.sha256: FORCE $(TOP_DIR)/gpl.odb
@@ -136,7 +139,7 @@ $(TOP_DIR)/place.odb: $(TOP_DIR)/place.sha256
 	@$(TOP_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc \
 	    > $(TOP_DIR)/logs/place.log 2>&1 \
 	    || { tail -n 40 $(TOP_DIR)/logs/place.log; echo "detailed placement failed"; exit 1; }
-	@$(call top_export,place,3_place.odb,3_place.sdc)
+	@$(call top_export,place,3_place.odb)
 	@$(call top_check,place,constraints macros supply scan timing area placement wns)
 
 .PHONY: top-floorplan top-gpl top-place
@@ -156,7 +159,7 @@ TOP_LEFS     = $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(corr_top_MACRO_LEFS)
 
 $(TOP_PICTURE): $(TOP_DIR)/place.def $(TOP_FLOW)/picture.tcl
 	@mkdir -p $(dir $@)
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_DIR)/place.def PICTURE_PNG=$@ PICTURE_WIDTH=1100 \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_DIR)/place.def PICTURE_PNG=$@ PICTURE_WIDTH=1000 \
 	    PICTURE_LEFS="$(TOP_LEFS)" \
 	    $(OPENROAD) -no_init -no_splash -exit $(TOP_FLOW)/picture.tcl > $(TOP_DIR)/logs/picture.log 2>&1 \
 	    || { tail -n 20 $(TOP_DIR)/logs/picture.log; exit 1; }

@@ -117,4 +117,8 @@ if {$constraint_mode eq "flow"} {
     # maximum delay from an input without an arrival leaves every scan
     # enable pin unconstrained.
     set_input_delay {*}$core_edge 0.0 $test_controls
+    # The tester drives both at 25 MHz with every clock in step, so against the
+    # sample and test clocks the flow would only see false crossings with a
+    # 15 ps window. The shift mode times those pins against their own clocks.
+    set_false_path -from $test_controls -to [get_clocks {sample_clk tap_tck}]
 }

@@ -27,7 +27,7 @@ export ADDITIONAL_LEFS       = $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/lef/$(na
 export ADDITIONAL_GDS        = $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/gds/$(name).gds)
 export LOAD_ADDITIONAL_FILES = 0
 
-# Timing: both corners, macros' views in each
+# Both corners, macros included
 export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                         $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/lib/$(name)_slow_1p08V_125C.lib) \
@@ -44,11 +44,14 @@ export LIB_FILES      = $(SLOW_LIB_FILES)
 # central channel between 60 um margins, and the spine between the two rows.
 # The core is rounded up to whole sites and rows (0.48 x 3.78 um), and the die
 # adds one row on the north and south edges, so that the rails' vias at
-# the core's edges stay inside it.
+# the core's edges stay inside it. The spine holds the stacked FFT banks
+# (2 x 219.77 um), 140 um between their pin rows and a 40 um strip on each
+# side for the partitions' ports; narrower strips and channels overflowed at
+# global routing.
 TOP_MARGIN      = 60
 TOP_CHANNEL     = 30
-TOP_SPINE       = 540
-TOP_PORT_STRIP  = 10
+TOP_SPINE       = 660
+TOP_PORT_STRIP  = 40
 TOP_EDGE        = 3.78
 PART_SIZE      := $(shell awk '$$1 == "SIZE" { print $$2, $$4; exit }' $(PART_LEF) 2>/dev/null)
 PART_WIDTH      = $(word 1,$(PART_SIZE))
@@ -65,13 +68,14 @@ export CORE_AREA = 0 $(TOP_EDGE) $(TOP_CORE_WIDTH) $(TOP_CORE_TOP)
 export TOP_MARGIN TOP_CHANNEL TOP_PORT_STRIP
 
 export MAKE_TRACKS          = $(FLOW_COMMON)/tracks.tcl
-export FASTROUTE_TCL        = $(FLOW_COMMON)/layers.tcl
+export FASTROUTE_TCL        = $(TOP_FLOW_DIR)/layers.tcl
 export MACRO_PLACEMENT_TCL  = $(TOP_FLOW_DIR)/macros.tcl
+export TAPCELL_TCL          = $(TOP_FLOW_DIR)/rows.tcl
 export PDN_TCL              = $(TOP_FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL         = $(TOP_FLOW_DIR)/taps.tcl
 
-# Keep-outs around the macros are drawn by macros.tcl, small on the SRAMs'
-# pin edges so that the read-data registers sit beside the pins.
+# The keep-outs around the macros come from macros.tcl. They are only 5 um
+# around the SRAMs, so that the read-data registers sit beside the pins.
 export MACRO_PLACE_HALO     = 0 0
 
 # ----------------------------------------------------------------------------

@@ -13,10 +13,9 @@ set centre_x    [expr {$die_width / 2.0}]
 set margin  $::env(TOP_MARGIN)
 set channel $::env(TOP_CHANNEL)
 
-# Metal4 pins of the partitions and the SRAMs' Metal2 pins sit on 0.48 um
-# columns, and rows are 3.78 um high.
+# The partitions' Metal4 pins and the SRAMs' Metal2 pins sit on 0.48 um
+# columns, so every macro keeps its pins on the top's tracks.
 set column 0.48
-set row    3.78
 
 proc ::snap {value step} {
     return [expr {round($value / $step) * $step}]
@@ -44,7 +43,7 @@ proc ::fix_macro {inst x y orient} {
     puts [format "macro %-40s %-7s at %9.3f %9.3f" [$inst getName] $orient $x $y]
 }
 
-# Keep-out around a macro, for pin access and the wrappers' registers.
+# Placement keep-out around a macro
 proc ::halo {inst distance} {
     set box   [$inst getBBox]
     set block [ord::get_db_block]
@@ -93,23 +92,6 @@ foreach inst $partitions {
 set spine_bottom [expr {$south_y + $part_height}]
 set spine_top    $north_y
 
-# The central channels and the margins beside the partitions carry the packet
-# ports, the clock and the grid. Logic placed there crosses into the spine
-# through a few gcells and overflows them, so global placement keeps out of
-# them (soft blockages), while buffers can still be legalized there.
-proc ::soft_blockage {x0 y0 x1 y1} {
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
-        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
-    $blockage setSoft
-}
-set channel_west [expr {$west_x + $part_width}]
-foreach {y0 y1} [list $core_bottom $spine_bottom $spine_top $core_top] {
-    soft_blockage $channel_west $y0 $east_x $y1
-    soft_blockage 0.0 $y0 $west_x $y1
-    soft_blockage [expr {$east_x + $part_width}] $y0 $die_width $y1
-}
 set east_margin  [expr {$die_width - $east_x - $part_width}]
 set gap          [expr {$east_x - $west_x - $part_width}]
 puts [format "spine %.2f to %.2f um, channel %.2f um, margins %.2f and %.2f um" \
@@ -152,4 +134,62 @@ place_pair $captures $capture_x $spine_bottom $spine_top $port_strip
 
 foreach inst [concat $banks $captures] {
     halo $inst 5.0
+}
+
+# ----------------------------------------------------------------------------
+# Read-data registers beside the SRAM pins
+# ----------------------------------------------------------------------------
+# The SRAM read path keeps about 0.9 ns of the period, and the placer pulls
+# these flops towards their loads, so the flops that take an SRAM's DOUT pins
+# are held in a band of four rows along its pin edge.
+proc ::read_registers {sram} {
+    set flops {}
+    foreach iterm [$sram getITerms] {
+        if {![string match *_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set nets [list [$iterm getNet]]
+        while {[llength $nets] > 0} {
+            set nets [lassign $nets net]
+            foreach load [$net getITerms] {
+                set inst [$load getInst]
+                if {$inst eq $sram || [$load isOutputSignal]} {
+                    continue
+                }
+                set master [[$inst getMaster] getName]
+                if {[[$inst getMaster] isSequential]} {
+                    lappend flops $inst
+                } elseif {[string match sg13g2_buf* $master]} {
+                    lappend nets [[$inst findITerm X] getNet]
+                }
+            }
+        }
+    }
+    return [lsort -unique $flops]
+}
+
+set band_depth [expr {4 * 3.78}]
+set band_gap   5.0
+foreach sram [concat $banks $captures] {
+    set flops [read_registers $sram]
+    if {[llength $flops] == 0} {
+        error "macros.tcl: no read-data register found for [$sram getName]"
+    }
+    set box [$sram getBBox]
+    set depth [expr {round($band_depth * $dbu)}]
+    set gap   [expr {round($band_gap * $dbu)}]
+    if {[$sram getOrient] eq "R0"} {
+        set y0 [expr {[$box yMin] - $gap - $depth}]
+        set y1 [expr {[$box yMin] - $gap}]
+    } else {
+        set y0 [expr {[$box yMax] + $gap}]
+        set y1 [expr {[$box yMax] + $gap + $depth}]
+    }
+    set region [odb::dbRegion_create $block "read_band_[regsub -all {[^A-Za-z0-9]} [$sram getName] _]"]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [$box xMin] $y0 [$box xMax] $y1
+    foreach flop $flops {
+        $region addInst $flop
+    }
+    puts "macro [$sram getName]: [llength $flops] read-data registers held beside its pins"
 }

@@ -62,7 +62,9 @@ add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 # which leaves them in the spine only. Margins and central channels carry
 # wide pairs over the full height, because that is the only north-south metal
 # of the top's own where the partitions stand. A stripe's offset is the centre
-# line of its first strap.
+# line of its first strap. Straps keep 4 um from the partitions, since the grid
+# drops any strap that comes within 3 um of one, and a pair must end half a
+# strap inside the core, which limits the margin straps to 20 um.
 set spine_width   10.0
 set spine_pitch   60.0
 set margin_width  20.0
