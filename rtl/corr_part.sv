@@ -382,8 +382,10 @@ module corr_part #(
   // ==========================================================================
   // A beat taken by the control register at edge 2 writes its pair at edge 9.
   // The case inequality lets the first six edges pass, where $past is unknown.
+  // It samples on the free clock, which runs through a reset while the root
+  // gate is shut, so no beat from before a reset is carried past it.
   beat_write_latency : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge core_clk) disable iff (!rst_n)
     $past(control_valid, 6) !== 1'b1 || (write_enable == $past(banks_of(control_addr), 6) && write_addr == $past(control_word, 6))
   );
 

@@ -652,23 +652,23 @@ module fft #(
     return WORD_BITS'({odd_bin, even_bin} >> (32 * half));
   endfunction
 
-  assert property (@(posedge clk)
+  assert property (@(posedge clk) disable iff (!rst_n)
     $past(bank_read_enable && issue.beat, 2) |-> bc_valid && bc_addr == expected_address($past(issue.address0, 2),
                                                                                          $past(issue_half, 2)));
 
-  assert property (@(posedge clk)
+  assert property (@(posedge clk) disable iff (!rst_n)
     $past(bank_read_enable && issue.beat, 3) |-> bc_data == expected_beat($past(bank_read_data0),
                                                                           $past(bank_read_data1),
                                                                           $past(issue.address0, 3),
                                                                           $past(issue_half, 3)));
 
-  assert property (@(posedge clk)
+  assert property (@(posedge clk) disable iff (!rst_n)
     bc_valid |-> $past(bank_read_enable && issue.beat, 2));
 
-  assert property (@(posedge clk)
+  assert property (@(posedge clk) disable iff (!rst_n)
     ref_wr_valid |-> !$past(ref_wr_valid) && !$past(ref_wr_valid, 2) && !$past(ref_wr_valid, 3));
 
-  assert property (@(posedge clk)
+  assert property (@(posedge clk) disable iff (!rst_n)
     start_forward || start_inverse || start_broadcast || start_readback || ref_wr_valid |-> !busy);
 
 endmodule
