@@ -15,7 +15,7 @@ in it. Each finding below is a concrete case worked through the plan, with
 its severity, the change it caused (or the reason for none) and the bench
 run, planted fault or sign-off run that covers it. Bench runs are named by
 their ``+test`` argument. A second pass over the plan added the findings
-S1 to S3.
+S1 to S3, and the first bench runs on the RTL added S4.
 
 2 Findings
 ==========
@@ -161,3 +161,14 @@ The findings of the second pass are listed below.
        5.1 ns latency (specification, section 7).
      - Top constraints in every mode, and the clock tree's port-register
        latency once the tree is built
+   * - S4
+     - A reference load to candidate 1 ends between two repetitions of an
+       epoch with mask 0x5. The broadcast of the next repetition starts
+       while candidate 1's enable is still held after the load, so its
+       partition takes the shared beats into its own partial banks.
+     - moderate
+     - A broadcast starts only once the enable of every partition outside
+       the mask is low (interface, section 1.2), and an assertion in the
+       sequencer checks it.
+     - ``refload``, with the partition's latency assertion sampling on the
+       free clock

@@ -290,6 +290,9 @@ The top raises a partition's ``part_clk_en`` at least four cycles before the
 first beat of a broadcast, reference load or readback for that partition,
 holds it until 12 cycles after the last beat, and holds it high while
 ``bist_en`` is set. A partition whose enable is low ignores every other port.
+The broadcast bus is shared, so a broadcast starts only once the enable of
+every partition outside the epoch's mask is low, which can delay it by up to
+15 cycles after a reference load.
 
 2 Packets
 =========

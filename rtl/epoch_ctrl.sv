@@ -262,7 +262,7 @@ module epoch_ctrl (
           end
           if (aborted) begin
             state <= RESULT;
-          end else if (wait_count == WAKE_CYCLES && !load_pending && command_ok) begin
+          end else if (wait_count == WAKE_CYCLES && !load_pending && command_ok && outside_asleep) begin
             start_broadcast <= 1'b1;
             broadcast_first <= broadcasts_done == 7'd0;
             guard           <= 2'd3;
@@ -438,6 +438,13 @@ module epoch_ctrl (
   assign peak_request  = state inside {READBACK_WAKE, READBACK, INVERSE_ISSUE, INVERSE};
   assign servo_request = state inside {SERVO_WAKE, SERVO} || clear_pending;
 
+  // The broadcast bus is shared, so a partition outside the mask that is
+  // still awake after a reference load would take the beats into its own
+  // partial banks. The broadcast waits until its enable has dropped.
+  logic outside_asleep;
+
+  assign outside_asleep = (part_clk_en & ~mask) == 4'b0000;
+
   always_comb begin
     if (state inside {BROADCAST_WAKE, BROADCAST}) begin
       epoch_partitions = mask;
@@ -491,6 +498,9 @@ module epoch_ctrl (
 
   assert property (@(posedge clk) disable iff (!rst_n)
     start_broadcast |-> (part_clk_en & mask) == mask);
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    start_broadcast |-> (part_clk_en & ~mask) == 4'b0000);
 
   assert property (@(posedge clk) disable iff (!rst_n)
     start_readback |-> part_clk_en[candidate]);
