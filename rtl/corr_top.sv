@@ -508,14 +508,14 @@ module corr_top #(
   // ==========================================================================
   // Partitions
   // ==========================================================================
+  // The partition is hardened once with its own BINS_PER_CYCLE, so it is
+  // placed without a parameter override, and the top's value must equal it.
   logic [3:0] scan_chain [5];
 
   assign scan_chain[0] = scan_in[3:0];
   assign scan_out      = {2'b00, scan_chain[4]};
 
-  corr_part #(
-    .BINS_PER_CYCLE (BINS_PER_CYCLE)
-  ) u_part0 (
+  corr_part u_part0 (
     .core_clk     (core_clk),
     .core_rst_n   (part_rst_n[0]),
     .part_clk_en  (part_clk_en[0]),
@@ -541,9 +541,7 @@ module corr_top #(
     .scan_out     (scan_chain[1])
   );
 
-  corr_part #(
-    .BINS_PER_CYCLE (BINS_PER_CYCLE)
-  ) u_part1 (
+  corr_part u_part1 (
     .core_clk     (core_clk),
     .core_rst_n   (part_rst_n[1]),
     .part_clk_en  (part_clk_en[1]),
@@ -569,9 +567,7 @@ module corr_top #(
     .scan_out     (scan_chain[2])
   );
 
-  corr_part #(
-    .BINS_PER_CYCLE (BINS_PER_CYCLE)
-  ) u_part2 (
+  corr_part u_part2 (
     .core_clk     (core_clk),
     .core_rst_n   (part_rst_n[2]),
     .part_clk_en  (part_clk_en[2]),
@@ -597,9 +593,7 @@ module corr_top #(
     .scan_out     (scan_chain[3])
   );
 
-  corr_part #(
-    .BINS_PER_CYCLE (BINS_PER_CYCLE)
-  ) u_part3 (
+  corr_part u_part3 (
     .core_clk     (core_clk),
     .core_rst_n   (part_rst_n[3]),
     .part_clk_en  (part_clk_en[3]),
