@@ -22,6 +22,9 @@ ROUTER_FLAGS  = -no_init -no_splash -threads $(NUM_CORES) -exit
 # The stock layout flow runs on the router through OPENROAD_EXE.
 export OPENROAD_EXE := $(shell command -v $(LAYPNR))
 
+# The router's tree builder takes a bound on skew, which OpenROAD's lacks.
+ROUTER_CTS_SKEW_OPTION = -max_skew
+
 # ----------------------------------------------------------------------------
 # Simulator
 # ----------------------------------------------------------------------------
@@ -126,5 +129,18 @@ $$($(1)_EQ_PASS): $$($(1)_EQ_DIR)/inputs.sha256
 	    tail -n 5 eqcheck.log
 	@touch $$@
 endef
+
+# ----------------------------------------------------------------------------
+# Own sign-off checks
+# ----------------------------------------------------------------------------
+# flow/signoff.mk runs the project's own checks with these commands. The
+# gate-level builds take Verilator's options, and the RTL simulation runs in
+# four states.
+CHECK_CORES      ?= 3
+CHECK_TIMER       = $(LAYPNR) -no_init -no_splash -threads $(CHECK_CORES) -exit
+CHECK_GATE_SIM    = $(POPPY) verilate -j $(CHECK_CORES)
+CHECK_RTL_SIM     = $(POPPY) sim $(SIM_GATE_FLAGS)
+CHECK_RTL_FILES   = $(SIM_FILES_FLAG)
+CHECK_RTL_TOP     = $(SIM_TOP_FLAG)
 
 endif
