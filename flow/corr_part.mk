@@ -43,10 +43,12 @@ PART_ORFS       = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                   WORK_HOME=$(abspath $(PART_WORK)) \
                   PART_NETLIST=$(abspath $(PART_NETLIST)) \
                   PART_SDC=$(abspath $(PART_SDC)) \
+                  CTS_SKEW_OPTION=$(ROUTER_CTS_SKEW_OPTION) \
                   NUM_CORES=$(NUM_CORES)
 PART_STAGE_ENV  = LIB_FILES="$(KIT_SLOW_LIB) $(corr_part_MACRO_LIBS)" \
                   PLATFORM_DIR=$(KIT_PLATFORM) \
-                  SCAN_ENABLE_PORT=scan_en
+                  SCAN_ENABLE_PORT=scan_en \
+                  STAGE_DRC_REPORT=$(PART_WORK)/reports/ihp-sg13g2/corr_part/base/5_route_drc.rpt
 PART_CHECKS     = flow/common/stage_checks.tcl
 
 PART_FLOORPLAN_INPUTS := $(PART_NETLIST) $(PART_SDC) $(wildcard constraints/corr_part/*.sdc) $(PART_FLOW)/config.mk \
@@ -76,7 +78,7 @@ STAGE=$(1) STAGE_DB=$(PART_DIR)/$(3).odb STAGE_SDC=$(PART_DIR)/$(3).sdc \
     $(if $(filter $(1),$(3)),rm -f $(PART_DIR)/$(3).odb;) echo "$(1) checks failed"; exit 1; }
 $(PYTHON) flow/common/scan_log.py $(PART_DIR)/logs/$(1)_checks.log \
     || { $(if $(filter $(1),$(3)),rm -f $(PART_DIR)/$(3).odb;) exit 1; }
-grep -E '^(check|wns|tns|area|util)' $(PART_DIR)/reports/$(1).rpt
+grep -E '^(check|wns|tns|area|util|latency|skew)' $(PART_DIR)/reports/$(1).rpt
 endef
 
 $(PART_DIR)/floorplan.sha256: FORCE $(PART_NETLIST)
@@ -137,6 +139,79 @@ $(PART_DIR)/floorplan.def: $(PART_DIR)/floorplan.odb
 $(PART_DIR)/gpl.def $(PART_DIR)/gpl.v: $(PART_DIR)/gpl.odb
 
 # ----------------------------------------------------------------------------
+# Clock tree, routing and GDS
+# ----------------------------------------------------------------------------
+PART_SDC_FILES    := $(sort $(PART_SDC) $(wildcard constraints/corr_part/*.sdc))
+PART_CTS_INPUTS   := $(PART_DIR)/place.odb $(PART_FLOW)/config.mk $(PART_FLOW)/post_cts.tcl $(PART_SDC_FILES)
+PART_GRT_INPUTS   := $(PART_DIR)/cts.odb $(PART_FLOW)/config.mk $(PART_FLOW)/port_diodes.tcl flow/common/layers.tcl
+PART_ROUTE_INPUTS := $(PART_DIR)/grt.odb $(PART_FLOW)/config.mk
+PART_GDS          := $(PART_DIR)/corr_part.gds
+PART_ROUTE_CHECKS := constraints macros supply scan timing area placement clock routing
+
+$(PART_DIR)/cts.sha256: FORCE $(PART_DIR)/place.odb
+	$(call content_stamp,$@,$(PART_CTS_INPUTS),$(NUM_CORES))
+
+$(PART_DIR)/cts.odb: $(PART_DIR)/cts.sha256
+	@echo "clock tree: corr_part"
+	@mkdir -p $(PART_RESULTS) && cp $(PART_DIR)/place.odb $(PART_RESULTS)/3_place.odb
+	@cp $(PART_DIR)/place.sdc $(PART_RESULTS)/3_place.sdc
+	@$(PART_ORFS) do-4_1_cts do-4_cts > $(PART_DIR)/logs/cts.log 2>&1 \
+	    || { tail -n 40 $(PART_DIR)/logs/cts.log; echo "clock tree failed"; exit 1; }
+	@$(call part_export,cts,4_cts.odb,4_cts.sdc)
+	@$(call part_check,cts,constraints macros supply scan timing area placement clock,cts)
+
+$(PART_DIR)/grt.sha256: FORCE $(PART_DIR)/cts.odb
+	$(call content_stamp,$@,$(PART_GRT_INPUTS),$(NUM_CORES))
+
+$(PART_DIR)/grt.odb: $(PART_DIR)/grt.sha256
+	@echo "global route: corr_part"
+	@mkdir -p $(PART_RESULTS) && cp $(PART_DIR)/cts.odb $(PART_RESULTS)/4_cts.odb
+	@cp $(PART_DIR)/cts.sdc $(PART_RESULTS)/4_cts.sdc
+	@$(PART_ORFS) do-5_1_grt > $(PART_DIR)/logs/grt.log 2>&1 \
+	    || { tail -n 40 $(PART_DIR)/logs/grt.log; echo "global route failed"; exit 1; }
+	@grep -h -E 'Final number of vias|Total wirelength' $(PART_WORK)/logs/ihp-sg13g2/corr_part/base/5_1_grt.log | tail -n 2
+	@$(call part_export,grt,5_1_grt.odb,5_1_grt.sdc)
+	@$(call part_check,grt,constraints macros supply scan timing area placement clock,grt)
+
+# Detailed routing, fill and the final database. The final DEF and netlist
+# are written by the router from its own database, with the parasitics
+# extracted at the end.
+$(PART_DIR)/route.sha256: FORCE $(PART_DIR)/grt.odb
+	$(call content_stamp,$@,$(PART_ROUTE_INPUTS),$(NUM_CORES))
+
+$(PART_DIR)/route.odb: $(PART_DIR)/route.sha256
+	@echo "detailed route: corr_part"
+	@mkdir -p $(PART_RESULTS) && cp $(PART_DIR)/grt.odb $(PART_RESULTS)/5_1_grt.odb
+	@cp $(PART_DIR)/grt.sdc $(PART_RESULTS)/5_1_grt.sdc
+	@$(PART_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
+	    do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report > $(PART_DIR)/logs/route.log 2>&1 \
+	    || { tail -n 40 $(PART_DIR)/logs/route.log; echo "detailed route failed"; exit 1; }
+	@cp $(PART_RESULTS)/6_final.odb $(PART_DIR)/route.odb
+	@cp $(PART_RESULTS)/6_final.sdc $(PART_DIR)/route.sdc
+	@cp $(PART_RESULTS)/6_final.def $(PART_DIR)/route.def
+	@cp $(PART_RESULTS)/6_final.v $(PART_DIR)/route.v
+	@cp $(PART_RESULTS)/6_final.spef $(PART_DIR)/route.spef
+	@$(call part_check,route,$(PART_ROUTE_CHECKS),route)
+
+$(PART_DIR)/route.def $(PART_DIR)/route.v $(PART_DIR)/route.spef: $(PART_DIR)/route.odb
+
+# The stock merge writes port shapes on the pin purpose alone, and the kit's
+# deck counts only drawn metal, so pin_shapes.py copies them onto drawing.
+$(PART_GDS): $(PART_DIR)/route.odb flow/common/pin_shapes.py
+	@echo "gds: corr_part"
+	@$(PART_ORFS) do-gds > $(PART_DIR)/logs/gds.log 2>&1 \
+	    || { tail -n 40 $(PART_DIR)/logs/gds.log; echo "gds merge failed"; exit 1; }
+	@$(or $(PYTHON_EXE),$(PYTHON)) flow/common/pin_shapes.py $(PART_RESULTS)/6_final.gds $@ \
+	    > $(PART_DIR)/logs/pin_shapes.log 2>&1 || { cat $(PART_DIR)/logs/pin_shapes.log; rm -f $@; exit 1; }
+	@cat $(PART_DIR)/logs/pin_shapes.log
+
+.PHONY: part-cts part-grt part-route part-gds
+part-cts: $(PART_DIR)/cts.odb
+part-grt: $(PART_DIR)/grt.odb
+part-route: $(PART_DIR)/route.odb
+part-gds: $(PART_GDS)
+
+# ----------------------------------------------------------------------------
 # Equivalence of the stitched netlist
 # ----------------------------------------------------------------------------
 # The proof covers the functional mode. With test_mode free, the reset
@@ -150,26 +225,36 @@ part-equivalence: $(corr_part_gpl_EQ_PASS)
 # ----------------------------------------------------------------------------
 # Timing views and abstract for the top
 # ----------------------------------------------------------------------------
+# Each corner's Liberty view is written in a session of its own, from the
+# routed database and its extracted parasitics at that corner's RC. The
+# netlist and constraints of the routed block go beside them.
 PART_VIEWS        := $(PART_DIR)/views
-PART_VIEW_SOURCE  ?= place
+PART_VIEW_SOURCE  ?= route
 PART_VIEW_CORNERS := slow typ fast
 PART_VIEW_LIBS_slow := $(KIT_SLOW_LIB) $(foreach m,$(PART_SRAMS),$(call sram_lib,$(m),$(SRAM_SLOW)))
 PART_VIEW_LIBS_typ  := $(KIT_TYP_LIB)  $(foreach m,$(PART_SRAMS),$(call sram_lib,$(m),$(SRAM_TYP)))
 PART_VIEW_LIBS_fast := $(KIT_FAST_LIB) $(foreach m,$(PART_SRAMS),$(call sram_lib,$(m),$(SRAM_FAST)))
+PART_VIEW_RC_slow   := 1.12
+PART_VIEW_RC_typ    := 1
+PART_VIEW_RC_fast   := 0.88
+PART_VIEW_SPEF      := $(if $(filter route,$(PART_VIEW_SOURCE)),$(PART_DIR)/route.spef)
 
-$(PART_VIEWS)/corr_part.lef: $(PART_DIR)/$(PART_VIEW_SOURCE).odb flow/common/write_views.tcl
+$(PART_VIEWS)/corr_part.lef: $(PART_DIR)/$(PART_VIEW_SOURCE).odb $(PART_VIEW_SPEF) flow/common/write_views.tcl
 	@mkdir -p $(PART_VIEWS) $(PART_DIR)/logs
 	@for corner in $(PART_VIEW_CORNERS); do \
 	    case $$corner in \
-	        slow) libs="$(PART_VIEW_LIBS_slow)";; \
-	        typ)  libs="$(PART_VIEW_LIBS_typ)";; \
-	        fast) libs="$(PART_VIEW_LIBS_fast)";; \
+	        slow) libs="$(PART_VIEW_LIBS_slow)"; rc=$(PART_VIEW_RC_slow);; \
+	        typ)  libs="$(PART_VIEW_LIBS_typ)";  rc=$(PART_VIEW_RC_typ);; \
+	        fast) libs="$(PART_VIEW_LIBS_fast)"; rc=$(PART_VIEW_RC_fast);; \
 	    esac; \
 	    VIEW_DB=$(PART_DIR)/$(PART_VIEW_SOURCE).odb VIEW_SDC=$(PART_DIR)/$(PART_VIEW_SOURCE).sdc \
+	    VIEW_SPEF=$(PART_VIEW_SPEF) VIEW_CAP_SCALE=$$rc \
 	    VIEW_CORNER=$$corner VIEW_LIBS="$$libs" VIEW_DIR=$(PART_VIEWS) PLATFORM_DIR=$(KIT_PLATFORM) \
 	        $(ROUTER) $(ROUTER_FLAGS) flow/common/write_views.tcl > $(PART_DIR)/logs/views_$$corner.log 2>&1 \
 	        || { tail -n 20 $(PART_DIR)/logs/views_$$corner.log; echo "$$corner view failed"; exit 1; }; \
 	done
+	@cp $(PART_DIR)/$(PART_VIEW_SOURCE).v $(PART_VIEWS)/corr_part.v
+	@cp $(PART_DIR)/$(PART_VIEW_SOURCE).sdc $(PART_VIEWS)/corr_part.sdc
 	@ls -l $(PART_VIEWS)
 
 .PHONY: part-views
@@ -190,8 +275,18 @@ $(PART_PICTURE): $(PART_DIR)/place.def flow/common/picture.tcl
 
 $(PART_DIR)/place.def: $(PART_DIR)/place.odb
 
+PART_ROUTED_PICTURE := doc/images/corr_part_routed.png
+
+$(PART_ROUTED_PICTURE): $(PART_DIR)/route.def flow/common/picture.tcl
+	@mkdir -p $(dir $@)
+	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PART_DIR)/route.def PICTURE_PNG=$@ PICTURE_NETS=1 PICTURE_RESOLUTION=2.5 \
+	    PICTURE_LEFS="$(KIT_TECH_LEF) $(KIT_CELL_LEF) $(corr_part_MACRO_LEFS)" \
+	    $(OPENROAD) -no_init -no_splash -exit flow/common/picture.tcl > $(PART_DIR)/logs/picture_routed.log 2>&1 \
+	    || { tail -n 20 $(PART_DIR)/logs/picture_routed.log; exit 1; }
+	@test $$(stat -c %s $@) -lt 307200 || { echo "$@ is over 300 KB"; rm -f $@; exit 1; }
+
 .PHONY: part-picture part-rules
-part-picture: $(PART_PICTURE)
+part-picture: $(PART_PICTURE) $(PART_ROUTED_PICTURE)
 
 PART_RULES_DEF ?= $(PART_DIR)/place.def
 part-rules: $(PART_RULES_DEF) $(PART_DIR)/floorplan.def

@@ -26,6 +26,24 @@ proc stage_wants {check} {
     return [expr {$check in $::stage_checks}]
 }
 
+# A routed stage is timed on extracted parasitics, read back through a SPEF
+# because the extraction alone does not annotate the timer. Others use
+# placement estimates.
+proc stage_parasitics {} {
+    if {[info exists ::stage_parasitics_done]} {
+        return
+    }
+    set ::stage_parasitics_done 1
+    if {[stage_wants routing]} {
+        set spef [file rootname $::stage_report].spef
+        extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+        write_spef $spef
+        read_spef $spef
+    } else {
+        estimate_parasitics -placement
+    }
+}
+
 proc stage_read_lines {path} {
     if {![file exists $path]} {
         return {}
@@ -232,10 +250,69 @@ if {[stage_wants placement]} {
 }
 
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# Latency runs from the clock port to every register and SRAM clock pin, late
+# derate included, and is held to the level's share of the insertion budget.
+if {[stage_wants clock]} {
+    set latency_limit [expr {[info exists ::env(STAGE_LATENCY_LIMIT)] ? $::env(STAGE_LATENCY_LIMIT) : 2.4}]
+    set tree_nets 0
+    set crowded {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        incr tree_nets
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                incr loads
+            }
+        }
+        if {$loads > 8} {
+            lappend crowded "[$net getName] ($loads)"
+        }
+    }
+    if {$tree_nets == 0} {
+        stage_fail clock "no clock tree nets"
+    } elseif {[llength $crowded] > 0} {
+        stage_fail clock "[llength $crowded] clock nets drive over 8 pins, such as [lrange $crowded 0 4]"
+    } else {
+        stage_pass clock "$tree_nets clock nets, none drives over 8 pins"
+    }
+
+    stage_parasitics
+    set path [file rootname $::stage_report]_latency.rpt
+    report_clock_latency -digits 3 > $path
+    set found 0
+    foreach line [stage_read_lines $path] {
+        if {[regexp {^\s*(-?[\d.]+)\s+(-?[\d.]+)\s+latency\s*$} $line -> early late]} {
+            set found 1
+            stage_note [format "latency %.3f to %.3f ns" $early $late]
+            if {$late > $latency_limit} {
+                stage_fail clock [format "insertion delay %.3f ns is over %.2f ns" $late $latency_limit]
+            } else {
+                stage_pass clock [format "insertion delay %.3f ns within %.2f ns" $late $latency_limit]
+            }
+            break
+        }
+    }
+    foreach line [stage_read_lines $path] {
+        if {[regexp {^\s*(-?[\d.]+)\s+skew\s*$} $line -> skew]} {
+            stage_note [format "skew %.3f ns" $skew]
+            break
+        }
+    }
+    if {!$found} {
+        stage_fail clock "report_clock_latency gave no latency (see [file tail $path])"
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Timing
 # ----------------------------------------------------------------------------
 if {[stage_wants timing] || [stage_wants wns]} {
-    estimate_parasitics -placement
+    stage_parasitics
     set wns [worst_slack -max]
     set tns [total_negative_slack -max]
     stage_note [format "wns %.3f ns" $wns]
@@ -250,6 +327,38 @@ if {[stage_wants timing] || [stage_wants wns]} {
         } else {
             stage_pass wns [format "WNS %.3f ns within %.2f ns" $wns $::stage_wns_limit]
         }
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# The router's own marker file is read back, and antennas are checked afresh
+# on the wires.
+if {[stage_wants routing]} {
+    set markers -1
+    if {[info exists ::env(STAGE_DRC_REPORT)] && [file exists $::env(STAGE_DRC_REPORT)]} {
+        set markers 0
+        foreach line [stage_read_lines $::env(STAGE_DRC_REPORT)] {
+            if {[string match "violation type:*" [string trim $line]]} {
+                incr markers
+            }
+        }
+    }
+    if {$markers < 0} {
+        stage_fail routing "no router marker report (STAGE_DRC_REPORT)"
+    } elseif {$markers > 0} {
+        stage_fail routing "$markers router markers"
+    } else {
+        stage_pass routing "no router marker"
+    }
+    set antennas [check_antennas -report_file [file rootname $::stage_report]_antennas.rpt]
+    if {![string is integer -strict $antennas]} {
+        stage_fail routing "check_antennas gave no count ('$antennas')"
+    } elseif {$antennas > 0} {
+        stage_fail routing "$antennas antenna violations"
+    } else {
+        stage_pass routing "no antenna violation"
     }
 }
 

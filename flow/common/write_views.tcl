@@ -3,7 +3,6 @@
 # ============================================================================
 
 set corner $::env(VIEW_CORNER)
-set top    [file rootname [file tail $::env(VIEW_DB)]]
 
 foreach lib $::env(VIEW_LIBS) {
     read_liberty $lib
@@ -26,8 +25,38 @@ close $source
 close $target
 read_sdc $filtered
 
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+# A routed block is timed from its extracted SPEF. The kit has one set of
+# extraction rules, so the corner's capacitance is the nominal one scaled by
+# VIEW_CAP_SCALE (1.12 for maximum RC, 0.88 for minimum), written as the
+# SPEF's capacitance unit. A placed block falls back to estimates.
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
+    set scale [expr {double($::env(VIEW_CAP_SCALE))}]
+    set handle [open $::env(VIEW_SPEF)]
+    set text [read $handle]
+    close $handle
+    set count [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" text]
+    if {$count != 1} {
+        error "write_views.tcl: $::env(VIEW_SPEF) has no '*C_UNIT 1 PF' line"
+    }
+    set spef [file join $::env(VIEW_DIR) ${name}_${corner}.spef]
+    set handle [open $spef w]
+    puts -nonewline $handle $text
+    close $handle
+    read_spef $spef
+} else {
+    estimate_parasitics -placement
+}
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+report_clock_latency -digits 3
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
 
 write_timing_model -library_name ${name}_${corner} -cell_name $name \
     [file join $::env(VIEW_DIR) ${name}_${corner}.lib]

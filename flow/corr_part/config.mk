@@ -64,8 +64,43 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS    = 1
 
 # ----------------------------------------------------------------------------
-# Clock tree and routing
+# Corners
 # ----------------------------------------------------------------------------
+# Repair sees the slow and the fast corner, with the SRAMs' own views at
+# each (their fast view is characterized at -55 C).
+PART_STDCELL_LIB              = $(PLATFORM_DIR)/lib/sg13g2_stdcell
+PART_SRAM_SLOW_LIBS           = $(foreach m,$(PART_SRAMS),$(PART_SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+PART_SRAM_FAST_LIBS           = $(foreach m,$(PART_SRAMS),$(PART_SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export CORNERS                = slow fast
+export SLOW_LIB_FILES         = $(PART_STDCELL_LIB)_slow_1p08V_125C.lib $(PART_SRAM_SLOW_LIBS)
+export FAST_LIB_FILES         = $(PART_STDCELL_LIB)_fast_1p32V_m40C.lib $(PART_SRAM_FAST_LIBS)
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# The kit's fanout limit of 8 binds the tree's leaves too. Timing is not
+# repaired inside the tree step but in POST_CTS_TCL, after the constraints
+# are read again against the built tree.
 export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 100
+
+# The tree builder trades skew for setup slack unless it is bounded. The
+# bound's option comes from the tool layer as CTS_SKEW_OPTION, and CTS_ARGS
+# replaces the flow's own arguments, so these are given again.
+export CTS_MAX_SKEW           = 0.20
+PART_CTS_TREE                 = -sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_buffers $(CTS_BUF_DISTANCE)
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets $(PART_CTS_TREE) $(CTS_SKEW_OPTION) $(CTS_MAX_SKEW)
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(PART_FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 0.1
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+export PRE_GLOBAL_ROUTE_TCL         = $(PART_FLOW_DIR)/port_diodes.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# Decap cells break rule M1.b of the kit's deck, so only plain fill is used.
+export FILL_CELLS             = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export USE_FILL               = 0

@@ -1,0 +1,27 @@
+name,figure,value
+corr_part,accumulate_bins,1024
+corr_part,bench_accumulate_cycles,512
+corr_part,bench_bins_per_cycle,2
+corr_part,bench_broadcast_latency_edges,9
+corr_part,bench_capture_to_butterfly_cycles,15
+corr_part,bench_epoch_cycles,28651
+corr_part,bench_idle_end_ns,71616.4
+corr_part,bench_idle_start_ns,4951.8
+corr_part,bench_one_end_ns,150219
+corr_part,bench_one_start_ns,145698
+corr_part,bench_result_spacing_cycles,34503
+corr_part,bench_window_end_ns,850219
+corr_part,bench_window_start_ns,845697
+corr_part,cell_area_um2,210367
+corr_part,core_area_um2,1.2371e+06
+corr_part,die_area_um2,1.28909e+06
+corr_part,excepted_endpoints,16
+corr_part,exceptions,8
+corr_part,hold_slack_ns,0.05113
+corr_part,max_delays_ns,8.695
+corr_part,period_ns,8.695
+corr_part,power_mw,35.8067
+corr_part,setup_slack_ns,1.01848
+corr_part,synth_cells,13649
+corr_part,timed_endpoints,10916
+corr_part,wire_length_um,740811
