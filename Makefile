@@ -1,0 +1,66 @@
+# ============================================================================
+# Makefile  -  build, test and sign-off of Carnarvon-CORR
+# ============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+BUILD       ?= build
+SIGNOFF     ?= signoff
+PYTHON      ?= python3
+JOBS        ?= 4
+
+export PYTHONDONTWRITEBYTECODE := 1
+
+.PHONY: all ci test-model signoff-function signoff-early help
+all: ci
+
+# ============================================================================
+# Includes by area
+# ============================================================================
+
+include tools/tools.mk
+include model/model.mk
+include tb/tb.mk
+include flow/corr_part.mk
+include flow/corr_top.mk
+include flow/signoff.mk
+
+$(BUILD):
+	mkdir -p $(BUILD)
+
+# ============================================================================
+# Unit tests of the model and the project's own checks
+# ============================================================================
+
+test-model: | $(BUILD)
+	$(PYTHON) -m pytest -q -p no:cacheprovider model tests
+
+# ============================================================================
+# Function sign-off (lock, design, bench, mutants)
+# ============================================================================
+
+FUNCTION_CHECKS ?= lock,design,bench,mutants
+
+signoff-function: | $(BUILD)
+	$(SIGNOFF) run signoff/corr_part.toml -j $(JOBS) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff-ci/corr_part-function
+	$(SIGNOFF) run signoff/corr_top.toml -j $(JOBS) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff-ci/corr_top-function
+
+# ============================================================================
+# Constraints and taps before routing, every level
+# ============================================================================
+
+signoff-early: part-gpl top-synth | $(BUILD)
+	$(SIGNOFF) run signoff/corr_part.toml -j $(JOBS) --early $(PART_EARLY_DB) --out $(BUILD)/signoff-ci/corr_part-early
+	$(SIGNOFF) run signoff/corr_top.toml -j $(JOBS) --early $(TOP_EARLY_DB) --out $(BUILD)/signoff-ci/corr_top-early
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+ci: test-model signoff-function part-gpl part-equivalence part-rules signoff-early
+
+help:
+	@echo "make ci             model tests, function sign-off, partition through global placement,"
+	@echo "                    equivalence, floorplan rules and early sign-off of both levels"
+	@echo "make cases          regenerate the bench vectors from the reference model"
+	@echo "make sim            every bench run in the simulator"

@@ -1,0 +1,40 @@
+# ============================================================================
+# power_ratios.tcl  -  power by level and kind over one window
+# ============================================================================
+
+source [file join [file dirname [info script]] flat_design.tcl]
+
+read_saif -scope $::env(CHECK_SAIF_SCOPE) $::env(CHECK_SAIF)
+
+# ----------------------------------------------------------------------------
+# Annotation
+# ----------------------------------------------------------------------------
+# Count the pins whose activity came from the simulation.
+set annotated 0
+set pins 0
+foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin is_hierarchical]} continue
+    incr pins
+    if {[lindex [get_property $pin activity] 2] in {user saif vcd}} { incr annotated }
+}
+puts "RESULT pins $pins $annotated"
+
+# ----------------------------------------------------------------------------
+# Power by partition copy and by kind
+# ----------------------------------------------------------------------------
+set scene [sta::cmd_scene]
+foreach cell [get_cells -hierarchical *] {
+    if {[get_property $cell is_hierarchical]} continue
+    set name [get_full_name $cell]
+    set slash [string first / $name]
+    set level [expr {$slash < 0 ? "top" : [string range $name 0 [expr {$slash - 1}]]}]
+    set kind [expr {[get_property $cell is_memory] ? "sram" : "cells"}]
+    set total [lindex [sta::instance_power $cell $scene] 3]
+    if {![info exists power($level,$kind)]} { set power($level,$kind) 0.0 }
+    set power($level,$kind) [expr {$power($level,$kind) + $total}]
+}
+foreach key [lsort [array names power]] {
+    lassign [split $key ,] level kind
+    puts "RESULT power $level $kind $power($key)"
+}
+puts "CHECK SCRIPT DONE"
