@@ -418,7 +418,12 @@ asynchronous to the core clock and to each other.
 
 Clock gates are ``sg13g2_slgcp_1`` behind a wrapper, with their scan enable
 driven by ``test_mode``. The top has one gate for each unit (capture write
-path, FFT engine, peak, servo, BIST controller) and one for each SRAM. Each
+path, FFT engine, peak, servo, BIST controller), one for each SRAM, and gates
+on the control logic that only an event wakes: the epoch sequencer, the
+register file, the working copies, the reference-load assembly and the
+packet output. In idle only the packet parser's port registers, the capture
+FIFO's read side with the sample counter, the BIST handshake and the gate
+enables run on the free clock. Each
 partition has one root gate beside its clock port, enabled by its
 ``part_clk_en`` register, and one gate for each SRAM behind it. The
 ``part_clk_en`` register and the partition's reset synchronizer are clocked

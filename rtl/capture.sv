@@ -134,9 +134,11 @@ module capture (
         first_capture <= 1'b0;
       end
 
+      // The spacing is only compared while captures are wanted, and that
+      // window is unbroken within an epoch, so the count rests outside it.
       if (take) begin
         since_start <= 16'd1;
-      end else if (since_start != 16'hFFFF) begin
+      end else if (capture_wanted && since_start != 16'hFFFF) begin
         since_start <= since_start + 16'd1;
       end
     end

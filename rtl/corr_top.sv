@@ -161,6 +161,7 @@ module corr_top #(
   pkt_refload u_refload (
     .clk             (core_clk),
     .rst_n           (core_rst_sync_n),
+    .test_mode       (test_mode),
     .load_header     (load_header),
     .address_beat    (address_beat),
     .data_beat       (data_beat),
@@ -194,6 +195,7 @@ module corr_top #(
   pkt_registers u_registers (
     .clk                 (core_clk),
     .rst_n               (core_rst_sync_n),
+    .test_mode           (test_mode),
     .write_strobe        (write_strobe),
     .write_address       (write_address),
     .write_data          (write_data),
@@ -231,6 +233,7 @@ module corr_top #(
   pkt_formatter u_formatter (
     .clk                   (core_clk),
     .rst_n                 (core_rst_sync_n),
+    .test_mode             (test_mode),
     .pkt_out_data          (pkt_out_data),
     .pkt_out_valid         (pkt_out_valid),
     .pkt_out_last          (pkt_out_last),
@@ -293,6 +296,7 @@ module corr_top #(
   epoch_ctrl u_epoch (
     .clk                   (core_clk),
     .rst_n                 (core_rst_sync_n),
+    .test_mode             (test_mode),
     .start_request         (start_request),
     .bist_running          (bist_running),
     .bist_en               (bist_en),

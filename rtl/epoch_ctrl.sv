@@ -5,6 +5,7 @@
 module epoch_ctrl (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   input  logic        start_request,
   input  logic        bist_running,
@@ -158,9 +159,38 @@ module epoch_ctrl (
                           !aborted && captures_taken < reps_total;
 
   // --------------------------------------------------------------------------
+  // Sequencer clock
+  // --------------------------------------------------------------------------
+  // The gate opens in the cycle of any event that can move a register below,
+  // and the hold keeps it open for 16 further cycles so that the guard, the
+  // pulses and the unit and partition holds settle before it closes. A
+  // capture that ends after an aborted epoch is let through as well.
+  logic epoch_request;
+  logic epoch_linger;
+  logic epoch_clk;
+
+  assign epoch_request = state != IDLE || start_request || start_queued || load_active ||
+                         bist_running || bist_en || clear_pending || servo_clear_request ||
+                         capture_done;
+
+  epoch_clock_hold u_epoch_hold (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .request (epoch_request),
+    .enable  (epoch_linger)
+  );
+
+  clock_gate u_epoch_gate (
+    .clk       (clk),
+    .enable    (epoch_request || epoch_linger),
+    .test_mode (test_mode),
+    .gclk      (epoch_clk)
+  );
+
+  // --------------------------------------------------------------------------
   // Sequencer
   // --------------------------------------------------------------------------
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge epoch_clk or negedge rst_n) begin
     if (!rst_n) begin
       state             <= IDLE;
       wait_count        <= '0;
@@ -374,7 +404,7 @@ module epoch_ctrl (
   // --------------------------------------------------------------------------
   // Candidate results
   // --------------------------------------------------------------------------
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge epoch_clk or negedge rst_n) begin
     if (!rst_n) begin
       lags   <= '0;
       fines  <= '0;
@@ -392,7 +422,7 @@ module epoch_ctrl (
   // Result counters
   // --------------------------------------------------------------------------
   epoch_timers u_timers (
-    .clk                   (clk),
+    .clk                   (epoch_clk),
     .rst_n                 (rst_n),
     .epoch_start           (epoch_start),
     .forward_start         (start_forward),
@@ -410,7 +440,7 @@ module epoch_ctrl (
   // Servo clear
   // --------------------------------------------------------------------------
   // The clear waits until the servo clock has been enabled for a cycle.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge epoch_clk or negedge rst_n) begin
     if (!rst_n) begin
       clear_pending <= 1'b0;
       servo_clear   <= 1'b0;
@@ -456,21 +486,21 @@ module epoch_ctrl (
   end
 
   epoch_clock_hold u_fft_hold (
-    .clk     (clk),
+    .clk     (epoch_clk),
     .rst_n   (rst_n),
     .request (fft_request),
     .enable  (fft_clock_enable)
   );
 
   epoch_clock_hold u_peak_hold (
-    .clk     (clk),
+    .clk     (epoch_clk),
     .rst_n   (rst_n),
     .request (peak_request),
     .enable  (peak_clock_enable)
   );
 
   epoch_clock_hold u_servo_hold (
-    .clk     (clk),
+    .clk     (epoch_clk),
     .rst_n   (rst_n),
     .request (servo_request),
     .enable  (servo_clock_enable)
@@ -480,7 +510,7 @@ module epoch_ctrl (
   // which follows the last beat by nine edges.
   for (genvar p = 0; p < 4; p++) begin : gen_part_hold
     epoch_clock_hold u_hold (
-      .clk     (clk),
+      .clk     (epoch_clk),
       .rst_n   (rst_n),
       .request (epoch_partitions[p] || load_partitions[p] || bist_active),
       .enable  (part_clk_en[p])
@@ -504,5 +534,12 @@ module epoch_ctrl (
 
   assert property (@(posedge clk) disable iff (!rst_n)
     start_readback |-> part_clk_en[candidate]);
+
+  // With the sequencer clock stopped, nothing below it may be waiting to move
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(epoch_request || epoch_linger) |->
+      wait_count == 3'd1 && guard == 2'd0 && !ref_write && !servo_update && !servo_clear &&
+      {start_forward, start_broadcast, start_readback, start_inverse} == 4'b0000 &&
+      part_clk_en == 4'b0000 && !fft_clock_enable && !peak_clock_enable && !servo_clock_enable);
 
 endmodule

@@ -20,6 +20,7 @@ module epoch_timers (
   logic        started;
   logic        counting;
   logic        awaiting_beat;
+  logic        measuring;
   logic [15:0] span;
 
   // --------------------------------------------------------------------------
@@ -51,14 +52,19 @@ module epoch_timers (
   // --------------------------------------------------------------------------
   // Broadcast start and accumulation span
   // --------------------------------------------------------------------------
+  // The span only counts from the first beat of a broadcast to the result
+  // header. Beats come only from broadcasts, and every broadcast is over
+  // before the header, so the count is the same at every beat.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       awaiting_beat         <= 1'b0;
+      measuring             <= 1'b0;
       span                  <= '0;
       last_broadcast_cycles <= '0;
       accumulate_cycles     <= '0;
     end else if (epoch_start) begin
       awaiting_beat         <= 1'b0;
+      measuring             <= 1'b0;
       span                  <= '0;
       last_broadcast_cycles <= '0;
       accumulate_cycles     <= '0;
@@ -70,10 +76,16 @@ module epoch_timers (
       end
 
       if (broadcast_beat && awaiting_beat) begin
+        measuring <= 1'b1;
+      end else if (header_loaded) begin
+        measuring <= 1'b0;
+      end
+
+      if (broadcast_beat && awaiting_beat) begin
         span                  <= 16'd1;
         last_broadcast_cycles <= epoch_cycles;
         accumulate_cycles     <= 16'd1;
-      end else begin
+      end else if (measuring) begin
         span <= span + 16'd1;
         if (broadcast_beat) begin
           accumulate_cycles <= span + 16'd1;
@@ -94,5 +106,11 @@ module epoch_timers (
       skip_count <= skip_count + 8'd1;
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Assertions
+  // --------------------------------------------------------------------------
+  assert property (@(posedge clk) disable iff (!rst_n)
+    broadcast_beat |-> measuring || awaiting_beat);
 
 endmodule

@@ -5,6 +5,7 @@
 module pkt_formatter (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   output logic [15:0] pkt_out_data,
   output logic        pkt_out_valid,
   output logic        pkt_out_last,
@@ -123,7 +124,16 @@ module pkt_formatter (
   // --------------------------------------------------------------------------
   // Packet sequencer
   // --------------------------------------------------------------------------
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic packet_clk;
+
+  clock_gate u_packet_gate (
+    .clk       (clk),
+    .enable    (result_request || read_pending || state != IDLE || !rst_n),
+    .test_mode (test_mode),
+    .gclk      (packet_clk)
+  );
+
+  always_ff @(posedge packet_clk or negedge rst_n) begin
     if (!rst_n) begin
       state                <= IDLE;
       section              <= HEAD;

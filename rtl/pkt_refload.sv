@@ -5,6 +5,7 @@
 module pkt_refload (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        load_header,
   input  logic        address_beat,
   input  logic        data_beat,
@@ -31,11 +32,23 @@ module pkt_refload (
   assign closing       = (address_beat || data_beat) && beat_last;
 
   // --------------------------------------------------------------------------
+  // Load clock
+  // --------------------------------------------------------------------------
+  logic load_clk;
+
+  clock_gate u_load_gate (
+    .clk       (clk),
+    .enable    (load_header || load_open || word_pending || !rst_n),
+    .test_mode (test_mode),
+    .gclk      (load_clk)
+  );
+
+  // --------------------------------------------------------------------------
   // Packet state and assembly
   // --------------------------------------------------------------------------
   // A last beat inside a word drops the partial word, because the count
   // restarts and nothing is written.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge load_clk or negedge rst_n) begin
     if (!rst_n) begin
       load_open      <= 1'b0;
       load_candidate <= '0;
@@ -71,7 +84,7 @@ module pkt_refload (
   // --------------------------------------------------------------------------
   // Word waiting for the broadcast bus
   // --------------------------------------------------------------------------
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge load_clk or negedge rst_n) begin
     if (!rst_n) begin
       word_pending   <= 1'b0;
       word_candidate <= '0;
@@ -118,5 +131,8 @@ module pkt_refload (
   // --------------------------------------------------------------------------
   assert property (@(posedge clk) disable iff (!rst_n)
     word_complete |-> !word_pending || word_written);
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    address_beat || data_beat |-> load_open);
 
 endmodule

@@ -5,6 +5,7 @@
 module pkt_registers (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        write_strobe,
   input  logic [7:0]  write_address,
   input  logic [15:0] write_data,
@@ -59,8 +60,18 @@ module pkt_registers (
   logic [15:0] fcw_high_register;
   logic [15:0] fcw_low_register;
   logic [15:0] spacing_register;
+  logic        file_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The gates also run through a reset, so that the reset values are
+  // clocked in by simulators that see no reset edge.
+  clock_gate u_file_gate (
+    .clk       (clk),
+    .enable    (write_strobe || servo_clear_request || !rst_n),
+    .test_mode (test_mode),
+    .gclk      (file_clk)
+  );
+
+  always_ff @(posedge file_clk or negedge rst_n) begin
     if (!rst_n) begin
       mask_register       <= MASK_RESET;
       reps_register       <= '0;
@@ -100,7 +111,16 @@ module pkt_registers (
   // --------------------------------------------------------------------------
   // Working copies, taken when an epoch starts
   // --------------------------------------------------------------------------
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic working_clk;
+
+  clock_gate u_working_gate (
+    .clk       (clk),
+    .enable    (load_working || !rst_n),
+    .test_mode (test_mode),
+    .gclk      (working_clk)
+  );
+
+  always_ff @(posedge working_clk or negedge rst_n) begin
     if (!rst_n) begin
       mask       <= MASK_RESET;
       reps       <= '0;
