@@ -411,10 +411,16 @@ module epoch_ctrl (
       phases <= '0;
       powers <= '0;
     end else if (state == INVERSE && fft_done) begin
-      lags[10 * candidate +: 10]   <= peak_lag;
-      fines[16 * candidate +: 16]  <= peak_fine;
-      phases[16 * candidate +: 16] <= peak_phase;
-      powers[16 * candidate +: 16] <= peak_power;
+      // Constant slices per candidate: the mutation flow's view of a
+      // variable-index write simulated wrongly and left candidates 1 to 3 at 0.
+      for (int c = 0; c < 4; c++) begin
+        if (candidate == 2'(c)) begin
+          lags[10 * c +: 10]   <= peak_lag;
+          fines[16 * c +: 16]  <= peak_fine;
+          phases[16 * c +: 16] <= peak_phase;
+          powers[16 * c +: 16] <= peak_power;
+        end
+      end
     end
   end
 

@@ -75,8 +75,12 @@ module pkt_refload (
         beat_count <= beat_count + 2'd1;
       end
 
-      if (data_beat && beat_count != 2'd3) begin
-        assembly[16 * beat_count +: 16] <= beat_data;
+      // Constant slices per beat, for the same reason as the candidate
+      // results in the sequencer.
+      for (int b = 0; b < 3; b++) begin
+        if (data_beat && beat_count == 2'(b)) begin
+          assembly[16 * b +: 16] <= beat_data;
+        end
       end
     end
   end
