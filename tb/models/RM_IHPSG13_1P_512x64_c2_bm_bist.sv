@@ -73,6 +73,23 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
         end
     end
 
+    // Rules are judged from 1 us on, once the testbench's reset has acted, so
+    // that a netlist's random power-up state raises no error. A cycle is the
+    // core clock period that the testbench runs at.
+    real cycle;
+
+    initial begin
+        real period_ns;
+
+        if (!$value$plusargs("period_ns=%f", period_ns))
+            period_ns = 8.695;
+        cycle = period_ns * 1ns;
+    end
+
+    function automatic bit judging();
+        return $realtime >= 1us;
+    endfunction
+
     // ------------------------------------------------------------------------
     // Port selection
     // ------------------------------------------------------------------------
@@ -87,25 +104,23 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
     // ------------------------------------------------------------------------
     // Access
     // ------------------------------------------------------------------------
-    // BIST_EN may change only with an idle cycle on either side. Edges are
-    // counted on this macro's own clock, so a gated clock gives no edge and
-    // needs no idle cycle.
+    // BIST_EN may change only with an idle cycle on either side. Only this
+    // macro's own clock edges count, so a gated clock gives no edge and needs
+    // no idle cycle.
     logic             last_access;
     realtime          last_edge;
     realtime          last_change;
-    realtime          shortest_cycle;
     logic [WIDTH-1:0] word;
 
     initial begin
         last_access    = 1'b0;
         last_edge      = -1.0;
         last_change    = -1.0;
-        shortest_cycle = 0.0;
     end
 
     always @(A_BIST_EN) begin
         if ($realtime > 0.0 && !$isunknown(A_BIST_EN)) begin
-            if (last_access && shortest_cycle > 0.0 && $realtime - last_edge < 0.5 * shortest_cycle)
+            if (judging() && last_access && $realtime - last_edge < 0.5 * cycle)
                 $error("%m: access in the cycle before BIST_EN changed");
             last_change = $realtime;
         end
@@ -115,10 +130,8 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
         logic access;
 
         access = (enable !== 1'b0) && (write !== 1'b0 || read !== 1'b0);
-        if (access && last_change >= 0.0 && shortest_cycle > 0.0 && $realtime - last_change < 1.5 * shortest_cycle)
+        if (judging() && access && last_change >= 0.0 && $realtime - last_change < 1.5 * cycle)
             $error("%m: access in the cycle after BIST_EN changed");
-        if (last_edge >= 0.0 && (shortest_cycle == 0.0 || $realtime - last_edge < shortest_cycle))
-            shortest_cycle = $realtime - last_edge;
         last_edge   = $realtime;
         last_access = access;
 
@@ -160,19 +173,19 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
         if (A_BIST_EN === 1'b1) begin
             bist_writes = 0;
             bist_words  = '0;
-        end else if (A_BIST_EN === 1'b0 && bist_writes >= RUN_WRITES && bist_words != 4'hF)
+        end else if (judging() && A_BIST_EN === 1'b0 && bist_writes >= RUN_WRITES && bist_words != 4'hF)
             $error("%m: a complete BIST run wrote background words %b only", bist_words);
     end
 
     always @(posedge clock) begin
         if ((enable !== 1'b0) && (write !== 1'b0 || read !== 1'b0)) begin
-            if (A_DLY !== 1'b1)
+            if (judging() && A_DLY !== 1'b1)
                 $error("%m: DLY is not tied high");
-            if (write !== 1'b0 && mask !== '1)
+            if (judging() && write !== 1'b0 && mask !== '1)
                 $error("%m: write with bit mask %h", mask);
         end
         if (A_BIST_EN === 1'b1 && enable === 1'b1 && write === 1'b1) begin
-            if (bist_writes == 0 && data !== '0)
+            if (judging() && bist_writes == 0 && data !== '0)
                 $error("%m: first BIST write %h, expected zeros", data);
             if (data === '0)
                 bist_words[0] = 1'b1;
@@ -182,7 +195,7 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
                 bist_words[2] = 1'b1;
             else if (data === ~ALTERNATE)
                 bist_words[3] = 1'b1;
-            else
+            else if (judging())
                 $error("%m: BIST writes %h, which is no background word", data);
             bist_writes++;
         end
