@@ -147,8 +147,11 @@ def parse_section(design, section, body):
                                                        "direction": direction.group(1) if direction else "",
                                                        "shapes": []})["shapes"].extend(shapes)
         elif section == "NETS":
+            # A routed net lists its wiring after its connections, with
+            # coordinates in the same brackets, so only the part ahead of
+            # the first '+' is read.
             name = text.split()[1]
-            design["nets"][name] = re.findall(r"\( (\S+) (\S+) \)", text)
+            design["nets"][name] = re.findall(r"\( (\S+) (\S+) \)", text.split(" + ")[0])
         elif section == "SPECIALNETS":
             name = text.split()[1]
             stripes = []

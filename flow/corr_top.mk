@@ -17,6 +17,7 @@ TOP_PART_VIEWS    ?= $(BUILD)/corr_part/views
 TOP_PART_LEF      ?= $(TOP_PART_VIEWS)/corr_part.lef
 TOP_PART_LIB_SLOW ?= $(TOP_PART_VIEWS)/corr_part_slow.lib
 TOP_PART_LIB_FAST ?= $(TOP_PART_VIEWS)/corr_part_fast.lib
+TOP_PART_GDS      ?= $(BUILD)/corr_part/corr_part.gds
 
 # ----------------------------------------------------------------------------
 # Sources and constraints
@@ -65,27 +66,40 @@ TOP_ORFS          = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                     PART_LEF=$(abspath $(TOP_PART_LEF)) \
                     PART_LIB_SLOW=$(abspath $(TOP_PART_LIB_SLOW)) \
                     PART_LIB_FAST=$(abspath $(TOP_PART_LIB_FAST)) \
+                    PART_GDS=$(abspath $(TOP_PART_GDS)) \
+                    CTS_SKEW_OPTION=$(ROUTER_CTS_SKEW_OPTION) \
                     NUM_CORES=$(TOP_CORES)
 TOP_STAGE_ENV     = LIB_FILES="$(KIT_SLOW_LIB) $(corr_top_MACRO_LIBS)" \
-                    PLATFORM_DIR=$(KIT_PLATFORM) SCAN_ENABLE_PORT=scan_en
+                    PLATFORM_DIR=$(KIT_PLATFORM) SCAN_ENABLE_PORT=scan_en \
+                    STAGE_DRC_REPORT=$(TOP_WORK)/reports/ihp-sg13g2/corr_top/base/5_route_drc.rpt
 TOP_CHECKS        = flow/common/stage_checks.tcl
 
 TOP_VIEW_INPUTS       := $(TOP_PART_LEF) $(TOP_PART_LIB_SLOW) $(TOP_PART_LIB_FAST)
 TOP_SDC_FILES         := $(sort $(TOP_SDC) $(wildcard $(dir $(TOP_SDC))*.sdc))
 TOP_FLOORPLAN_INPUTS  := flow/corr_top.mk $(TOP_NETLIST) $(TOP_SDC_FILES) $(TOP_VIEW_INPUTS) $(TOP_FLOW)/config.mk \
     $(TOP_FLOW)/macros.tcl $(TOP_FLOW)/rows.tcl $(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/taps.tcl \
+    $(TOP_FLOW)/post_pdn.tcl $(TOP_FLOW)/grid_vias.tcl \
     $(TOP_FLOW)/layers.tcl flow/common/tracks.tcl flow/common/scan_swap.tcl
 TOP_GPL_INPUTS        := $(TOP_DIR)/floorplan.odb $(TOP_SDC_FILES) $(TOP_FLOW)/config.mk $(TOP_FLOW)/pins.tcl \
     $(TOP_FLOW)/scan.tcl flow/common/scan_stitch.tcl
 TOP_PLACE_INPUTS      := $(TOP_DIR)/gpl.odb $(TOP_SDC_FILES) $(TOP_FLOW)/config.mk $(TOP_FLOW)/repair.tcl
+TOP_CTS_INPUTS        := $(TOP_DIR)/place.odb $(TOP_SDC_FILES) $(TOP_VIEW_INPUTS) $(TOP_FLOW)/config.mk \
+    $(TOP_FLOW)/trunk.tcl $(TOP_FLOW)/post_cts.tcl $(TOP_FLOW)/clock_report.tcl $(TOP_FLOW)/view_latency.tcl
+TOP_GRT_INPUTS        := $(TOP_DIR)/cts.odb $(TOP_SDC_FILES) $(TOP_FLOW)/config.mk $(TOP_FLOW)/diodes.tcl \
+    $(TOP_FLOW)/layers.tcl
+TOP_ROUTE_INPUTS      := $(TOP_DIR)/grt.odb $(TOP_SDC_FILES) $(TOP_FLOW)/config.mk
 
 # $(call top_export,STAGE,ORFS_ODB) keeps a stage's database, its
 # constraints, a DEF and a netlist under $(TOP_DIR). The scan swap rebuilds
 # every flop, which drops the exceptions bound to them from the constraints
 # that the flow writes back, so each stage reads the project's own file again.
+# From the clock tree on, that file is read with the tree marked as built and
+# the clocks propagated.
+top_clocked_sdc = $(if $(filter cts grt route final,$(1)),set ::clock_tree_built 1\n)source $(abspath $(TOP_SDC))$(if $(filter cts grt route final,$(1)),\nset_propagated_clock [all_clocks])
+
 define top_export
 cp $(TOP_RESULTS)/$(2) $(TOP_DIR)/$(1).odb
-echo "source $(abspath $(TOP_SDC))" > $(TOP_DIR)/$(1).sdc
+printf '$(call top_clocked_sdc,$(1))\n' > $(TOP_DIR)/$(1).sdc
 STAGE_DB=$(TOP_DIR)/$(1).odb STAGE_DEF=$(TOP_DIR)/$(1).def STAGE_NETLIST=$(TOP_DIR)/$(1).v \
     $(ROUTER) $(TOP_ROUTER_FLAGS) flow/common/export_stage.tcl > $(TOP_DIR)/logs/$(1)_export.log 2>&1 \
     || { tail -n 20 $(TOP_DIR)/logs/$(1)_export.log; exit 1; }
@@ -142,14 +156,98 @@ $(TOP_DIR)/place.odb: $(TOP_DIR)/place.sha256
 	@$(call top_export,place,3_place.odb)
 	@$(call top_check,place,constraints macros supply scan timing area placement wns)
 
-.PHONY: top-floorplan top-gpl top-place
+# $(call top_clock_report,STAGE) reports the core clock's insertion delay,
+# the partitions' registers through their view's latency and the interface
+# registers' balance at the slow corner, and fails on a miss of either limit.
+# The routed stage is read with the parasitics that its checks extracted.
+TOP_CLOCK_ENV = CLOCK_LIBS="$(KIT_SLOW_LIB) $(corr_top_MACRO_LIBS)" CLOCK_CORNER=slow \
+                CLOCK_PART_LIB=$(TOP_PART_LIB_SLOW) CLOCK_INSERTION_CAP=5.1 CLOCK_INTERFACE_LIMIT=0.3 \
+                PLATFORM_DIR=$(KIT_PLATFORM)
+
+define top_clock_report
+CLOCK_DB=$(TOP_DIR)/$(1).odb CLOCK_SDC=$(TOP_DIR)/$(1).sdc CLOCK_REPORT=$(TOP_DIR)/reports/$(1)_clock.rpt \
+    $(if $(filter route,$(1)),CLOCK_SPEF=$(TOP_DIR)/reports/route.spef) \
+    $(TOP_CLOCK_ENV) $(ROUTER) $(TOP_ROUTER_FLAGS) $(TOP_FLOW)/clock_report.tcl \
+    > $(TOP_DIR)/logs/$(1)_clock.log 2>&1 \
+    || { tail -n 20 $(TOP_DIR)/logs/$(1)_clock.log; rm -f $(TOP_DIR)/$(1).odb; echo "$(1) clock report failed"; exit 1; }
+grep -E '^(clock|check)' $(TOP_DIR)/reports/$(1)_clock.rpt
+endef
+
+$(TOP_DIR)/cts.sha256: FORCE $(TOP_DIR)/place.odb
+	$(call content_stamp,$@,$(TOP_CTS_INPUTS),$(TOP_CORES))
+
+$(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.sha256
+	@echo "clock tree: corr_top"
+	@mkdir -p $(TOP_RESULTS) && cp $(TOP_DIR)/place.odb $(TOP_RESULTS)/3_place.odb
+	@cp $(TOP_DIR)/place.sdc $(TOP_RESULTS)/3_place.sdc
+	@$(TOP_ORFS) do-4_1_cts do-4_cts > $(TOP_DIR)/logs/cts.log 2>&1 \
+	    || { tail -n 40 $(TOP_DIR)/logs/cts.log; echo "clock tree failed"; exit 1; }
+	@grep -E '^(trunk|port clock)' $(TOP_DIR)/logs/cts.log
+	@$(call top_export,cts,4_cts.odb)
+	@$(call top_check,cts,constraints macros supply scan timing area placement wns)
+	@$(call top_clock_report,cts)
+
+$(TOP_DIR)/grt.sha256: FORCE $(TOP_DIR)/cts.odb
+	$(call content_stamp,$@,$(TOP_GRT_INPUTS),$(TOP_CORES))
+
+$(TOP_DIR)/grt.odb: $(TOP_DIR)/grt.sha256
+	@echo "global route: corr_top"
+	@mkdir -p $(TOP_RESULTS) && cp $(TOP_DIR)/cts.odb $(TOP_RESULTS)/4_cts.odb
+	@cp $(TOP_DIR)/cts.sdc $(TOP_RESULTS)/4_cts.sdc
+	@$(TOP_ORFS) do-5_1_grt > $(TOP_DIR)/logs/grt.log 2>&1 \
+	    || { tail -n 40 $(TOP_DIR)/logs/grt.log; echo "global route failed"; exit 1; }
+	@grep -h -E '^diodes|^Total  |GRT-9011|worst slack' $(TOP_DIR)/logs/grt.log
+	@$(call top_export,grt,5_1_grt.odb)
+	@$(call top_check,grt,constraints macros supply scan timing area placement)
+	@$(call top_clock_report,grt)
+
+# Detailed routing, fill and the final database. The final DEF and netlist
+# are written by the router from its own database, with the parasitics
+# extracted at the end.
+$(TOP_DIR)/route.sha256: FORCE $(TOP_DIR)/grt.odb
+	$(call content_stamp,$@,$(TOP_ROUTE_INPUTS),$(TOP_CORES))
+
+$(TOP_DIR)/route.odb: $(TOP_DIR)/route.sha256
+	@echo "detailed route: corr_top"
+	@mkdir -p $(TOP_RESULTS) && cp $(TOP_DIR)/grt.odb $(TOP_RESULTS)/5_1_grt.odb
+	@cp $(TOP_DIR)/grt.sdc $(TOP_RESULTS)/5_1_grt.sdc
+	@$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
+	    do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report > $(TOP_DIR)/logs/route.log 2>&1 \
+	    || { tail -n 40 $(TOP_DIR)/logs/route.log; echo "detailed route failed"; exit 1; }
+	@cp $(TOP_RESULTS)/6_final.odb $(TOP_DIR)/route.odb
+	@printf '$(call top_clocked_sdc,route)\n' > $(TOP_DIR)/route.sdc
+	@cp $(TOP_RESULTS)/6_final.def $(TOP_DIR)/route.def
+	@cp $(TOP_RESULTS)/6_final.v $(TOP_DIR)/route.v
+	@$(call top_check,route,constraints macros supply scan timing area placement routing)
+	@$(call top_clock_report,route)
+
+$(TOP_DIR)/route.def $(TOP_DIR)/route.v: $(TOP_DIR)/route.odb
+
+# The stock merge writes port shapes on the pin purpose alone, and the kit's
+# deck counts only drawn metal, so pin_shapes.py copies them onto drawing.
+TOP_GDS := $(TOP_DIR)/corr_top.gds
+
+$(TOP_GDS): $(TOP_DIR)/route.odb flow/common/pin_shapes.py
+	@echo "gds: corr_top"
+	@$(TOP_ORFS) do-gds > $(TOP_DIR)/logs/gds.log 2>&1 \
+	    || { tail -n 40 $(TOP_DIR)/logs/gds.log; echo "gds merge failed"; exit 1; }
+	@$(PYTHON_EXE) flow/common/pin_shapes.py $(TOP_RESULTS)/6_final.gds $@ \
+	    > $(TOP_DIR)/logs/pin_shapes.log 2>&1 || { cat $(TOP_DIR)/logs/pin_shapes.log; rm -f $@; exit 1; }
+	@cat $(TOP_DIR)/logs/pin_shapes.log
+
+.PHONY: top-floorplan top-gpl top-place top-cts top-grt top-route top-gds
 top-floorplan: $(TOP_DIR)/floorplan.odb
 top-gpl: $(TOP_DIR)/gpl.odb
 top-place: $(TOP_DIR)/place.odb
+top-cts: $(TOP_DIR)/cts.odb
+top-grt: $(TOP_DIR)/grt.odb
+top-route: $(TOP_DIR)/route.odb
+top-gds: $(TOP_GDS)
 
 $(TOP_DIR)/floorplan.def: $(TOP_DIR)/floorplan.odb
 $(TOP_DIR)/gpl.def $(TOP_DIR)/gpl.v: $(TOP_DIR)/gpl.odb
 $(TOP_DIR)/place.def $(TOP_DIR)/place.v: $(TOP_DIR)/place.odb
+$(TOP_DIR)/cts.def $(TOP_DIR)/cts.v: $(TOP_DIR)/cts.odb
 
 # ----------------------------------------------------------------------------
 # Picture and floorplan rules
@@ -165,8 +263,19 @@ $(TOP_PICTURE): $(TOP_DIR)/place.def $(TOP_FLOW)/picture.tcl
 	    || { tail -n 20 $(TOP_DIR)/logs/picture.log; exit 1; }
 	@test $$(stat -c %s $@) -lt 307200 || { echo "$@ is over 300 KB"; exit 1; }
 
-.PHONY: top-picture top-rules
+TOP_ROUTED_PICTURE := doc/images/corr_top_routed.png
+
+$(TOP_ROUTED_PICTURE): $(TOP_DIR)/route.def $(TOP_FLOW)/picture.tcl
+	@mkdir -p $(dir $@)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_DIR)/route.def PICTURE_PNG=$@ PICTURE_WIDTH=850 \
+	    PICTURE_LEFS="$(TOP_LEFS)" \
+	    $(OPENROAD) -no_init -no_splash -exit $(TOP_FLOW)/picture.tcl > $(TOP_DIR)/logs/routed_picture.log 2>&1 \
+	    || { tail -n 20 $(TOP_DIR)/logs/routed_picture.log; exit 1; }
+	@test $$(stat -c %s $@) -lt 307200 || { echo "$@ is over 300 KB"; exit 1; }
+
+.PHONY: top-picture top-routed-picture top-rules
 top-picture: $(TOP_PICTURE)
+top-routed-picture: $(TOP_ROUTED_PICTURE)
 
 TOP_RULES_DEF ?= $(TOP_DIR)/place.def
 top-rules: $(TOP_RULES_DEF)

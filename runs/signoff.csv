@@ -25,3 +25,29 @@ corr_part,setup_slack_ns,1.01848
 corr_part,synth_cells,13649
 corr_part,timed_endpoints,10916
 corr_part,wire_length_um,740811
+corr_top,accumulate_bins,1024
+corr_top,bench_accumulate_cycles,512
+corr_top,bench_bins_per_cycle,2
+corr_top,bench_broadcast_latency_edges,9
+corr_top,bench_capture_to_butterfly_cycles,14
+corr_top,bench_epoch_cycles,28651
+corr_top,bench_idle_end_ns,71781.6
+corr_top,bench_idle_start_ns,5117
+corr_top,bench_one_end_ns,150384
+corr_top,bench_one_start_ns,145863
+corr_top,bench_result_spacing_cycles,34502
+corr_top,bench_window_end_ns,850375
+corr_top,bench_window_start_ns,845854
+corr_top,cell_area_um2,499653
+corr_top,core_area_um2,2.34649e+06
+corr_top,die_area_um2,7.77116e+06
+corr_top,excepted_endpoints,370
+corr_top,exceptions,20
+corr_top,hold_slack_ns,0.080633
+corr_top,max_delays_ns,8.695
+corr_top,period_ns,8.695
+corr_top,power_mw,172.604
+corr_top,setup_slack_ns,0.435662
+corr_top,synth_cells,25797
+corr_top,timed_endpoints,32695
+corr_top,wire_length_um,2.12439e+06

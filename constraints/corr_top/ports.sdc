@@ -52,12 +52,12 @@ set_output_delay {*}$core_edge -min 0.0            $synth_out
 # ----------------------------------------------------------------------------
 # The same budgets again against the neighbours' clock, added to the ones above.
 if {$neighbour_timed} {
-    set_input_delay  -clock core_clk_neighbour -add_delay -max $budget(packet) $packet_in
-    set_input_delay  -clock core_clk_neighbour -add_delay -min 0.0             $packet_in
-    set_output_delay -clock core_clk_neighbour -add_delay -max $budget(packet) $packet_out
-    set_output_delay -clock core_clk_neighbour -add_delay -min 0.0             $packet_out
-    set_output_delay -clock core_clk_neighbour -add_delay -max $budget(synth)  $synth_out
-    set_output_delay -clock core_clk_neighbour -add_delay -min 0.0             $synth_out
+    set_input_delay  -clock $neighbour_late  -add_delay -max $budget(packet) $packet_in
+    set_input_delay  -clock $neighbour_late  -add_delay -min 0.0             $packet_in
+    set_output_delay -clock $neighbour_late  -add_delay -max $budget(packet) $packet_out
+    set_output_delay -clock $neighbour_early -add_delay -min 0.0             $packet_out
+    set_output_delay -clock $neighbour_late  -add_delay -max $budget(synth)  $synth_out
+    set_output_delay -clock $neighbour_early -add_delay -min 0.0             $synth_out
 }
 
 # ----------------------------------------------------------------------------

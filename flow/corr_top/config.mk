@@ -17,6 +17,7 @@ FLOW_COMMON  := $(abspath $(TOP_FLOW_DIR)/../common)
 # PART_LEF        partition abstract
 # PART_LIB_SLOW   partition timing view, slow corner
 # PART_LIB_FAST   partition timing view, fast corner
+# PART_GDS        partition layout
 export SYNTH_NETLIST_FILES = $(TOP_NETLIST)
 export SDC_FILE            = $(TOP_SDC)
 
@@ -24,7 +25,7 @@ SRAM_DIR   = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM_NAMES = RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
 
 export ADDITIONAL_LEFS       = $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/lef/$(name).lef) $(PART_LEF)
-export ADDITIONAL_GDS        = $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/gds/$(name).gds)
+export ADDITIONAL_GDS        = $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/gds/$(name).gds) $(PART_GDS)
 export LOAD_ADDITIONAL_FILES = 0
 
 # Both corners, macros included
@@ -45,13 +46,14 @@ export LIB_FILES      = $(SLOW_LIB_FILES)
 # The core is rounded up to whole sites and rows (0.48 x 3.78 um), and the die
 # adds one row on the north and south edges, so that the rails' vias at
 # the core's edges stay inside it. The spine holds the stacked FFT banks
-# (2 x 219.77 um), 140 um between their pin rows and a 40 um strip on each
-# side for the partitions' ports; narrower strips and channels overflowed at
-# global routing.
+# (2 x 219.77 um), 140 um between their pin rows and a 60 um strip on each
+# side for the partitions' ports. The banks cover the partitions' port rows
+# up to TopMetal1, so the nets to those ports run along the strips; with 40 um
+# strips global routing needed 134% of their capacity next to the channel.
 TOP_MARGIN      = 60
 TOP_CHANNEL     = 30
-TOP_SPINE       = 660
-TOP_PORT_STRIP  = 40
+TOP_SPINE       = 700
+TOP_PORT_STRIP  = 60
 TOP_EDGE        = 3.78
 PART_SIZE      := $(shell awk '$$1 == "SIZE" { print $$2, $$4; exit }' $(PART_LEF) 2>/dev/null)
 PART_WIDTH      = $(word 1,$(PART_SIZE))
@@ -72,7 +74,7 @@ export FASTROUTE_TCL        = $(TOP_FLOW_DIR)/layers.tcl
 export MACRO_PLACEMENT_TCL  = $(TOP_FLOW_DIR)/macros.tcl
 export TAPCELL_TCL          = $(TOP_FLOW_DIR)/rows.tcl
 export PDN_TCL              = $(TOP_FLOW_DIR)/pdn.tcl
-export POST_PDN_TCL         = $(TOP_FLOW_DIR)/taps.tcl
+export POST_PDN_TCL         = $(TOP_FLOW_DIR)/post_pdn.tcl
 
 # The keep-outs around the macros come from macros.tcl. They are only 5 um
 # around the SRAMs, so that the read-data registers sit beside the pins.
@@ -109,7 +111,61 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS    = 1
 
 # ----------------------------------------------------------------------------
-# Routing layers
+# Clock tree
 # ----------------------------------------------------------------------------
+# trunk.tcl places the core clock's trunk and its taps, and lists the nets
+# that the tree builder works on, so the trunk stays as placed. The builder
+# balances each net's own tree and ignores the latency behind the sinks, and
+# post_cts.tcl then delays each tap branch to a common arrival. The kit's
+# fanout limit of 8 binds every level. The skew bound's option comes from the
+# tool layer as CTS_SKEW_OPTION, and CTS_ARGS replaces the flow's own
+# arguments.
+export TOP_TRUNK_CELL         = sg13g2_buf_16
+export TOP_TAP_CELL           = sg13g2_buf_8
+export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 100
+export CTS_MAX_SKEW           = 0.15
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
+                                -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+                                -distance_between_buffers $(CTS_BUF_DISTANCE) \
+                                -no_insertion_delay $(CTS_SKEW_OPTION) $(CTS_MAX_SKEW)
+export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/trunk.tcl
+
+# Slow-corner arrival at the partitions' clock pins: the 0.9 ns trunk and
+# 1.1 ns root budgets less 0.1 ns, for the last stage of the delay chain and
+# for routing. Registers on packet and
+# synthesizer port paths are clocked at TOP_PORT_LATENCY, 0.3 ns inside the
+# 5.1 ns cap for the wires still to come.
+export TOP_PART_PIN_LATENCY   = 1.9
+export TOP_PORT_LATENCY       = 4.8
+
+# Delay chains: a driver at the pins, then delay cells and buffers
+export TOP_CHAIN_DRIVER       = sg13g2_buf_4
+export TOP_CHAIN_COARSE       = sg13g2_dlygate4sd3_1
+export TOP_CHAIN_MEDIUM       = sg13g2_dlygate4sd1_1
+export TOP_CHAIN_FINE         = sg13g2_buf_2
+
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(TOP_FLOW_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN      = 0.1
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# Signals route up to TopMetal1, and TopMetal2 carries only the supply.
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
+
+# Repairs before detailed routing leave slew and load margins, because the
+# routed wires of a few long nets came out 8% over the slew limit.
+export SLEW_MARGIN                  = 30
+export CAP_MARGIN                   = 20
+
+export TOP_DIODE_CELL               = sg13g2_antennanp
+export PRE_GLOBAL_ROUTE_TCL         = $(TOP_FLOW_DIR)/diodes.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+
+# Decap cells break rule M1.b of the kit's deck, so only plain fill is used.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export USE_FILL   = 0

@@ -1,5 +1,5 @@
 # ============================================================================
-# picture.tcl  -  image of a placed layout
+# picture.tcl  -  image of a placed or routed layout
 # ============================================================================
 
 foreach lef $::env(PICTURE_LEFS) {

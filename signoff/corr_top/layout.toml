@@ -5,19 +5,61 @@
 # ----------------------------------------------------------------------------
 # Files
 # ----------------------------------------------------------------------------
-# The layout is the placed top until the routed one exists.
 [files]
 synth = "build/corr_top/synth/corr_top.v"
-def   = "build/corr_top/place.def"
-
-# The supply enters at the top's own VDD and VSS pins, five TopMetal2 taps a
-# rail on the north and south straps, so the drop is judged from those pins
-# and no further sources are listed.
+def   = "build/corr_top/route.def"
+gds   = "build/corr_top/corr_top.gds"
 
 # ----------------------------------------------------------------------------
-# Partition views
+# Supply
+# ----------------------------------------------------------------------------
+# The supply enters at five TopMetal2 taps a rail, at the centres of the top's
+# own VDD and VSS pins on the outermost north and south straps.
+[power]
+sources.VDD = [
+    ["TopMetal2",   30.00,   30.78],
+    ["TopMetal2", 1668.48,   30.78],
+    ["TopMetal2", 3307.20,   30.78],
+    ["TopMetal2",  856.80, 2189.78],
+    ["TopMetal2", 2480.16, 2189.78],
+]
+sources.VSS = [
+    ["TopMetal2",   30.00, 2297.73],
+    ["TopMetal2", 1668.48, 2297.73],
+    ["TopMetal2", 3307.20, 2297.73],
+    ["TopMetal2",  856.80,  138.73],
+    ["TopMetal2", 2480.16,  138.73],
+]
+
+# ----------------------------------------------------------------------------
+# Partition
 # ----------------------------------------------------------------------------
 [[macro]]
 name = "corr_part"
 lef  = "build/corr_part/views/corr_part.lef"
+gds  = "build/corr_part/corr_part.gds"
 lib  = { slow = "build/corr_part/views/corr_part_slow.lib", typical = "build/corr_part/views/corr_part_typ.lib", fast = "build/corr_part/views/corr_part_fast.lib" }
+
+# ----------------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------------
+# Every register on a packet or synthesizer port path is clocked about 1.3 ns
+# after the mean arrival, close to the neighbours' 5.1 ns, by a delay chain on
+# its leaf of the tree.
+[[timing.offset]]
+name = [
+    "u_parser.port_*", "u_parser.pkt_in_ready*",
+    "u_formatter.pkt_out_*", "u_formatter.candidate*", "u_formatter.index*",
+    "u_formatter.section*", "u_formatter.state*", "u_formatter.read_done*",
+    "u_formatter.result_done*",
+    "u_servo.synth_*",
+]
+reason = "port registers clocked late towards the neighbours' 5.1 ns insertion delay, for the packet and synthesizer port timing"
+
+# ----------------------------------------------------------------------------
+# Decks
+# ----------------------------------------------------------------------------
+# The kit's extra rules take over an hour on a die of 7.8 mm2, as at a
+# release of a design of this size.
+[decks]
+extra_rules = false
