@@ -11,7 +11,7 @@ JOBS        ?= 4
 
 export PYTHONDONTWRITEBYTECODE := 1
 
-.PHONY: all ci test-model signoff-function signoff-early help
+.PHONY: all ci test-model signoff-function signoff-function-part signoff-function-top signoff-early help
 all: ci
 
 # ============================================================================
@@ -41,8 +41,12 @@ test-model: | $(BUILD)
 
 FUNCTION_CHECKS ?= lock,design,bench,mutants
 
-signoff-function: | $(BUILD)
+signoff-function: signoff-function-part signoff-function-top
+
+signoff-function-part: | $(BUILD)
 	$(SIGNOFF) run signoff/corr_part.toml -j $(JOBS) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff-ci/corr_part-function
+
+signoff-function-top: | $(BUILD)
 	$(SIGNOFF) run signoff/corr_top.toml -j $(JOBS) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff-ci/corr_top-function
 
 # ============================================================================

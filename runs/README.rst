@@ -1,0 +1,191 @@
+..
+   ===========================================================================
+   README.rst  -  table of layout runs and their records
+   ===========================================================================
+
+=====================
+Carnarvon-CORR runs
+=====================
+
+1 Runs
+======
+
+Every layout run that decided something is listed below. Figures are at the
+slow corner (1.08 V, 125 C) with 5% derate and 0.26 ns setup uncertainty.
+Before the clock tree the clocks are ideal, hold is not judged, and the DRC
+count is not known, which the table marks as n/a. Area is the standard-cell
+area after the stage, without macros.
+
+.. list-table:: Layout runs
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - P01
+     - corr_part
+     - placement, 1,670 x 835 um core
+     - -0.197
+     - -0.764
+     - n/a
+     - n/a
+     - n/a
+     - 176,478
+     - P01 below
+   * - P02
+     - corr_part
+     - placement, 1,538.88 x 771.12 um core
+     - -0.579
+     - -4.437
+     - n/a
+     - n/a
+     - n/a
+     - 174,260
+     - part_p02_lane_split.rst
+   * - P03
+     - corr_part
+     - placement, byte products registered alone
+     - -0.770
+     - -2.615
+     - n/a
+     - n/a
+     - n/a
+     - 193,689
+     - part_p02_lane_split.rst
+   * - P04
+     - corr_part
+     - placement, synthesis for speed
+     - +0.342
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 203,300
+     - part_p02_lane_split.rst
+   * - P05
+     - corr_part
+     - placement, 1,573.44 x 786.24 um core
+     - +0.334
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 203,626
+     - part_p02_lane_split.rst
+   * - P06
+     - corr_part
+     - routed, GDS, whole sign-off (open)
+     - +1.018
+     - 0
+     - +0.051
+     - 0
+     - 0
+     - 210,370
+     - corr_part_signoff/
+   * - T01
+     - corr_top
+     - global route, 540 um spine
+     - n/a
+     - n/a
+     - n/a
+     - 7,220
+     - n/a
+     - n/a
+     - top_t01_spine.rst
+   * - T02
+     - corr_top
+     - global route, 660 um spine, final capacity settings
+     - n/a
+     - n/a
+     - n/a
+     - 120
+     - n/a
+     - n/a
+     - top_t01_spine.rst
+   * - T03
+     - corr_top
+     - placement, scan controls timed on the core clock only
+     - +0.794
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 442,721
+     - top_t01_spine.rst
+
+2 P01, the planned outline
+==========================
+
+The first placement kept the planned 1,670 x 835 um core. With 164,423 um2
+of cells after the scan swap the starting utilization was 44.1% against the
+required 52%, so the core was shrunk to the measured cells (run P02). The
+constraints of that run still left scan_en and test_mode without a delay,
+and its timing was read with a private zero delay on both. The constraints
+were corrected before P02.
+   * - T04
+     - corr_top
+     - clock tree, one tap for every sink
+     - -0.18
+     - n/a
+     - -0.89
+     - n/a
+     - n/a
+     - n/a
+     - top_t04_clock.rst
+   * - T06
+     - corr_top
+     - clock tree, unit gates beside the spine tap
+     - -0.06
+     - n/a
+     - -0.73
+     - n/a
+     - n/a
+     - n/a
+     - top_t04_clock.rst
+   * - T07
+     - corr_top
+     - global route, branch target 3.69 ns
+     - +0.027
+     - 0
+     - n/a
+     - 241
+     - n/a
+     - n/a
+     - top_t04_clock.rst
+   * - T08
+     - corr_top
+     - detailed route, 60 um port strips
+     - n/a
+     - n/a
+     - n/a
+     - 12
+     - 334
+     - n/a
+     - top_t04_clock.rst
+   * - T09
+     - corr_top
+     - routed, rail via stacks cleared under the straps
+     - +0.042
+     - 0
+     - n/a
+     - 21
+     - 0
+     - n/a
+     - top_t04_clock.rst
+   * - T10
+     - corr_top
+     - routed, GDS, whole sign-off (fail on function checks)
+     - +0.436
+     - 0
+     - +0.081
+     - 20
+     - 0
+     - 500,297
+     - corr_top_signoff/
