@@ -43,6 +43,9 @@ $(eval $(call synth_rule,corr_top))
 SYNTH_THREADS     := $(TOP_OTHER_THREADS)
 TOP_NETLIST       := $(corr_top_NETLIST)
 
+# The stamp reads the partition's views, so they must exist before it.
+$(corr_top_SYNTH_DIR)/inputs.sha256: $(TOP_PART_LEF)
+
 .PHONY: top-synth
 top-synth: $(TOP_NETLIST)
 
