@@ -39,7 +39,7 @@ test-model: | $(BUILD)
 # Function sign-off (lock, design, bench, mutants)
 # ============================================================================
 
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 signoff-function: signoff-function-part signoff-function-top
 

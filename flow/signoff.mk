@@ -107,7 +107,7 @@ own-checks:
 # The partition is signed off first, because the top's levels check reads
 # its run. The own checks follow even after a failed run, so that one pass
 # shows every miss.
-signoff:
+signoff: part-gds part-views top-gds
 	@mkdir -p $(SIGNOFF_OUT)
 	@status=0; \
 	$(SIGNOFF) run signoff/corr_part.toml -j $(JOBS) --out $(PART_RUN) || status=1; \

@@ -3,15 +3,15 @@ corr_part,accumulate_bins,1024
 corr_part,bench_accumulate_cycles,512
 corr_part,bench_bins_per_cycle,2
 corr_part,bench_broadcast_latency_edges,9
-corr_part,bench_capture_to_butterfly_cycles,15
+corr_part,bench_capture_to_butterfly_cycles,14
 corr_part,bench_epoch_cycles,28651
-corr_part,bench_idle_end_ns,71616.4
-corr_part,bench_idle_start_ns,4951.8
-corr_part,bench_one_end_ns,150219
-corr_part,bench_one_start_ns,145698
-corr_part,bench_result_spacing_cycles,34503
-corr_part,bench_window_end_ns,850219
-corr_part,bench_window_start_ns,845697
+corr_part,bench_idle_end_ns,71816.4
+corr_part,bench_idle_start_ns,5151.8
+corr_part,bench_one_end_ns,150410
+corr_part,bench_one_start_ns,145889
+corr_part,bench_result_spacing_cycles,34502
+corr_part,bench_window_end_ns,850410
+corr_part,bench_window_start_ns,845889
 corr_part,cell_area_um2,210367
 corr_part,core_area_um2,1.2371e+06
 corr_part,die_area_um2,1.28909e+06

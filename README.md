@@ -20,7 +20,10 @@ insertion cap are met. The open items are function checks (mutant scores of
 the partition, gate-level runs and the equivalence of the scan inputs of
 `u_part0` at the top), the levels check, and the project's own flat timing
 check, which finds hold misses that the top's view-based sign-off does not.
-They are listed in `signoff/pending` and below. RTL is not frozen yet.
+They are listed in `signoff/pending` and below.
+
+**RTL freeze: commit e2e9162.** Later RTL changes need a reason from a
+report, a review or a failing test, cited in their commit message.
 
 ## Targets and results
 
@@ -95,7 +98,7 @@ The test command, which CI runs, is:
     make ci
 
 It runs the model's and the checks' unit tests, the function sign-off (lock,
-design, bench and mutants) of both levels, the partition's flow through
+design, bench, coverage and mutants) of both levels, the partition's flow through
 global placement with its equivalence proof and floorplan rules, and the
 early sign-off of both levels.
 
