@@ -38,7 +38,8 @@ part-synth: $(PART_NETLIST)
 # changes.
 PART_WORK      := $(PART_DIR)/orfs
 PART_RESULTS   := $(PART_WORK)/results/ihp-sg13g2/corr_part/base
-PART_ORFS       = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The stock flow's steps of one stage must run in order, also under make -j.
+PART_ORFS       = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
                   DESIGN_CONFIG=$(abspath $(PART_FLOW)/config.mk) \
                   WORK_HOME=$(abspath $(PART_WORK)) \
                   PART_NETLIST=$(abspath $(PART_NETLIST)) \

@@ -61,7 +61,8 @@ TOP_EARLY_DB := $(TOP_NETLIST)
 TOP_WORK         := $(TOP_DIR)/orfs
 TOP_RESULTS      := $(TOP_WORK)/results/ihp-sg13g2/corr_top/base
 TOP_ROUTER_FLAGS  = -no_init -no_splash -threads $(TOP_CORES) -exit
-TOP_ORFS          = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The stock flow's steps of one stage must run in order, also under make -j.
+TOP_ORFS          = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
                     DESIGN_CONFIG=$(abspath $(TOP_FLOW)/config.mk) \
                     WORK_HOME=$(abspath $(TOP_WORK)) \
                     TOP_NETLIST=$(abspath $(TOP_NETLIST)) \
