@@ -19,7 +19,8 @@ corners, DRC, LVS, antennas, IR drop), and the power ratios and the clock
 insertion cap are met. The open items are function checks (mutant scores of
 the partition, gate-level runs and the equivalence of the scan inputs of
 `u_part0` at the top), the levels check, and the project's own flat timing
-check, which finds hold misses that the top's view-based sign-off does not.
+check, which finds hold misses that the top's view-based sign-off does not
+report.
 They are listed in `signoff/pending` and below.
 
 **RTL freeze: commit e2e9162.** Later RTL changes need a reason from a
@@ -30,7 +31,8 @@ report, a review or a failing test, cited in their commit message.
 The layout and sign-off figures come from the whole sign-off runs of both
 levels on the RTL of commit 074d2fe with the layout scripts of commit
 5a2522c. Commits e2e9162 and c3a2638 change the form of two RTL writes (not
-their logic) and the bench, and were not laid out again. Runs are listed in
+their logic) and the bench, and were not laid out again. The own checks'
+outputs are under `runs/own_checks/`. Runs are listed in
 [runs/README.rst](runs/README.rst), and report excerpts are under
 `runs/corr_part_signoff/` and `runs/corr_top_signoff/`.
 
@@ -38,11 +40,11 @@ their logic) and the bench, and were not laid out again. Runs are listed in
 |---|---|---|---|
 | Core clock, slow corner, partition | 8.695 ns | setup +1.018 ns, hold +0.051 ns (fast) | P06, whole sign-off |
 | Core clock, slow corner, top | 8.695 ns | setup +0.436 ns, hold +0.081 ns (fast) | T10, whole sign-off |
-| Flat timing across both levels | no negative slack | hold -2.89 ns at the fast corner (open) | own check `flat_timing`, T09 netlists |
+| Flat timing across both levels | no negative slack | setup +0.043 ns, hold -2.93 ns at the fast corner (open) | own check `flat_timing`, T10 and P06 netlists |
 | Four-candidate epoch | under 34,000 cycles | 28,651 cycles | bench `workload` |
 | Bins per product (accumulate cycles x bins per cycle) | at most 1,024 | 512 x 2 = 1,024 | bench `workload` |
 | Broadcast read to accumulator write | at most 10 cycles | 9 edges, asserted in RTL | bench, every run |
-| Clock insertion delay, partitions included | at most 5.1 ns | 4.90 ns (flow), 4.91 ns (own flat check) | T10, own check `insertion_delay` |
+| Clock insertion delay, partitions included | at most 5.1 ns | 4.90 ns (flow report), 5.05 ns (own flat check, partition wires not annotated) | T10, own check `insertion_delay` |
 | Idle power | at most 15% of full load | 11.4% (3.53 of 31.1 mW) | own check `power_ratios`, T09 netlists |
 | One-candidate load | at most 12% of the busy partition | 0.89% worst gated partition | own check `power_ratios`, T09 netlists |
 | Static IR drop, top | at most 1.0% | 0.586% at the four-product window | T10, whole sign-off |
@@ -65,7 +67,8 @@ scales the sum of both levels linearly to 1.25 times that power.
 | Top equivalence and RTL check | 4 of 1,396 partition inputs differ | the layout stitches the top's chains ahead of `u_part0`'s scan inputs, and the sign-off's list of inserted scan ports takes top ports only |
 | Top gate-level runs | all runs stopped at 4 ns on a partition assertion | a netlist from random values saw no reset edge before the first clock edge; the bench now gives one, not yet rerun |
 | Levels | the partition's whole run predates RTL edits of the top | the partition must run again on the committed RTL, then the top |
-| Flat timing | hold -2.89 ns (fast), -2.36 ns (shift, slow) | found on the T09 netlists; the T10 top fixed the shift removal in sign-off, and the flat check was not rerun on it |
+| Flat timing | hold -2.93 ns at the fast corner in func and bist | on the capture FIFO's reset-synchronizer paths, which the top's sign-off reports as met; the flat run did not annotate the partition copies' wires, so the cause is not settled |
+| Flat insertion delay | 5.05 ns, within 5.1 ns | the flat run did not annotate the partition copies' wires, so the figure is not complete |
 
 ## Cell counts and the sizing parameter
 
