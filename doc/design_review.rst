@@ -156,9 +156,11 @@ The findings of the second pass are listed below.
        the block's own latency lose 0.7 ns of setup on inputs and of hold
        on outputs at chip level.
      - moderate
-     - The port registers are clocked as late as the insertion cap allows,
-       and the port budgets are also checked against the neighbours'
-       5.1 ns latency (specification, section 7).
+     - The port registers are clocked as late as the insertion cap allows
+       (4.78 to 4.90 ns), and the port budgets are also checked against a
+       virtual clock with the neighbours' latency, 5.1 ns at the slow corner
+       and scaled by the top's own corner ratio at the typical (0.62) and
+       fast (0.41) corners (specification, section 7).
      - Top constraints in every mode, and the clock tree's port-register
        latency once the tree is built
    * - S4

@@ -570,7 +570,11 @@ The insertion delay from ``core_clk`` to any flop or SRAM clock pin is at most
 The fronthaul and synthesizer neighbours are balanced to 5.1 ns. The packet
 and synthesizer port registers are therefore clocked as late as the
 insertion cap allows, and their port budgets are checked against the
-neighbours' 5.1 ns latency as well as against the mean arrival. The top's
+neighbours' latency as well as against the mean arrival. That latency is
+5.1 ns at the slow corner and is scaled at the typical and fast corners by
+the ratio of the top's own mean clock arrival to its slow-corner value (0.62
+and 0.41), because a fixed 5.1 ns at the fast corner would ask for about
+11 ns of slow-corner delay on every output for hold. The top's
 interface registers are balanced to the partitions' registers within 0.3 ns,
 using the latency that the partition's timing views give. The IHP fanout
 limit of 8 applies to the tree.
