@@ -148,8 +148,9 @@ The findings of the second pass are listed below.
      - A capture is taken only when the first forward stage has read the
        previous one, in addition to the spacing rule, and is otherwise
        skipped and counted (specification, section 2.2).
-     - ``refload``, with a load paused by its sender during a
-       multi-repetition sum
+     - ``refload`` delays a product by a load and checks its start. A load
+       paused by its sender across two capture due points of a
+       multi-repetition sum has no directed run yet, and stays open.
    * - S3
      - The packet and synthesizer neighbours are balanced to 5.1 ns, while
        the block's own tree is planned at about 4.4 ns. Budgets taken from
