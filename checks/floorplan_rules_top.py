@@ -432,8 +432,12 @@ class Rules:
             return found
 
         seen = set()
+        for index in range(PART_CHAINS):
+            entered = ("u_part0", f"scan_in[{index}]") in reach(f"scan_in[{index}]")
+            self.result("scan_ports", entered, f"scan_in[{index}] drives u_part0/scan_in[{index}]"
+                        if entered else f"scan_in[{index}] does not drive u_part0/scan_in[{index}]")
         for index, clock in enumerate(clocks):
-            net = f"scan_in[{index}]"
+            net = pins_of.get(("u_part3", f"scan_out[{index}]")) if index < PART_CHAINS else f"scan_in[{index}]"
             chain = []
             while True:
                 terminals = reach(net)
@@ -448,7 +452,7 @@ class Rules:
                 chain.append(flop)
                 net = pins_of.get((flop, "Q"))
             ends = reach(net) if net else set()
-            end_ok = ("PIN", f"scan_out[{index}]") in ends or ("u_part0", f"scan_in[{index}]") in ends
+            end_ok = ("PIN", f"scan_out[{index}]") in ends
             domains = {clock_root(f) for f in chain}
             last = chain[-1] if chain else None
             first_stage = False
@@ -462,16 +466,11 @@ class Rules:
                 elif data[1] == "Q" and data[0] in flops and clock_root(data[0]) != clock:
                     first_stage = True
             ok = bool(chain) and domains == {clock} and end_ok and not first_stage
-            end_name = f"u_part0/scan_in[{index}]" if ("u_part0", f"scan_in[{index}]") in ends else f"scan_out[{index}]"
+            start_name = f"u_part3/scan_out[{index}]" if index < PART_CHAINS else f"scan_in[{index}]"
             self.result("scan_chain", ok,
                         f"chain {index}: {len(chain)} flops on {', '.join(sorted(str(d) for d in domains))}"
-                        f" into {end_name if end_ok else 'no chain end'}"
+                        f" from {start_name} into {f'scan_out[{index}]' if end_ok else 'no chain end'}"
                         f"{', ends on a possible synchronizer stage' if first_stage else ''}")
-        for index in range(PART_CHAINS):
-            tail = pins_of.get(("u_part3", f"scan_out[{index}]"))
-            handed = tail is not None and ("PIN", f"scan_out[{index}]") in reach(tail)
-            self.result("scan_ports", handed, f"scan_out[{index}] driven by u_part3/scan_out[{index}]"
-                        if handed else f"scan_out[{index}] not driven by u_part3")
         missing = flops - seen
         self.result("scan_cover", not missing,
                     "every scan flop on a chain" if not missing else f"{len(missing)} scan flops on no chain")

@@ -119,16 +119,6 @@ area after the stage, without macros.
      - n/a
      - 442,721
      - top_t01_spine.rst
-
-2 P01, the planned outline
-==========================
-
-The first placement kept the planned 1,670 x 835 um core. With 164,423 um2
-of cells after the scan swap the starting utilization was 44.1% against the
-required 52%, so the core was shrunk to the measured cells (run P02). The
-constraints of that run still left scan_en and test_mode without a delay,
-and its timing was read with a private zero delay on both. The constraints
-were corrected before P02.
    * - T04
      - corr_top
      - clock tree, one tap for every sink
@@ -189,3 +179,13 @@ were corrected before P02.
      - 0
      - 500,297
      - corr_top_signoff/
+
+2 P01, the planned outline
+==========================
+
+The first placement kept the planned 1,670 x 835 um core. With 164,423 um2
+of cells after the scan swap the starting utilization was 44.1% against the
+required 52%, so the core was shrunk to the measured cells (run P02). The
+constraints of that run still left scan_en and test_mode without a delay,
+and its timing was read with a private zero delay on both. The constraints
+were corrected before P02.

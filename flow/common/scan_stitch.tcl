@@ -221,6 +221,9 @@ set out_master [$db findMaster $::scan_out_buffer]
 foreach index [lsort -integer [dict keys $chains]] {
     set chain [dict get $chains $index]
     set in_net  [$block findNet "$::env(SCAN_IN_PORT)\[$index\]"]
+    if {[info exists ::scan_chain_heads] && [dict exists $::scan_chain_heads $index]} {
+        set in_net [dict get $::scan_chain_heads $index]
+    }
     set out_net [$block findNet "$::env(SCAN_OUT_PORT)\[$index\]"]
     if {$in_net eq "NULL" || $out_net eq "NULL"} {
         error "scan_stitch.tcl: no nets for $::env(SCAN_IN_PORT)\[$index\] and $::env(SCAN_OUT_PORT)\[$index\]"
