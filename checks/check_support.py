@@ -15,6 +15,13 @@ CORNERS = {
     "fast": "fast_1p32V_m40C",
 }
 
+# Corner names as sign-off hands them to the constraints
+ROLES = {
+    "slow": "slow",
+    "typ": "typical",
+    "fast": "fast",
+}
+
 DONE_MARK = "CHECK SCRIPT DONE"
 
 
@@ -267,12 +274,30 @@ def add_flat_arguments(parser):
     parser.add_argument("--work", required=True, help="scratch folder")
 
 
+def judge_annotation(check, item, output):
+    """Judge the 'RESULT annotation LEVEL UNANNOTATED PARTIAL UNLOADED' lines
+    of flat_design.tcl: every loaded net of the top and of each copy must carry
+    its extracted parasitics."""
+    rows = {words[1]: [int(value) for value in words[2:5]]
+            for words in result_lines(output, "RESULT") if words[0] == "annotation"}
+    if "top" not in rows or len(rows) < 2:
+        raise CannotRun("no annotation counts for the top and its partition copies")
+    missing = sum(row[0] for row in rows.values())
+    partial = sum(row[1] for row in rows.values())
+    unloaded = sum(row[2] for row in rows.values())
+    levels = ", ".join(f"{level} {row[0]}" for level, row in rows.items())
+    check.judge(item, missing == 0 and partial == 0,
+                f"loaded drivers without parasitics: {levels}; {partial} annotated in part; "
+                f"{unloaded} unloaded outputs left out")
+    return rows
+
+
 def partition_instances(netlist, part):
     pattern = re.compile(rf"^\s*{re.escape(part)}\s+(\S+)\s*\(", re.M)
     return pattern.findall(Path(netlist).read_text(errors="replace"))
 
 
-def flat_environment(args, corner, sdc):
+def flat_environment(args, corner, sdc, mode=None):
     """Timer command, environment and work folder for one corner of the flat design."""
     top_netlist, top_spef = run_folder_files(args.top_run, corner)
     part_netlist, part_spef = run_folder_files(args.part_run, corner)
@@ -291,7 +316,14 @@ def flat_environment(args, corner, sdc):
         "CHECK_TOP": args.top,
         "CHECK_SPEFS": " ".join(spefs),
         "CHECK_SDC": str(need_file(sdc, "constraints")) if sdc else "",
+        # The top's constraints scale the neighbours' latency by corner and
+        # fall back to the slow figure where these are unset, so each corner
+        # is named here as sign-off names it.
+        "SIGNOFF_CORNER": CORNERS[corner],
+        "SIGNOFF_ROLE": ROLES[corner],
     }
+    if mode:
+        env["SIGNOFF_MODE"] = mode
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
     return tool_command(args.timer, "CHECK_TIMER"), env, work

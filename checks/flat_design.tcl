@@ -42,17 +42,86 @@ foreach {instance spef} $::env(CHECK_SPEFS) {
     }
 }
 
-# Drivers that no file annotated, and drivers annotated in part. Nets that
-# cross a partition's ports are split between two files and count in part.
-proc unannotated_drivers {} {
+# A driver counts as unannotated only if its net has a load. An SRAM's
+# unused read port drives nets that nothing reads and no extraction writes.
+# A name that the timer cannot find counts as loaded, so that it fails.
+proc driver_is_loaded {name} {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+        return 1
+    }
+    set pins [$pin connected_pin_iterator]
+    set loaded 0
+    while {[$pins has_next]} {
+        if {[[$pins next] is_load]} {
+            set loaded 1
+            break
+        }
+    }
+    $pins finish
+    return $loaded
+}
+
+# Annotation counts of the top and of each partition copy, as a dictionary of
+# level to {unannotated partial unloaded}. Nets that cross a partition's ports
+# are split between two files and count in part until both are read.
+proc parasitic_annotation {} {
+    set counts [dict create top {0 0 0}]
+    foreach {instance spef} $::env(CHECK_SPEFS) {
+        if {$instance ne "-"} {
+            dict set counts $instance {0 0 0}
+        }
+    }
+
     sta::redirect_string_begin
-    report_parasitic_annotation
+    report_parasitic_annotation -report_unannotated
     set lines [split [sta::redirect_string_end] "\n"]
-    set counts {}
-    foreach pattern {{Found (\d+) unannotated drivers} {Found (\d+) partially unannotated drivers}} {
-        set found 0
-        foreach line $lines { regexp $pattern $line -> found }
-        lappend counts $found
+    set kind ""
+    set sections 0
+    foreach line $lines {
+        if {[regexp {^Found \d+ partially unannotated drivers} $line]} {
+            set kind partial
+            incr sections
+            continue
+        }
+        if {[regexp {^Found \d+ unannotated drivers} $line]} {
+            set kind unannotated
+            incr sections
+            continue
+        }
+        set name [string trim $line]
+        if {$name eq "" || $kind eq ""} {
+            continue
+        }
+        set level [lindex [split $name /] 0]
+        if {![dict exists $counts $level] || $level eq $name} {
+            set level top
+        }
+        set index [expr {$kind eq "partial" ? 1 : [driver_is_loaded $name] ? 0 : 2}]
+        set row [dict get $counts $level]
+        lset row $index [expr {[lindex $row $index] + 1}]
+        dict set counts $level $row
+    }
+    if {$sections != 2} {
+        puts "CHECK ERROR report_parasitic_annotation gave $sections of its 2 counts"
+        exit 1
     }
     return $counts
+}
+
+proc report_annotation {} {
+    dict for {level row} [parasitic_annotation] {
+        puts "RESULT annotation $level [join $row]"
+    }
+}
+
+# Loaded drivers without parasitics, and drivers annotated in part, over both levels
+proc unannotated_drivers {} {
+    set unannotated 0
+    set partial 0
+    dict for {level row} [parasitic_annotation] {
+        incr unannotated [lindex $row 0]
+        incr partial [lindex $row 1]
+    }
+    return [list $unannotated $partial]
 }

@@ -4,16 +4,19 @@
 # ============================================================================
 """Time the top and every partition copy flat at the slow corner with their
 extracted parasitics, and hold the latest clock arrival at any flop or SRAM
-clock pin of the core clock to the insertion delay limit."""
+clock pin of the core clock to the insertion delay limit, less the margin
+that the layout keeps below it."""
 
 import argparse
 import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from check_support import CannotRun, add_flat_arguments, flat_environment, result_lines, run_main, run_tool
+from check_support import (CannotRun, add_flat_arguments, flat_environment, judge_annotation, result_lines,
+                           run_main, run_tool)
 
 LIMIT_NS = 5.1
+MARGIN_NS = 0.15
 
 
 def main():
@@ -21,6 +24,7 @@ def main():
     add_flat_arguments(parser)
     parser.add_argument("--clock", default="core_clk")
     parser.add_argument("--limit", type=float, default=LIMIT_NS)
+    parser.add_argument("--margin", type=float, default=MARGIN_NS, help="kept below the limit, in ns")
     args = parser.parse_args()
 
     def body(check):
@@ -31,7 +35,6 @@ def main():
         worst = {words[1]: (words[2], float(words[3])) for words in result_lines(output, "RESULT") if words[0] == "worst"}
         boundary = [(words[1], float(words[2])) for words in result_lines(output, "RESULT") if words[0] == "boundary"]
         sinks, untimed = (int(results[key][0]) for key in ("sinks", "untimed"))
-        unannotated, partial = (int(value) for value in results["unannotated"])
         if sinks == 0 or set(worst) != {"top", "partition"}:
             raise CannotRun(f"no sinks of {args.clock} at both levels; see {work / 'insertion_delay.log'}")
         pin, delay = max(worst.values(), key=lambda entry: entry[1])
@@ -45,10 +48,12 @@ def main():
             name, latest = max(boundary, key=lambda entry: entry[1])
             check.figure("partition_clock_pin_ns", latest, "ns")
             print(f"latest partition clock pin {name} at {latest:.3f} ns")
-        check.judge("parasitics", unannotated == 0,
-                    f"{unannotated} drivers without extracted parasitics, {partial} annotated in part")
+        check.figure("insertion_margin_ns", args.limit - delay, "ns")
+        judge_annotation(check, "parasitics", output)
         check.judge("timed", untimed == 0, f"{untimed} clock pins without an arrival")
         check.judge("insertion delay", delay <= args.limit, f"{delay:.3f} ns at {pin} (limit {args.limit:g} ns)")
+        check.judge("insertion margin", delay <= args.limit - args.margin,
+                    f"{args.limit - delay:.3f} ns below the limit, {args.margin:g} ns kept")
 
     return run_main("insertion_delay", body)
 

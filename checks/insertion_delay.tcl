@@ -22,7 +22,7 @@ foreach pin [all_registers -clock $clock -clock_pins] {
     }
 }
 puts "RESULT sinks [llength $sinks]"
-puts "RESULT unannotated [unannotated_drivers]"
+report_annotation
 
 # ----------------------------------------------------------------------------
 # Latest arrival, by level
