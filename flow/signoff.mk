@@ -106,12 +106,15 @@ own-checks:
 # ----------------------------------------------------------------------------
 # The partition is signed off first, because the top's levels check reads
 # its run. The own checks follow even after a failed run, so that one pass
-# shows every miss.
+# shows every miss. Both runs write their figures to runs/signoff.csv, and
+# the release run is made with SIGNOFF_FLAGS="--record --release".
+SIGNOFF_FLAGS ?= --record
+
 signoff: part-gds part-views top-gds
 	@mkdir -p $(SIGNOFF_OUT)
 	@status=0; \
-	$(SIGNOFF) run signoff/corr_part.toml -j $(JOBS) --out $(PART_RUN) || status=1; \
-	$(SIGNOFF) run signoff/corr_top.toml -j $(JOBS) --out $(TOP_RUN) || status=1; \
+	$(SIGNOFF) run signoff/corr_part.toml -j $(JOBS) $(SIGNOFF_FLAGS) --out $(PART_RUN) || status=1; \
+	$(SIGNOFF) run signoff/corr_top.toml -j $(JOBS) $(SIGNOFF_FLAGS) --out $(TOP_RUN) || status=1; \
 	$(SIGNOFF_MAKE) own-checks || status=1; \
 	exit $$status
 

@@ -133,11 +133,12 @@ export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/trunk.tcl
 
 # Slow-corner arrival at the partitions' clock pins: the 0.9 ns trunk and
 # 1.1 ns root budgets less 0.1 ns, for the last stage of the delay chain and
-# for routing. Registers on packet and
-# synthesizer port paths are clocked at TOP_PORT_LATENCY, 0.3 ns inside the
-# 5.1 ns cap for the wires still to come.
+# for routing. Registers on packet and synthesizer port paths are clocked at
+# TOP_PORT_LATENCY on the flow's parasitics. Sign-off's vias and slow-corner
+# capacitance put them 0.15 ns later, and the specification keeps another
+# 0.15 ns below the 5.1 ns cap.
 export TOP_PART_PIN_LATENCY   = 1.9
-export TOP_PORT_LATENCY       = 4.8
+export TOP_PORT_LATENCY       = 4.65
 
 # Delay chains: a driver at the pins, then delay cells and buffers
 export TOP_CHAIN_DRIVER       = sg13g2_buf_4
