@@ -4,7 +4,8 @@
 # ============================================================================
 """Hold a corr_top layout (DEF) and the flow's settings to the top floorplan:
 partitions, spine SRAMs, ports, power grid, supply taps and scan chains.
-Every miss, missing file or unparsed line is a failure."""
+Exit 0 when every rule passes, 1 on a miss and 2 when an input is missing or
+holds a line that is not understood."""
 
 import argparse
 import re
@@ -28,10 +29,21 @@ PASS_THROUGH = {"A": ("X", "Y"), "CLK": ("GCLK",)}
 TAP_EDGE_UM = 200.0
 PART_CHAINS = 4
 WIDE_STRAP_UM = 10.0
+SPINE_TOLERANCE_UM = 5.0
+HEADER_STATEMENTS = {"VERSION", "DIVIDERCHAR", "BUSBITCHARS", "DESIGN", "TECHNOLOGY", "HISTORY",
+                     "ROW", "TRACKS", "GCELLGRID"}
+SKIPPED_SECTIONS = {"PROPERTYDEFINITIONS", "VIAS", "NONDEFAULTRULES", "REGIONS", "BLOCKAGES", "GROUPS",
+                    "STYLES", "FILLS", "SLOTS", "SCANCHAINS"}
+COMPONENT_KEYWORDS = {"SOURCE", "PLACED", "FIXED", "FIRM", "COVER", "UNPLACED", "WEIGHT", "HALO",
+                      "ROUTEHALO", "EEQMASTER", "REGION", "PROPERTY", "MASKSHIFT", "GENERATE"}
 
 
 class RuleError(Exception):
     """An input that cannot be read or parsed."""
+
+
+class RuleStop(Exception):
+    """A failed rule that leaves the later rules nothing to judge."""
 
 
 # ----------------------------------------------------------------------------
@@ -87,9 +99,10 @@ def read_def(path):
     design = {"components": {}, "pins": {}, "nets": {}, "special": {}}
     section = None
     body = []
-    for line in lines:
+    ended = False
+    for number, line in enumerate(lines, 1):
         head = line.split()
-        if not head:
+        if not head or head[0].startswith("#"):
             continue
         if section is None:
             if head[0] == "UNITS":
@@ -98,14 +111,24 @@ def read_def(path):
                 if "dbu" not in design:
                     raise RuleError(f"DEF {path}: DIEAREA before UNITS")
                 design["die"] = [float(v) / design["dbu"] for v in re.findall(r"-?\d+", line)]
-            elif head[0] in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS"):
+                if len(design["die"]) != 4:
+                    raise RuleError(f"DEF {path} line {number}: only a rectangular die is understood")
+            elif head[0] in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS") or head[0] in SKIPPED_SECTIONS:
                 section, body = head[0], []
+            elif head[:2] == ["END", "DESIGN"]:
+                ended = True
+                break
+            elif head[0] not in HEADER_STATEMENTS:
+                raise RuleError(f"DEF {path} line {number}: '{head[0]}' not understood")
             continue
         if head[0] == "END" and len(head) > 1 and head[1] == section:
-            parse_section(design, section, body)
+            if section not in SKIPPED_SECTIONS:
+                parse_section(design, section, body)
             section = None
             continue
         body.append(line)
+    if not ended:
+        raise RuleError(f"DEF {path} ends without END DESIGN")
     for key in ("dbu", "die"):
         if key not in design:
             raise RuleError(f"DEF {path} has no {key}")
@@ -120,6 +143,9 @@ def parse_section(design, section, body):
         if not text.startswith("- "):
             raise RuleError(f"unparsed {section} line: {text[:80]}")
         if section == "COMPONENTS":
+            unknown = sorted(set(re.findall(r"\+ (\w+)", text)) - COMPONENT_KEYWORDS)
+            if unknown:
+                raise RuleError(f"component keyword {unknown[0]} not understood: {text[:80]}")
             match = re.match(r"- (\S+) (\S+) .*?\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\w+)", text)
             if not match:
                 if not re.search(r"\+ (PLACED|FIXED|FIRM|COVER)\b", text):
@@ -174,7 +200,7 @@ def read_config(path):
         match = re.match(r"^\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
         if match:
             values[match.group(1)] = match.group(2)
-    for key in ("TOP_MARGIN", "TOP_CHANNEL", "MAX_ROUTING_LAYER", "SCAN_CHAIN_CLOCKS"):
+    for key in ("TOP_MARGIN", "TOP_CHANNEL", "TOP_SPINE", "MAX_ROUTING_LAYER", "SCAN_CHAIN_CLOCKS"):
         if key not in values:
             raise RuleError(f"config {path} has no {key}")
     return values
@@ -231,7 +257,7 @@ class Rules:
         self.result("partitions", sorted(found) == sorted(PART_PLACES),
                     f"instances {', '.join(sorted(found)) or 'none'}")
         if sorted(found) != sorted(PART_PLACES):
-            raise RuleError("the partitions are not u_part0 to u_part3")
+            raise RuleStop("the partitions are not u_part0 to u_part3")
         size = self.size(PART)
         boxes = {}
         for name, (side, row, orient) in PART_PLACES.items():
@@ -250,10 +276,17 @@ class Rules:
         self.result("margins", west_margin >= margin and east_margin >= margin,
                     f"west {west_margin:.2f} um, east {east_margin:.2f} um, at least {margin:g}")
         self.result("channel", 0 < gap <= channel, f"central channel {gap:.2f} um, at most {channel:g}")
+        outside = [name for name, box in boxes.items()
+                   if box[0] < self.die[0] or box[1] < self.die[1] or box[2] > self.die[2] or box[3] > self.die[3]]
+        self.result("partitions_inside", not outside,
+                    "every partition inside the die" if not outside else f"outside the die: {', '.join(outside)}")
         self.spine = (max(boxes["u_part2"][3], boxes["u_part3"][3]), min(boxes["u_part0"][1], boxes["u_part1"][1]))
         self.channel = (max(boxes["u_part0"][2], boxes["u_part2"][2]), min(boxes["u_part1"][0], boxes["u_part3"][0]))
-        self.result("spine", self.spine[1] > self.spine[0],
-                    f"spine {self.spine[0]:.2f} to {self.spine[1]:.2f} um ({self.spine[1] - self.spine[0]:.2f} um)")
+        spine_height = self.spine[1] - self.spine[0]
+        planned = float(self.config["TOP_SPINE"])
+        self.result("spine", abs(spine_height - planned) <= SPINE_TOLERANCE_UM,
+                    f"spine {self.spine[0]:.2f} to {self.spine[1]:.2f} um ({spine_height:.2f} um, "
+                    f"planned {planned:g} within {SPINE_TOLERANCE_UM:g})")
 
         # Ports of every partition on its spine-facing edge, in the die's middle half
         for name, comp in found.items():
@@ -436,6 +469,13 @@ class Rules:
             entered = ("u_part0", f"scan_in[{index}]") in reach(f"scan_in[{index}]")
             self.result("scan_ports", entered, f"scan_in[{index}] drives u_part0/scan_in[{index}]"
                         if entered else f"scan_in[{index}] does not drive u_part0/scan_in[{index}]")
+            broken = []
+            for part in range(3):
+                out_net = pins_of.get((f"u_part{part}", f"scan_out[{index}]"))
+                if out_net is None or (f"u_part{part + 1}", f"scan_in[{index}]") not in reach(out_net):
+                    broken.append(f"u_part{part} to u_part{part + 1}")
+            self.result("scan_links", not broken, f"chain {index} runs u_part0 to u_part3 in order"
+                        if not broken else f"chain {index} breaks at {', '.join(broken)}")
         for index, clock in enumerate(clocks):
             net = pins_of.get(("u_part3", f"scan_out[{index}]")) if index < PART_CHAINS else f"scan_in[{index}]"
             chain = []
@@ -465,6 +505,8 @@ class Rules:
                     first_stage = True
                 elif data[1] == "Q" and data[0] in flops and clock_root(data[0]) != clock:
                     first_stage = True
+                elif self.design["components"][data[0]]["master"].startswith("sg13g2_tie"):
+                    first_stage = True
             ok = bool(chain) and domains == {clock} and end_ok and not first_stage
             start_name = f"u_part3/scan_out[{index}]" if index < PART_CHAINS else f"scan_in[{index}]"
             self.result("scan_chain", ok,
@@ -487,15 +529,21 @@ def main():
         design = read_def(args.def_path)
         config = read_config(args.config)
         rules = Rules(design, macros, config)
-        rules.partitions()
-        rules.srams()
-        rules.ports()
-        rules.grid()
-        rules.taps()
-        rules.scan()
+        try:
+            rules.partitions()
+            rules.srams()
+            rules.ports()
+            rules.grid()
+            rules.taps()
+            rules.scan()
+        except RuleStop as stop:
+            print(f"floorplan_rules_top: {stop}, later checks not run")
     except RuleError as error:
-        print(f"check input FAIL {error}")
-        sys.exit(1)
+        print(f"floorplan_rules_top: {error}", file=sys.stderr)
+        sys.exit(2)
+    except (IndexError, KeyError, ValueError) as error:
+        print(f"floorplan_rules_top: input not understood ({type(error).__name__}: {error})", file=sys.stderr)
+        sys.exit(2)
     if rules.failures:
         print(f"floorplan_rules_top: {rules.failures} checks failed")
         sys.exit(1)
