@@ -45,13 +45,17 @@ cell-models: $(CELL_MODELS)
 # ----------------------------------------------------------------------------
 # Own checks
 # ----------------------------------------------------------------------------
-OWN_CHECKS := insertion_delay flat_timing power_ratios ir_sum scan_shift reset_xcheck
+OWN_CHECKS := insertion_delay interface_balance flat_timing power_ratios ir_sum scan_shift reset_xcheck
 
 .PHONY: $(addprefix own-,$(OWN_CHECKS)) own-checks signoff
 
 own-insertion_delay:
 	$(PYTHON) checks/insertion_delay.py $(CHECK_FLAT) --sdc constraints/corr_top/func.sdc \
 	    --timer "$(CHECK_TIMER)" --work $(CHECKS_WORK)/insertion_delay
+
+own-interface_balance:
+	$(PYTHON) checks/interface_balance.py $(CHECK_FLAT) --sdc constraints/corr_top/func.sdc \
+	    --timer "$(CHECK_TIMER)" --work $(CHECKS_WORK)/interface_balance
 
 own-flat_timing:
 	$(PYTHON) checks/flat_timing.py $(CHECK_FLAT) \
