@@ -75,7 +75,8 @@ TOP_ORFS          = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
                     NUM_CORES=$(TOP_CORES)
 TOP_STAGE_ENV     = LIB_FILES="$(KIT_SLOW_LIB) $(corr_top_MACRO_LIBS)" \
                     PLATFORM_DIR=$(KIT_PLATFORM) SCAN_ENABLE_PORT=scan_en \
-                    STAGE_DRC_REPORT=$(TOP_WORK)/reports/ihp-sg13g2/corr_top/base/5_route_drc.rpt
+                    STAGE_DRC_REPORT=$(TOP_DRC_REPORT)
+TOP_DRC_REPORT    = $(TOP_WORK)/reports/ihp-sg13g2/corr_top/base/5_route_drc.rpt
 TOP_CHECKS        = flow/common/stage_checks.tcl
 
 TOP_VIEW_INPUTS       := $(TOP_PART_LEF) $(TOP_PART_LIB_SLOW) $(TOP_PART_LIB_FAST)
@@ -164,13 +165,15 @@ $(TOP_DIR)/place.odb: $(TOP_DIR)/place.sha256
 # the partitions' registers through their view's latency and the interface
 # registers' balance at the slow corner, and fails on a miss of either limit.
 # The routed stage is read with the parasitics that its checks extracted.
+TOP_PART_VIEW_OFFSET := $(shell sed -n 's/^export TOP_PART_VIEW_OFFSET *= *//p' $(TOP_FLOW)/config.mk)
 TOP_CLOCK_ENV = CLOCK_LIBS="$(KIT_SLOW_LIB) $(corr_top_MACRO_LIBS)" CLOCK_CORNER=slow \
                 CLOCK_PART_LIB=$(TOP_PART_LIB_SLOW) CLOCK_INSERTION_CAP=5.1 CLOCK_INTERFACE_LIMIT=0.3 \
+                CLOCK_PART_OFFSET=$(TOP_PART_VIEW_OFFSET) \
                 PLATFORM_DIR=$(KIT_PLATFORM)
 
 define top_clock_report
 CLOCK_DB=$(TOP_DIR)/$(1).odb CLOCK_SDC=$(TOP_DIR)/$(1).sdc CLOCK_REPORT=$(TOP_DIR)/reports/$(1)_clock.rpt \
-    $(if $(filter route,$(1)),CLOCK_SPEF=$(TOP_DIR)/reports/route.spef) \
+    $(if $(filter route eco,$(1)),CLOCK_SPEF=$(TOP_DIR)/reports/$(1).spef) \
     $(TOP_CLOCK_ENV) $(ROUTER) $(TOP_ROUTER_FLAGS) $(TOP_FLOW)/clock_report.tcl \
     > $(TOP_DIR)/logs/$(1)_clock.log 2>&1 \
     || { tail -n 20 $(TOP_DIR)/logs/$(1)_clock.log; rm -f $(TOP_DIR)/$(1).odb; echo "$(1) clock report failed"; exit 1; }
@@ -227,25 +230,58 @@ $(TOP_DIR)/route.odb: $(TOP_DIR)/route.sha256
 
 $(TOP_DIR)/route.def $(TOP_DIR)/route.v: $(TOP_DIR)/route.odb
 
+# ----------------------------------------------------------------------------
+# Routed repair
+# ----------------------------------------------------------------------------
+# The flow repairs slew and capacitance on its own parasitics, on which a
+# long detour can still pass. This stage extracts the routed top as sign-off
+# does, repairs what breaks a limit there, routes the change and extracts
+# again. Its database is the one that is streamed and signed off.
+TOP_ECO_INPUTS := $(TOP_DIR)/route.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/layers.tcl $(TOP_FLOW)/config.mk
+TOP_ECO_ENV     = ECO_LIBS="$(KIT_SLOW_LIB) $(corr_top_MACRO_LIBS)" ECO_DB=$(TOP_DIR)/route.odb \
+                  ECO_SDC=$(TOP_DIR)/route.sdc ECO_OUT=$(TOP_DIR)/eco ECO_CAP_SCALE=1.12 \
+                  ECO_RCX_RULES=$(KIT_PLATFORM)/rcx_patterns.rules ECO_LAYERS_TCL=$(TOP_FLOW)/layers.tcl \
+                  ECO_BUFFER=sg13g2_buf_4 ECO_FILL_CELLS="$(TOP_FILL_CELLS)" \
+                  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 PLATFORM_DIR=$(KIT_PLATFORM)
+TOP_FILL_CELLS := $(shell sed -n 's/^export FILL_CELLS *= *//p' $(TOP_FLOW)/config.mk)
+
+$(TOP_DIR)/eco.sha256: FORCE $(TOP_DIR)/route.odb
+	$(call content_stamp,$@,$(TOP_ECO_INPUTS),$(TOP_CORES))
+
+$(TOP_DIR)/eco.odb: TOP_DRC_REPORT = $(TOP_DIR)/eco_drc.rpt
+$(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.sha256
+	@echo "routed repair: corr_top"
+	@$(TOP_ECO_ENV) $(ROUTER) $(TOP_ROUTER_FLAGS) $(TOP_FLOW)/eco.tcl > $(TOP_DIR)/logs/eco.log 2>&1 \
+	    || { tail -n 40 $(TOP_DIR)/logs/eco.log; rm -f $(TOP_DIR)/eco.odb; echo "routed repair failed"; exit 1; }
+	@grep -E '^eco:' $(TOP_DIR)/logs/eco.log
+	@cp $(TOP_DIR)/route.sdc $(TOP_DIR)/eco.sdc
+	@$(call top_check,eco,constraints macros supply scan timing area placement routing)
+	@$(call top_clock_report,eco)
+
+$(TOP_DIR)/eco.def $(TOP_DIR)/eco.v: $(TOP_DIR)/eco.odb
+
 # The stock merge writes port shapes on the pin purpose alone, and the kit's
 # deck counts only drawn metal, so pin_shapes.py copies them onto drawing.
 TOP_GDS := $(TOP_DIR)/corr_top.gds
 
-$(TOP_GDS): $(TOP_DIR)/route.odb flow/common/pin_shapes.py
+$(TOP_GDS): $(TOP_DIR)/eco.odb flow/common/pin_shapes.py
 	@echo "gds: corr_top"
+	@cp $(TOP_DIR)/eco.odb $(TOP_RESULTS)/6_final.odb
+	@cp $(TOP_DIR)/eco.def $(TOP_RESULTS)/6_final.def
 	@$(TOP_ORFS) do-gds > $(TOP_DIR)/logs/gds.log 2>&1 \
 	    || { tail -n 40 $(TOP_DIR)/logs/gds.log; echo "gds merge failed"; exit 1; }
 	@$(PYTHON_EXE) flow/common/pin_shapes.py $(TOP_RESULTS)/6_final.gds $@ \
 	    > $(TOP_DIR)/logs/pin_shapes.log 2>&1 || { cat $(TOP_DIR)/logs/pin_shapes.log; rm -f $@; exit 1; }
 	@cat $(TOP_DIR)/logs/pin_shapes.log
 
-.PHONY: top-floorplan top-gpl top-place top-cts top-grt top-route top-gds
+.PHONY: top-floorplan top-gpl top-place top-cts top-grt top-route top-eco top-gds
 top-floorplan: $(TOP_DIR)/floorplan.odb
 top-gpl: $(TOP_DIR)/gpl.odb
 top-place: $(TOP_DIR)/place.odb
 top-cts: $(TOP_DIR)/cts.odb
 top-grt: $(TOP_DIR)/grt.odb
 top-route: $(TOP_DIR)/route.odb
+top-eco: $(TOP_DIR)/eco.odb
 top-gds: $(TOP_GDS)
 
 $(TOP_DIR)/floorplan.def: $(TOP_DIR)/floorplan.odb
@@ -269,9 +305,9 @@ $(TOP_PICTURE): $(TOP_DIR)/place.def $(TOP_FLOW)/picture.tcl
 
 TOP_ROUTED_PICTURE := doc/images/corr_top_routed.png
 
-$(TOP_ROUTED_PICTURE): $(TOP_DIR)/route.def $(TOP_FLOW)/picture.tcl
+$(TOP_ROUTED_PICTURE): $(TOP_DIR)/eco.def $(TOP_FLOW)/picture.tcl
 	@mkdir -p $(dir $@)
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_DIR)/route.def PICTURE_PNG=$@ PICTURE_WIDTH=850 \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_DIR)/eco.def PICTURE_PNG=$@ PICTURE_WIDTH=850 \
 	    PICTURE_LEFS="$(TOP_LEFS)" \
 	    $(OPENROAD) -no_init -no_splash -exit $(TOP_FLOW)/picture.tcl > $(TOP_DIR)/logs/routed_picture.log 2>&1 \
 	    || { tail -n 20 $(TOP_DIR)/logs/routed_picture.log; exit 1; }

@@ -166,7 +166,7 @@ set worst_offset 0.0
 set worst_name ""
 foreach entry [dict get $groups interface] {
     lassign $entry name arrival partition
-    set offset [expr {abs($arrival - [dict get $pin_arrival $partition] - $part_latency)}]
+    set offset [expr {abs($arrival - [dict get $pin_arrival $partition] - $part_latency + $::env(CLOCK_PART_OFFSET))}]
     if {$offset > $worst_offset} {
         set worst_offset $offset
         set worst_name $name

@@ -140,6 +140,13 @@ export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/trunk.tcl
 export TOP_PART_PIN_LATENCY   = 1.9
 export TOP_PORT_LATENCY       = 4.65
 
+# Flat timing of the routed top T12 on sign-off's parasitics put the
+# partitions' registers at 3.40 to 3.50 ns and the top's interface registers
+# at 3.52 to 3.72 ns, although the flow had balanced them through the view's
+# latency. The partitions' registers are therefore counted this much earlier
+# when the branches are balanced and the interface is reported.
+export TOP_PART_VIEW_OFFSET   = 0.15
+
 # Delay chains: a driver at the pins, then delay cells and buffers
 export TOP_CHAIN_DRIVER       = sg13g2_buf_4
 export TOP_CHAIN_COARSE       = sg13g2_dlygate4sd3_1

@@ -77,11 +77,13 @@ proc ::top_median {values} {
 # Each branch of the spine tap (unit gates, free-running registers and the
 # partitions) is delayed ahead of its first cell until the median arrival of
 # its registers meets a common target. A partition's registers count at its
-# clock pin plus the latency of its timing view. The target is as late as the
-# partitions' pin budget allows, and never before the latest branch, so that
-# the late port registers stay as close as they can to the rest.
+# clock pin plus the latency of its timing view, less TOP_PART_VIEW_OFFSET,
+# by which flat timing on sign-off's parasitics finds them earlier. The
+# target is as late as the partitions' pin budget allows, and never before
+# the latest branch, so that the late port registers stay as close as they
+# can to the rest.
 set block [ord::get_db_block]
-set part_latency [view_clock_latency $::env(PART_LIB_SLOW)]
+set part_latency [expr {[view_clock_latency $::env(PART_LIB_SLOW)] - $::env(TOP_PART_VIEW_OFFSET)}]
 set branches {}
 foreach name $::top_branch_entries {
     set entry [$block findInst $name]
@@ -101,7 +103,7 @@ foreach name $::top_branch_entries {
     dict set branches [$entry getName] [top_median $arrivals]
 }
 set target [tcl::mathfunc::max {*}[dict values $branches] [expr {$::env(TOP_PART_PIN_LATENCY) + $part_latency}]]
-puts [format "branch target %.3f ns, partition view latency %.3f ns" $target $part_latency]
+puts [format "branch target %.3f ns, partition registers %.3f ns behind their pins" $target $part_latency]
 set index 0
 dict for {name median} $branches {
     set pin [get_pins $name/[expr {[string match clk_* $name] ? "A" : "CLK"}]]

@@ -7,7 +7,7 @@
 # ----------------------------------------------------------------------------
 [files]
 synth = "build/corr_top/synth/corr_top.v"
-def   = "build/corr_top/route.def"
+def   = "build/corr_top/eco.def"
 gds   = "build/corr_top/corr_top.gds"
 
 # ----------------------------------------------------------------------------

@@ -1,0 +1,145 @@
+# ============================================================================
+# eco.tcl  -  routed repair of the top on sign-off's parasitics
+# ============================================================================
+
+foreach lib $::env(ECO_LIBS) {
+    read_liberty $lib
+}
+read_db $::env(ECO_DB)
+read_sdc $::env(ECO_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(ECO_LAYERS_TCL)
+
+# ----------------------------------------------------------------------------
+# Sign-off's parasitics
+# ----------------------------------------------------------------------------
+# The platform gives Via1 to Via4 and the top vias a tenth of the kit's LEF
+# resistance, and sign-off extracts with the LEF's values, so the vias are
+# set back to the LEF here. The margins below cover sign-off's 1.12 times
+# capacitance at the slow corner.
+foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "CUT" && [$layer getResistance] > 0} {
+        set_layer_rc -via [$layer getName] -resistance [expr {[$layer getResistance] / 1000.0}]
+    }
+}
+
+proc ::eco_violations {} {
+    with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators}
+    return [regexp -all {\(VIOLATED\)} $text]
+}
+
+# The timer takes extracted parasitics through a SPEF file, whose
+# capacitance unit is scaled to sign-off's slow corner.
+proc ::eco_extract {name} {
+    set spef $::env(ECO_OUT)_$name.spef
+    extract_parasitics -ext_model_file $::env(ECO_RCX_RULES)
+    write_spef $spef
+    set handle [open $spef]
+    set text [read $handle]
+    close $handle
+    if {[regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $::env(ECO_CAP_SCALE) PF" text] != 1} {
+        error "eco.tcl: $spef has no '*C_UNIT 1 PF' line"
+    }
+    set handle [open $spef w]
+    puts -nonewline $handle $text
+    close $handle
+    read_spef $spef
+}
+
+eco_extract before
+puts "eco: [eco_violations] slew and capacitance violations before repair"
+report_worst_slack -max -digits 3
+
+# ----------------------------------------------------------------------------
+# Nets over a limit
+# ----------------------------------------------------------------------------
+# Each net whose driver or loads break the slew or capacitance limit gets a
+# buffer at its driver, which then drives the long wire.
+set block [ord::get_db_block]
+with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators}
+set nets {}
+foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+        continue
+    }
+    set pin [get_pins $pin_name]
+    set net [get_nets -of_objects $pin]
+    if {$net ne "" && [get_full_name $net] ni $nets} {
+        lappend nets [get_full_name $net]
+    }
+}
+puts "eco: [llength $nets] nets over a limit"
+
+remove_fillers
+global_route -start_incremental
+set touched {}
+set index 0
+foreach name $nets {
+    set db_net [$block findNet $name]
+    set driver ""
+    foreach iterm [$db_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    if {$driver eq ""} {
+        error "eco.tcl: net $name has no driving cell"
+    }
+    lassign [$driver getAvgXY] found x y
+    set dbu [$block getDefUnits]
+    set buffer [insert_buffer -buffer_cell $::env(ECO_BUFFER) -net [get_nets $name] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name eco_slew_$index -net_name eco_slew_$index]
+    puts "eco: $name buffered at [format %.2f [expr {double($x) / $dbu}]] [format %.2f [expr {double($y) / $dbu}]]"
+    lappend touched $name
+    incr index
+}
+
+# Only the new buffers move in legalization.
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_slew_* [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+foreach inst [$block getInsts] {
+    if {[string match eco_slew_* [$inst getName]]} {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getName] ni $touched} {
+                lappend touched [$net getName]
+            }
+        }
+    }
+}
+foreach name $touched {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+global_route -end_incremental
+detailed_route -droute_end_iter 64 -verbose 1 -output_drc $::env(ECO_OUT)_drc.rpt
+
+# ----------------------------------------------------------------------------
+# Fill, supplies and results
+# ----------------------------------------------------------------------------
+filler_placement $::env(ECO_FILL_CELLS)
+global_connect
+check_placement
+
+eco_extract after
+set remaining [eco_violations]
+puts "eco: $remaining slew and capacitance violations after repair"
+report_worst_slack -max -digits 3
+report_check_types -max_slew -max_capacitance -violators
+
+write_db $::env(ECO_OUT).odb
+write_def $::env(ECO_OUT).def
+write_verilog $::env(ECO_OUT).v
