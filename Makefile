@@ -24,6 +24,7 @@ include tb/tb.mk
 include flow/corr_part.mk
 include flow/corr_top.mk
 include flow/signoff.mk
+include flow/views.mk
 
 $(BUILD):
 	mkdir -p $(BUILD)
@@ -68,3 +69,4 @@ help:
 	@echo "                    equivalence, floorplan rules and early sign-off of both levels"
 	@echo "make cases          regenerate the bench vectors from the reference model"
 	@echo "make sim            every bench run in the simulator"
+	@echo "make views          hand-off views of both routed levels under build/views"

@@ -13,8 +13,9 @@ set name  [$block getName]
 
 # The view is written without the input drivers, which name the slow library
 # and would be counted into every arc of the other corners' views.
+set work     [expr {[info exists ::env(VIEW_WORK)] ? $::env(VIEW_WORK) : $::env(VIEW_DIR)}]
 set source   [open $::env(VIEW_SDC)]
-set filtered [file join $::env(VIEW_DIR) ${name}_views.sdc]
+set filtered [file join $work ${name}_views.sdc]
 set target   [open $filtered w]
 foreach line [split [read $source] \n] {
     if {![regexp {^\s*set_driving_cell\M} $line]} {
@@ -31,9 +32,14 @@ read_sdc $filtered
 # A routed block is timed from its extracted SPEF. The kit has one set of
 # extraction rules, so the corner's capacitance is the nominal one scaled by
 # VIEW_CAP_SCALE (1.12 for maximum RC, 0.88 for minimum), written as the
-# SPEF's capacitance unit. A placed block falls back to estimates.
+# SPEF's capacitance unit. Without VIEW_CAP_SCALE the SPEF is already the
+# corner's and is read as it is. A placed block falls back to estimates.
 source $::env(PLATFORM_DIR)/setRC.tcl
-if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
+set extracted [expr {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""}]
+set nominal   [expr {[info exists ::env(VIEW_CAP_SCALE)] && $::env(VIEW_CAP_SCALE) ne ""}]
+if {$extracted && !$nominal} {
+    read_spef $::env(VIEW_SPEF)
+} elseif {$extracted} {
     set scale [expr {double($::env(VIEW_CAP_SCALE))}]
     set handle [open $::env(VIEW_SPEF)]
     set text [read $handle]
