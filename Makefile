@@ -25,6 +25,7 @@ include flow/corr_part.mk
 include flow/corr_top.mk
 include flow/signoff.mk
 include flow/views.mk
+include flow/power.mk
 
 $(BUILD):
 	mkdir -p $(BUILD)
@@ -70,3 +71,4 @@ help:
 	@echo "make cases          regenerate the bench vectors from the reference model"
 	@echo "make sim            every bench run in the simulator"
 	@echo "make views          hand-off views of both routed levels under build/views"
+	@echo "make power-table    power of the routed netlists from the bench, after make signoff"

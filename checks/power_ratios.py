@@ -24,6 +24,10 @@ GATED_LIMIT = 0.12
 MIN_ANNOTATED = 0.95
 SCOPE = "power_window/bench/dut"
 RUNS = {"idle": "+test=idle", "one": "+test=one_candidate", "full": "+test=workload"}
+RATIO_WINDOWS = ("idle", "one", "full")
+
+# The four-product window lies inside the workload run.
+WINDOW_RUNS = {"idle": "idle", "one": "one", "full": "full", "peak": "full"}
 
 
 # ============================================================================
@@ -50,6 +54,21 @@ def epoch_window(text, log):
     if not complete:
         raise CannotRun(f"the workload printed no second epoch with its start and result; see {log}")
     return starts[complete[-1]], results[complete[-1]]
+
+
+def printed_window(text, first, last):
+    printed = figures(text)
+    return printed.get(first), printed.get(last)
+
+
+def run_window(name, text, log):
+    if name == "idle":
+        return printed_window(text, "idle_start_ns", "idle_end_ns")
+    if name == "one":
+        return printed_window(text, "one_start_ns", "one_end_ns")
+    if name == "peak":
+        return printed_window(text, "window_start_ns", "window_end_ns")
+    return epoch_window(text, log)
 
 
 def busy_partitions(text, log):
@@ -81,107 +100,160 @@ def shift_saif(path, start_ns, end_ns):
     path.write_text(re.sub(r"\(T0 (\d+)\)", take_back, text))
 
 
-# ============================================================================
-# Check
-# ============================================================================
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+def add_power_arguments(parser):
     add_flat_arguments(parser)
     parser.add_argument("--design", required=True, help="design JSON of the top, for the bench")
     parser.add_argument("--model", action="append", default=[], help="cell and macro models")
     parser.add_argument("--gate-sim", help="command that builds a simulation (Verilator's options)")
     parser.add_argument("--jobs", type=int, default=3)
-    parser.add_argument("--activity", action="append", help="NAME=SAIF for idle, one and full, in place of the runs")
+    parser.add_argument("--activity", action="append", help="NAME=SAIF for each window, in place of the runs")
     parser.add_argument("--busy", type=int, action="append", default=[], help="busy partition with --activity")
     parser.add_argument("--scope", default=SCOPE, help="scope of the design in the SAIF files")
+
+
+def simulated_activity(args, work, names=RATIO_WINDOWS):
+    """SAIF files, windows and the busy partition from the bench's runs."""
+    design = json.loads(need_file(args.design, "design file").read_text())
+    period = design["clocks"][0]["period_ns"]
+    netlists = [run_folder_files(args.top_run), run_folder_files(args.part_run)]
+    bench = [ROOT / name for name in design["bench"]["files"]]
+    files = [need_file(name, "source") for name in args.model + netlists + bench]
+    files.append(ROOT / "checks" / "power_window.sv")
+    (work / "files.f").write_text("\n".join(str(Path(name).resolve()) for name in files) + "\n")
+
+    # Build
+    run_tool(tool_command(args.gate_sim, "CHECK_GATE_SIM") + [
+        "--binary", "--timing", "--timescale", design["bench"].get("timescale", "1ns/1ps"),
+        "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY",
+        "--trace-saif", "--trace-underscore", "--x-initial", "unique",
+        "--top-module", "power_window", "--Mdir", str(work / "obj"), "-f", str(work / "files.f")],
+        work / "build.log", timeout=3600, done_mark=None)
+    binary = str(work / "obj" / "Vpower_window")
+    common = [f"+period_ns={period}", "+verilator+rand+reset+2"]
+
+    def simulate(name, run, extra, mark=None):
+        log = work / f"{name}.log"
+        return run_tool([binary, *RUNS[run].split(), *common, *extra], log, cwd=ROOT,
+                        timeout=7200, done_mark=mark), log
+
+    # Whole runs, for the windows and the bench's verdict on the netlists.
+    # The one_candidate run always goes, because it names the busy partition.
+    runs = [run for run in RUNS if run == "one" or run in {WINDOW_RUNS[name] for name in names}]
+    with ThreadPoolExecutor(args.jobs) as pool:
+        whole = dict(zip(runs, pool.map(lambda run: simulate(run, run, []), runs)))
+    for run, (text, log) in whole.items():
+        if not bench_passed(text):
+            raise CannotRun(f"the {RUNS[run]} run fails on the netlists; see {log}")
+    windows = {name: run_window(name, *whole[WINDOW_RUNS[name]]) for name in names}
+    for name, (start, end) in windows.items():
+        if start is None or end is None or end <= start:
+            raise CannotRun(f"no {name} window in the {RUNS[WINDOW_RUNS[name]]} run; see {whole[WINDOW_RUNS[name]][1]}")
+    busy = busy_partitions(*whole["one"])
+
+    # Activity over each window
+    def record(name):
+        start, end = windows[name]
+        saif = work / f"{name}.saif"
+        simulate(f"{name}_window", WINDOW_RUNS[name],
+                 [f"+power_from_ns={start}", f"+power_to_ns={end}", f"+power_file={saif}"], mark="POWER WINDOW DONE")
+        shift_saif(saif, start, end)
+        return saif
+
+    with ThreadPoolExecutor(args.jobs) as pool:
+        activity = dict(zip(windows, pool.map(record, windows)))
+    source = (f"own gate-level simulation of the bench on {netlists[0]} and {netlists[1]}, "
+              f"recorded as SAIF over each window")
+    return activity, windows, busy, source
+
+
+def given_activity(args, names=RATIO_WINDOWS):
+    activity = {name: need_file(path, "activity file") for name, _, path in
+                (entry.partition("=") for entry in args.activity)}
+    if set(activity) != set(names):
+        raise CannotRun(f"--activity must name {', '.join(names)}")
+    return activity
+
+
+# ============================================================================
+# Power
+# ============================================================================
+def window_power(args, work, name, saif, corner="typ"):
+    """Power by level and kind over one window, and the share of pins with
+    simulated activity. The constraints stay out, because a clock they define
+    would set the activity of every clock pin behind a closed gate to the full
+    clock rate, over what the simulation saw."""
+    command, env, _ = flat_environment(args, corner, None)
+    env.update(CHECK_SAIF=str(saif), CHECK_SAIF_SCOPE=args.scope)
+    log = work / (f"{name}_power.log" if corner == "typ" else f"{name}_{corner}_power.log")
+    output = run_tool(command + [str(ROOT / "checks" / "power_ratios.tcl")], log, env=env)
+    pins = result_lines(output, "RESULT")
+    counts = [words[1:] for words in pins if words[0] == "pins"]
+    if not counts or int(counts[0][0]) == 0:
+        raise CannotRun(f"no pins counted; see {log}")
+    share = int(counts[0][1]) / int(counts[0][0])
+    if share < MIN_ANNOTATED:
+        raise CannotRun(f"only {100 * share:.1f}% of pins have activity in the {name} window")
+    table = {(words[1], words[2]): float(words[3]) for words in pins if words[0] == "power"}
+    results = {words[0]: words[1:] for words in pins if words[0] not in ("power", "pins", "memory", "split")}
+    results["split"] = {(words[1], words[2]): [float(value) for value in words[3:6]]
+                        for words in pins if words[0] == "split"}
+    if not {"unmodelled", "unannotated"} <= results.keys():
+        raise CannotRun(f"no model or parasitics count in {log}")
+    if int(results["unmodelled"][0]):
+        raise CannotRun(f"{results['unmodelled'][0]} instances have no Liberty model; see {log}")
+    return share, table, results, log
+
+
+def total(table, level=None, kind=None):
+    return sum(value for (where, what), value in table.items() if level in (None, where) and kind in (None, what))
+
+
+def ratios(power, busy):
+    """Idle over full load, and each gated partition over the busy one."""
+    if len(busy) != 1:
+        raise CannotRun(f"the one_candidate run masks {len(busy)} candidates, not one")
+    if total(power["full"]) <= 0:
+        raise CannotRun("the full load draws no power")
+    busy_level = f"u_part{busy[0]}"
+    busy_power = total(power["one"], busy_level)
+    if busy_power <= 0:
+        raise CannotRun(f"{busy_level} draws no power in its accumulation")
+    levels = sorted({level for level, _ in power["one"]})
+    gated = [level for level in levels if level.startswith("u_part") and level != busy_level]
+    if not gated:
+        raise CannotRun("no gated partition copy was found in the flat design")
+    return {
+        "idle": total(power["idle"]) / total(power["full"]),
+        "busy_level": busy_level,
+        "busy_power": busy_power,
+        "gated": {level: total(power["one"], level) / busy_power for level in gated},
+    }
+
+
+# ============================================================================
+# Check
+# ============================================================================
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    add_power_arguments(parser)
     args = parser.parse_args()
-
-    def simulated_activity(work):
-        """SAIF files, windows and the busy partition from the bench's runs."""
-        design = json.loads(need_file(args.design, "design file").read_text())
-        period = design["clocks"][0]["period_ns"]
-        netlists = [run_folder_files(args.top_run), run_folder_files(args.part_run)]
-        bench = [ROOT / name for name in design["bench"]["files"]]
-        files = [need_file(name, "source") for name in args.model + netlists + bench] + [ROOT / "checks" / "power_window.sv"]
-        (work / "files.f").write_text("\n".join(str(Path(name).resolve()) for name in files) + "\n")
-
-        # Build
-        run_tool(tool_command(args.gate_sim, "CHECK_GATE_SIM") + [
-            "--binary", "--timing", "--timescale", design["bench"].get("timescale", "1ns/1ps"),
-            "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY",
-            "--trace-saif", "--trace-underscore", "--x-initial", "unique",
-            "--top-module", "power_window", "--Mdir", str(work / "obj"), "-f", str(work / "files.f")],
-            work / "build.log", timeout=3600, done_mark=None)
-        binary = str(work / "obj" / "Vpower_window")
-        common = [f"+period_ns={period}", "+verilator+rand+reset+2"]
-
-        def simulate(name, extra, mark=None):
-            log = work / f"{name}.log"
-            return run_tool([binary, *RUNS[name.split("_")[0]].split(), *common, *extra], log, cwd=ROOT,
-                            timeout=7200, done_mark=mark), log
-
-        # Whole runs, for the windows and the bench's verdict on the netlists
-        with ThreadPoolExecutor(args.jobs) as pool:
-            whole = dict(zip(RUNS, pool.map(lambda name: simulate(name, []), RUNS)))
-        for name, (text, log) in whole.items():
-            if not bench_passed(text):
-                raise CannotRun(f"the {RUNS[name]} run fails on the netlists; see {log}")
-        windows = {
-            "idle": (figures(whole["idle"][0]).get("idle_start_ns"), figures(whole["idle"][0]).get("idle_end_ns")),
-            "one": (figures(whole["one"][0]).get("one_start_ns"), figures(whole["one"][0]).get("one_end_ns")),
-            "full": epoch_window(*whole["full"]),
-        }
-        for name, (start, end) in windows.items():
-            if start is None or end is None or end <= start:
-                raise CannotRun(f"no window in the {RUNS[name]} run; see {whole[name][1]}")
-        busy = busy_partitions(*whole["one"])
-
-        # Activity over each window
-        def record(name):
-            start, end = windows[name]
-            saif = work / f"{name}.saif"
-            simulate(f"{name}_window", [f"+power_from_ns={start}", f"+power_to_ns={end}", f"+power_file={saif}"],
-                     mark="POWER WINDOW DONE")
-            shift_saif(saif, start, end)
-            return saif
-
-        with ThreadPoolExecutor(args.jobs) as pool:
-            activity = dict(zip(windows, pool.map(record, windows)))
-        source = (f"own gate-level simulation of the bench on {netlists[0]} and {netlists[1]}, "
-                  f"recorded as SAIF over each window")
-        return activity, windows, busy, source
 
     def body(check):
         work = Path(args.work)
         work.mkdir(parents=True, exist_ok=True)
         if args.activity:
-            activity = {name: need_file(path, "activity file") for name, _, path in
-                        (entry.partition("=") for entry in args.activity)}
-            if set(activity) != set(RUNS):
-                raise CannotRun(f"--activity must name {', '.join(RUNS)}")
+            activity = given_activity(args)
             windows = {name: (0.0, 0.0) for name in activity}
             busy, source = args.busy, "given SAIF files"
         else:
-            activity, windows, busy, source = simulated_activity(work)
+            activity, windows, busy, source = simulated_activity(args, work)
         if len(busy) != 1:
             raise CannotRun(f"the one_candidate run masks {len(busy)} candidates, not one")
 
-        # Power at the typical corner. The constraints stay out, because a
-        # clock they define would set the activity of every clock pin behind a
-        # closed gate to the full clock rate, over what the simulation saw.
+        # Power at the typical corner
         power = {}
         for name, saif in activity.items():
-            command, env, _ = flat_environment(args, "typ", None)
-            env.update(CHECK_SAIF=str(saif), CHECK_SAIF_SCOPE=args.scope)
-            output = run_tool(command + [str(ROOT / "checks" / "power_ratios.tcl")], work / f"{name}_power.log", env=env)
-            pins = result_lines(output, "RESULT")
-            counts = [words[1:] for words in pins if words[0] == "pins"]
-            if not counts or int(counts[0][0]) == 0:
-                raise CannotRun(f"no pins counted; see {work / f'{name}_power.log'}")
-            share = int(counts[0][1]) / int(counts[0][0])
-            if share < MIN_ANNOTATED:
-                raise CannotRun(f"only {100 * share:.1f}% of pins have activity in the {name} window")
-            power[name] = {(words[1], words[2]): float(words[3]) for words in pins if words[0] == "power"}
+            share, power[name], _, _ = window_power(args, work, name, saif)
             print(f"{name:<5} window {windows[name][0]:.1f} to {windows[name][1]:.1f} ns, "
                   f"{100 * share:.1f}% of pins annotated")
 
@@ -193,31 +265,18 @@ def main():
                 print(f"{name:<6} {level:<8} {1e3 * table.get((level, 'cells'), 0):>10.3f} "
                       f"{1e3 * table.get((level, 'sram'), 0):>10.3f}")
 
-        def total(name, level=None):
-            return sum(value for (where, _), value in power[name].items() if level in (None, where))
+        check.figure("full_load_mw", 1e3 * total(power["full"]), "mW")
+        check.figure("idle_mw", 1e3 * total(power["idle"]), "mW")
+        found = ratios(power, busy)
+        check.figure("idle_ratio_pct", 100 * found["idle"], "%")
+        check.judge("idle ratio", found["idle"] <= IDLE_LIMIT,
+                    f"{100 * found['idle']:.2f}% of full load (limit {100 * IDLE_LIMIT:g}%)")
 
-        check.figure("full_load_mw", 1e3 * total("full"), "mW")
-        check.figure("idle_mw", 1e3 * total("idle"), "mW")
-        if total("full") <= 0:
-            raise CannotRun("the full load draws no power")
-        idle_ratio = total("idle") / total("full")
-        check.figure("idle_ratio_pct", 100 * idle_ratio, "%")
-        check.judge("idle ratio", idle_ratio <= IDLE_LIMIT,
-                    f"{100 * idle_ratio:.2f}% of full load (limit {100 * IDLE_LIMIT:g}%)")
-
-        busy_level = f"u_part{busy[0]}"
-        busy_power = total("one", busy_level)
-        if busy_power <= 0:
-            raise CannotRun(f"{busy_level} draws no power in its accumulation")
-        check.figure("busy_partition_mw", 1e3 * busy_power, "mW")
-        gated = [level for level in levels if level.startswith("u_part") and level != busy_level]
-        if not gated:
-            raise CannotRun("no gated partition copy was found in the flat design")
-        for level in gated:
-            ratio = total("one", level) / busy_power
+        check.figure("busy_partition_mw", 1e3 * found["busy_power"], "mW")
+        for level, ratio in found["gated"].items():
             check.figure(f"gated_{level}_ratio_pct", 100 * ratio, "%")
             check.judge(f"gated {level}", ratio <= GATED_LIMIT,
-                        f"{100 * ratio:.2f}% of {busy_level} (limit {100 * GATED_LIMIT:g}%)")
+                        f"{100 * ratio:.2f}% of {found['busy_level']} (limit {100 * GATED_LIMIT:g}%)")
 
     return run_main("power_ratios", body)
 

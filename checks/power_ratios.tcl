@@ -18,23 +18,45 @@ foreach pin [get_pins -hierarchical *] {
     if {[lindex [get_property $pin activity] 2] in {user saif vcd}} { incr annotated }
 }
 puts "RESULT pins $pins $annotated"
+puts "RESULT unannotated [unannotated_drivers]"
 
 # ----------------------------------------------------------------------------
 # Power by partition copy and by kind
 # ----------------------------------------------------------------------------
 set scene [sta::cmd_scene]
+set unmodelled 0
+set memories {}
 foreach cell [get_cells -hierarchical *] {
     if {[get_property $cell is_hierarchical]} continue
+    set model [get_lib_cells -quiet -of_objects $cell]
+    if {$model eq ""} {
+        incr unmodelled
+        continue
+    }
     set name [get_full_name $cell]
     set slash [string first / $name]
     set level [expr {$slash < 0 ? "top" : [string range $name 0 [expr {$slash - 1}]]}]
+    if {[get_property $cell is_memory]} {
+        dict incr memories "$level [get_name $model]"
+    }
     set kind [expr {[get_property $cell is_memory] ? "sram" : "cells"}]
-    set total [lindex [sta::instance_power $cell $scene] 3]
-    if {![info exists power($level,$kind)]} { set power($level,$kind) 0.0 }
+    lassign [sta::instance_power $cell $scene] internal switching leakage total
+    if {![info exists power($level,$kind)]} {
+        set power($level,$kind) 0.0
+        set parts($level,$kind) {0.0 0.0 0.0}
+    }
     set power($level,$kind) [expr {$power($level,$kind) + $total}]
+    lassign $parts($level,$kind) sum_internal sum_switching sum_leakage
+    set parts($level,$kind) [list [expr {$sum_internal + $internal}] [expr {$sum_switching + $switching}] \
+                                  [expr {$sum_leakage + $leakage}]]
+}
+puts "RESULT unmodelled $unmodelled"
+dict for {key count} $memories {
+    puts "RESULT memory $key $count"
 }
 foreach key [lsort [array names power]] {
     lassign [split $key ,] level kind
     puts "RESULT power $level $kind $power($key)"
+    puts "RESULT split $level $kind [join $parts($key)]"
 }
 puts "CHECK SCRIPT DONE"

@@ -119,7 +119,7 @@ signoff: part-gds part-views top-gds
 	@status=0; \
 	$(SIGNOFF) run signoff/corr_part.toml -j $(JOBS) $(SIGNOFF_FLAGS) --out $(PART_RUN) || status=1; \
 	$(SIGNOFF) run signoff/corr_top.toml -j $(JOBS) $(SIGNOFF_FLAGS) --out $(TOP_RUN) || status=1; \
-	$(SIGNOFF_MAKE) own-checks || status=1; \
+	$(SIGNOFF_MAKE) cell-models && $(SIGNOFF_MAKE) -j 2 own-checks power-table || status=1; \
 	exit $$status
 
 # Value of a variable, for the tests of the checks
