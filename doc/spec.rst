@@ -568,8 +568,8 @@ The insertion delay from ``core_clk`` to any flop or SRAM clock pin is at most
      - 0.7 ns
 
 The fronthaul and synthesizer neighbours are balanced to 5.1 ns. The packet
-and synthesizer port registers are therefore clocked as late as the
-insertion cap allows, and their port budgets are checked against the
+and synthesizer port registers are therefore clocked late, close to the
+insertion cap, and their port budgets are checked against the
 neighbours' latency as well as against the mean arrival. That latency is
 5.1 ns at the slow corner and is scaled at the typical and fast corners by
 the ratio of the top's own mean clock arrival to its slow-corner value (0.62
@@ -578,6 +578,34 @@ and 0.41), because a fixed 5.1 ns at the fast corner would ask for about
 interface registers are balanced to the partitions' registers within 0.3 ns,
 using the latency that the partition's timing views give. The IHP fanout
 limit of 8 applies to the tree.
+
+The port registers keep a margin of 0.15 ns below the cap. Timed flat at
+the slow corner with the sign-off parasitics of both levels, no clock pin
+may be reached later than 4.95 ns. The layout flow clocks the port registers
+at a target of 4.65 ns, measured on its own parasitics after the tree is
+built. The margin must cover the difference between the flow's figure and
+the flat one, which was 0.15 ns on the routed top T10. The flow's routed
+report uses the platform's via resistances, a tenth of the kit's LEF values
+(2 ohm against 20 ohm for each cut of Via1 to Via4), and the nominal
+capacitance. Sign-off extracts with the LEF's via resistances and scales
+capacitance by 1.12 at the slow corner. The latest port register of T10 is
+given below under each set of parasitics.
+
+.. list-table:: Latest port register of T10 (u_parser.port_data[4]) at the slow corner
+   :header-rows: 1
+
+   * - Parasitics
+     - Arrival
+   * - Flow's routed report (2 ohm vias, nominal capacitance)
+     - 4.899 ns
+   * - Kit's via resistances, nominal capacitance
+     - 4.972 ns
+   * - Sign-off, slow corner (kit's vias, capacitance x 1.12)
+     - 5.049 ns
+
+T10 was clocked at a target of 4.8 ns and reached 5.049 ns, 0.051 ns below
+the cap. The target of 4.65 ns is 0.15 ns lower, which gives about 4.75 ns in
+the flow's report and 4.90 ns flat.
 
 8 Power
 =======
@@ -597,6 +625,30 @@ carry. Static IR drop is therefore judged over that window at both levels.
 Supply enters through five TopMetal2 taps per rail, on the north and south
 edges. The drop is shared between the levels: at 1.25 times the window's
 power the top may drop 1.0% and the partition 0.6%, which sums to 2.0%.
+
+8.1 Figures of the routed netlists
+----------------------------------
+
+The figures below come from the bench's ``idle``, ``one_candidate`` and
+``workload`` runs on the routed netlists of both levels, linked flat with
+each level's extracted parasitics. Power is computed at the typical corner
+(typ_1p20V_25C, 1.20 V supply, 25 C). The idle window covers two sequence
+periods after bring-up. The one-candidate window is the busy partition's
+accumulation. Full load is the last whole epoch of the workload, from its
+start to its result, and the four-product window is the broadcast of the same
+epoch. Standard cells and SRAMs are given apart for the top's own logic and
+for every partition copy.
+
+The kit's SRAM Liberty files have power tables at the slow, typical and fast
+corners, with one energy per pin and state and no dependence on slew or load.
+The dual-port 512x32 files give each port the energies of the single-port
+512x32. A figure that rests on an abstract or on a typical-only SRAM model
+is an estimate and is marked (e). The flat figures rest on neither. The top's
+sign-off power check counts every partition copy at the power of the
+partition's own sign-off run, so that figure and the top's static drop,
+which is computed at it, are estimates.
+
+.. include:: generated/power_table.rst
 
 9 Derived sizes and margins
 ===========================
