@@ -148,9 +148,10 @@ The findings of the second pass are listed below.
      - A capture is taken only when the first forward stage has read the
        previous one, in addition to the spacing rule, and is otherwise
        skipped and counted (specification, section 2.2).
-     - ``refload`` delays a product by a load and checks its start. A load
-       paused by its sender across two capture due points of a
-       multi-repetition sum has no directed run yet, and stays open.
+     - ``refload`` delays a product by a load and checks its start. In
+       its last epoch a load paused by its sender holds the second capture
+       of a four-repetition sum across two due points, and the result must
+       be correct with four captures skipped.
    * - S3
      - The packet and synthesizer neighbours are balanced to 5.1 ns, while
        the block's own tree is planned at about 4.4 ns. Budgets taken from
@@ -175,3 +176,70 @@ The findings of the second pass are listed below.
        sequencer checks it.
      - ``refload``, with the partition's latency assertion sampling on the
        free clock
+
+3 Partition mutants
+===================
+
+The partition's mutant check left survivors whose only effect is on an
+SRAM's pins or clock, or on the partition's own reset timing, with every
+port of the top unchanged. The SRAM models now check, at every edge of the
+SRAM clock of every macro in every run, the wrapper rules of the
+specification (section 4) and the two idle BIST cycles of the interface
+specification (section 1.2). The ``bist`` run also asserts the core reset
+in the middle of the last read element of a memory BIST run, where a
+compare is in flight in every cycle. The former survivors are listed below
+with the rule and the run that now catch them. The numbers are those of the
+sign-off draw with seed 0.
+
+.. list-table:: Former partition survivors
+   :header-rows: 1
+   :widths: 8 42 50
+
+   * - No.
+     - Change
+     - Caught by
+   * - 1
+     - Reference SRAM's read-pending flag inverted in BIST
+     - ``bist``: an SRAM clock edge after BIST mode ends, with no access
+       and no read data to load
+   * - 6
+     - Reference SRAM's clock gate with its test pin stuck at 1
+     - ``bist_fault``: SRAM clock edges with no access while the partition
+       is awake
+   * - 18
+     - Partial bank 0's BIST read enable held high
+     - ``bist_fault``: an enable on the pin set that ``BIST_EN`` does not
+       select
+   * - 29
+     - BIST port register left out of the partition's reset
+     - ``bist``: after the core reset in mid-run, the stale ``bist_en``
+       puts the SRAMs into BIST mode for one cycle, where the top gives at
+       least two
+   * - 30
+     - Partial bank 1's write enable held high
+     - ``bist_fault``: port A enabled with neither a read nor a write
+   * - 96, 100
+     - Reference SRAM's clock gate held open by a stuck BIST term of its
+       enable or by the collar's busy flag
+     - ``bist_fault``: SRAM clock edges with no access
+   * - 102
+     - Partial bank 1's read-pending flag stuck at 1 in BIST
+     - ``bist_fault``: an SRAM clock edge after BIST mode ends
+   * - 110
+     - Reference collar's compare register left out of the reset
+     - ``bist``: after the core reset in mid-run, the stale compare flag
+       opens the SRAM clock for an edge with no access
+
+Four survivors remain, and the bars allow for them. Mutant 5 leaves the
+first stage of the partition's reset synchronizer out of the reset, so the
+partition leaves reset at the fifth core clock edge after ``core_rst_n``
+rises instead of the sixth (two stages at the top, two in the top's
+partition reset and two in the partition). The first beat that can reach a
+partition after a reset is a word of a reference load whose header is
+taken when ``pkt_in_ready`` first rises, two cycles after the top's
+synchronized release, and it arrives several cycles after the sixth edge.
+No port of the top can therefore see the difference. Mutants 95, 101 and
+103 ignore ``scan_en`` in an SRAM enable. They act only while ``scan_en``
+is high with an access pending, which in the final netlists is a scan
+shift, so no run can hold ``scan_en`` high during traffic and still pass at
+gate level.
