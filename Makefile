@@ -24,6 +24,7 @@ include tb/tb.mk
 include flow/corr_part.mk
 include flow/corr_top.mk
 include flow/signoff.mk
+include flow/decks.mk
 include flow/views.mk
 include flow/power.mk
 
@@ -72,3 +73,4 @@ help:
 	@echo "make sim            every bench run in the simulator"
 	@echo "make views          hand-off views of both routed levels under build/views"
 	@echo "make power-table    power of the routed netlists from the bench, after make signoff"
+	@echo "make top-drc-extra  the kit's extra DRC rules and density on the final top GDS"

@@ -45,7 +45,7 @@ cell-models: $(CELL_MODELS)
 # ----------------------------------------------------------------------------
 # Own checks
 # ----------------------------------------------------------------------------
-OWN_CHECKS := insertion_delay interface_balance flat_timing power_ratios ir_sum scan_shift reset_xcheck
+OWN_CHECKS := insertion_delay interface_balance flat_timing power_ratios ir_sum scan_shift reset_xcheck antenna_strict
 
 .PHONY: $(addprefix own-,$(OWN_CHECKS)) own-checks signoff
 

@@ -7,5 +7,11 @@ include = [
     "signoff/corr_top/function.toml",
     "signoff/corr_top/timing.toml",
     "signoff/corr_top/layout.toml",
+    "signoff/corr_top/decks_$decks.toml",
 ]
 design  = "designs/corr_top.json"
+
+# The release deck set serves every run. The extra set serves the one DRC
+# run with the kit's extra rules and density on the final GDS.
+[vars]
+decks = "release"

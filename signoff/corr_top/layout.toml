@@ -55,11 +55,3 @@ name = [
     "u_servo.synth_*",
 ]
 reason = "port registers clocked late towards the neighbours' 5.1 ns insertion delay, for the packet and synthesizer port timing"
-
-# ----------------------------------------------------------------------------
-# Decks
-# ----------------------------------------------------------------------------
-# The kit's extra rules take over an hour on a die of 7.8 mm2, as at a
-# release of a design of this size.
-[decks]
-extra_rules = false

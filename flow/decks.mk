@@ -1,0 +1,35 @@
+# ============================================================================
+# decks.mk  -  strict antenna deck and extra DRC rules of the top
+# ============================================================================
+
+# Read after flow/signoff.mk, whose check paths and views it uses.
+
+KLAYOUT          ?= klayout
+DECK_CORES       ?= 3
+ANTENNA_TIMEOUT  ?= 7200
+ANTENNA_WORK     := $(CHECKS_WORK)/antenna_strict
+DRC_EXTRA_RUN    := $(SIGNOFF_OUT)/corr_top_drc_extra
+
+.PHONY: own-antenna_strict top-antenna top-drc-extra
+
+# ----------------------------------------------------------------------------
+# Strict antenna deck
+# ----------------------------------------------------------------------------
+# The deck's threads serve only its tiled mode, and it runs deep. Gates are
+# named from the sign-off run's export, which that run held to the GDS.
+own-antenna_strict:
+	$(PYTHON) checks/antenna_strict.py --gds $(TOP_GDS) --top corr_top --klayout "$(KLAYOUT)" \
+	    --threads 1 --timeout $(ANTENNA_TIMEOUT) --work $(ANTENNA_WORK) --json $(ANTENNA_WORK)/markers.json \
+	    --def $(TOP_RUN)/layout/final.def --block corr_part=$(PART_RUN)/layout/final.def \
+	    $(foreach lef,$(CHECK_LEFS) $(TOP_PART_LEF),--lef $(lef))
+
+top-antenna: own-antenna_strict
+
+# ----------------------------------------------------------------------------
+# Extra DRC rules and density
+# ----------------------------------------------------------------------------
+# Every other run of the top leaves the kit's extra rules out. This run takes
+# them and density on the final GDS, in a folder of its own.
+top-drc-extra:
+	@mkdir -p $(SIGNOFF_OUT)
+	$(SIGNOFF) run signoff/corr_top.toml -D decks=extra --only drc -j $(DECK_CORES) --out $(DRC_EXTRA_RUN)
