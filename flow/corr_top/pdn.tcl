@@ -96,13 +96,19 @@ foreach {from to} $spine_segments {
 }
 
 # TopMetal2 across the whole die, alternating rails, with an outermost strap
-# on each edge for the supply taps.
-set strap_width 50.0
+# on each edge for the supply taps. Each rail's strap is a pair of 22 um
+# straps 6 um apart, because the kit's extra rules want a slit in any
+# TopMetal2 wider than 30 um (Slt.c.TM2).
+set strap_width 22.0
+set strap_gap    6.0
+set strap_extent [expr {2 * $strap_width + $strap_gap}]
 set strap_count 22
-set strap_step  [on_grid [expr {($core_height - 4.0 - $strap_width) / ($strap_count - 1)}]]
-add_pdn_stripe -grid core -layer TopMetal2 -width $strap_width -starts_with POWER \
-    -spacing [on_grid [expr {$strap_step - $strap_width}]] -pitch [on_grid [expr {2 * $strap_step}]] \
-    -offset [on_grid [expr {2.0 + $strap_width / 2.0}]] -extend_to_boundary
+set strap_step  [on_grid [expr {($core_height - 4.0 - $strap_extent) / ($strap_count - 1)}]]
+foreach shift [list 0.0 [expr {$strap_width + $strap_gap}]] {
+    add_pdn_stripe -grid core -layer TopMetal2 -width $strap_width -starts_with POWER \
+        -spacing [on_grid [expr {$strap_step - $strap_width}]] -pitch [on_grid [expr {2 * $strap_step}]] \
+        -offset [on_grid [expr {2.0 + $shift + $strap_width / 2.0}]] -extend_to_boundary
+}
 
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
