@@ -179,6 +179,36 @@ area after the stage, without macros.
      - 0
      - 500,297
      - corr_top_signoff/
+   * - T11
+     - corr_top
+     - routed, partitions' scan chaining as in the RTL, equiv and rtl only
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - top_t11_closure.rst
+   * - T12
+     - corr_top
+     - routed, port registers at 4.65 ns, whole sign-off (fail on slew)
+     - +0.109
+     - 0
+     - +0.018
+     - 0
+     - 0
+     - 504,655
+     - top_t11_closure.rst
+   * - T13
+     - corr_top
+     - routed repair, partitions' branch offset, whole sign-off (fail on a stale pending row only)
+     - +0.204
+     - 0
+     - +0.018
+     - 0
+     - 0
+     - 499,236
+     - top_t11_closure.rst
 
 2 P01, the planned outline
 ==========================
