@@ -158,8 +158,10 @@ The findings of the second pass are listed below.
        the block's own latency lose 0.7 ns of setup on inputs and of hold
        on outputs at chip level.
      - moderate
-     - The port registers are clocked as late as the insertion cap allows
-       (4.78 to 4.90 ns), and the port budgets are also checked against a
+     - The port registers are clocked late, at a layout target of 4.65 ns
+       that keeps them at most 4.95 ns when timed flat on sign-off's
+       parasitics, 0.15 ns below the insertion cap, and the port budgets are
+       also checked against a
        virtual clock with the neighbours' latency, 5.1 ns at the slow corner
        and scaled by the top's own corner ratio at the typical (0.62) and
        fast (0.41) corners (specification, section 7).
