@@ -248,7 +248,8 @@ TOP_FILL_CELLS := $(shell sed -n 's/^export FILL_CELLS *= *//p' $(TOP_FLOW)/conf
 $(TOP_DIR)/eco.sha256: FORCE $(TOP_DIR)/route.odb
 	$(call content_stamp,$@,$(TOP_ECO_INPUTS),$(TOP_CORES))
 
-$(TOP_DIR)/eco.odb: TOP_DRC_REPORT = $(TOP_DIR)/eco_drc.rpt
+# Private, so that the route stage, built as its prerequisite, keeps its own.
+$(TOP_DIR)/eco.odb: private TOP_DRC_REPORT = $(TOP_DIR)/eco_drc.rpt
 $(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.sha256
 	@echo "routed repair: corr_top"
 	@$(TOP_ECO_ENV) $(ROUTER) $(TOP_ROUTER_FLAGS) $(TOP_FLOW)/eco.tcl > $(TOP_DIR)/logs/eco.log 2>&1 \
