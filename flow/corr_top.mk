@@ -241,7 +241,7 @@ TOP_ECO_INPUTS := $(TOP_DIR)/route.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/layers.tc
 TOP_ECO_ENV     = ECO_LIBS="$(KIT_SLOW_LIB) $(corr_top_MACRO_LIBS)" ECO_DB=$(TOP_DIR)/route.odb \
                   ECO_SDC=$(TOP_DIR)/route.sdc ECO_OUT=$(TOP_DIR)/eco ECO_CAP_SCALE=1.12 \
                   ECO_RCX_RULES=$(KIT_PLATFORM)/rcx_patterns.rules ECO_LAYERS_TCL=$(TOP_FLOW)/layers.tcl \
-                  ECO_BUFFER=sg13g2_buf_4 ECO_FILL_CELLS="$(TOP_FILL_CELLS)" \
+                  ECO_BUFFER=sg13g2_buf_4 ECO_SETUP_MARGIN=0.05 ECO_FILL_CELLS="$(TOP_FILL_CELLS)" \
                   MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 PLATFORM_DIR=$(KIT_PLATFORM)
 TOP_FILL_CELLS := $(shell sed -n 's/^export FILL_CELLS *= *//p' $(TOP_FLOW)/config.mk)
 

@@ -110,8 +110,9 @@ own-checks:
 # ----------------------------------------------------------------------------
 # The partition is signed off first, because the top's levels check reads
 # its run. The own checks follow even after a failed run, so that one pass
-# shows every miss. Both runs write their figures to runs/signoff.csv, and
-# the release run is made with SIGNOFF_FLAGS="--record --release".
+# shows every miss. Both runs write their figures to runs/signoff.csv. A
+# release run (SIGNOFF_FLAGS=--release) compares them with that record
+# instead, so the record is written by an earlier run of the same design.
 SIGNOFF_FLAGS ?= --record
 
 signoff: part-gds part-views top-gds

@@ -46,6 +46,10 @@ proc ::eco_extract {name} {
     read_spef $spef
 }
 
+# The flow's constraints leave scan_en and test_mode free. The repair
+# judges the functional mode, as the sign-off's func mode holds them low.
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
 eco_extract before
 puts "eco: [eco_violations] slew and capacitance violations before repair"
 report_worst_slack -max -digits 3
@@ -70,9 +74,14 @@ foreach line [split $text \n] {
 }
 puts "eco: [llength $nets] nets over a limit"
 
+# Cells as routed, to find what the repair changes
+set masters [dict create]
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
 remove_fillers
 global_route -start_incremental
-set touched {}
 set index 0
 foreach name $nets {
     set db_net [$block findNet $name]
@@ -91,14 +100,34 @@ foreach name $nets {
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
         -buffer_name eco_slew_$index -net_name eco_slew_$index]
     puts "eco: $name buffered at [format %.2f [expr {double($x) / $dbu}]] [format %.2f [expr {double($y) / $dbu}]]"
-    lappend touched $name
     incr index
 }
 
-# Only the new buffers move in legalization.
+# ----------------------------------------------------------------------------
+# Setup
+# ----------------------------------------------------------------------------
+# Sizing and buffers on the late paths, with 0.05 ns in hand for the
+# difference between this extraction and sign-off's. The clock tree is left
+# as it is.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp -skip_gate_cloning \
+    -skip_pin_swap -repair_tns 100
+
+# ----------------------------------------------------------------------------
+# Legalize the changes and route them
+# ----------------------------------------------------------------------------
+# Only new and resized cells move in legalization, and the nets on their
+# pins are routed again.
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+        lappend changed $inst
+    }
+}
+puts "eco: [llength $changed] cells added or resized"
 set locked {}
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_slew_* [$inst getName]]} {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $changed} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -108,18 +137,17 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 
-foreach inst [$block getInsts] {
-    if {[string match eco_slew_* [$inst getName]]} {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getName] ni $touched} {
-                lappend touched [$net getName]
-            }
+set touched {}
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && $net ni $touched} {
+            lappend touched $net
         }
     }
 }
-foreach name $touched {
-    set wire [[$block findNet $name] getWire]
+foreach net $touched {
+    set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
