@@ -38,11 +38,14 @@ VIEW_PART_LEFS   = $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(foreach m,$(VIEW_PART_SRAMS
 VIEW_TOP_LEFS    = $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(foreach m,$(VIEW_TOP_SRAMS),$(call sram_lef,$(m))) \
                    $(VIEW_PART)/corr_part.lef
 
-# Routed inputs. The top's nominal extraction is the one its routed repair's
-# checks wrote.
-VIEW_PART_SPEF := $(VIEW_PART_DIR)/route.spef
-VIEW_TOP_SPEF  := $(VIEW_TOP_DIR)/reports/eco.spef
-$(VIEW_TOP_SPEF): $(VIEW_TOP_DIR)/eco.odb
+# Routed inputs. Each corner's parasitics are the sign-off run's own
+# extraction of the routed layout, so that the views time the block as it
+# was signed off, and make signoff goes first.
+VIEW_TOP_RUN     ?= $(BUILD)/signoff/corr_top
+VIEW_PART_RUN    ?= $(BUILD)/signoff/corr_part
+VIEW_SPEF_NAME_slow := slow_1p08V_125C
+VIEW_SPEF_NAME_typ  := typ_1p20V_25C
+VIEW_SPEF_NAME_fast := fast_1p32V_m40C
 
 # Files of each level
 VIEW_PART_FILES := $(addprefix $(VIEW_PART)/corr_part,.gds .lef .v \
@@ -59,13 +62,13 @@ views-top: $(VIEW_TOP_FILES)
 # ============================================================================
 # Parasitics, netlists and layouts
 # ============================================================================
-$(VIEW_PART)/corr_part_%.spef: $(VIEW_PART_SPEF) flow/common/scale_spef.py
+$(VIEW_PART)/corr_part_%.spef: $(VIEW_PART_RUN)/report.json
 	@mkdir -p $(dir $@)
-	$(PYTHON) flow/common/scale_spef.py $< $(VIEW_CAP_$*) $@
+	cp $(VIEW_PART_RUN)/parasitics/$(VIEW_SPEF_NAME_$*).spef $@
 
-$(VIEW_TOP)/corr_top_%.spef: $(VIEW_TOP_SPEF) flow/common/scale_spef.py
+$(VIEW_TOP)/corr_top_%.spef: $(VIEW_TOP_RUN)/report.json
 	@mkdir -p $(dir $@)
-	$(PYTHON) flow/common/scale_spef.py $< $(VIEW_CAP_$*) $@
+	cp $(VIEW_TOP_RUN)/parasitics/$(VIEW_SPEF_NAME_$*).spef $@
 
 # The netlists are written again from the routed databases with the antenna
 # diodes kept, because the extraction names their pins and the flow's own
@@ -204,8 +207,6 @@ views-check: $(VIEW_CHECKS)
 # The tables come from the whole sign-off runs of both levels: the top's
 # layout and parasitics as sign-off read them, its reports, its drop
 # analysis and both levels' final netlists.
-VIEW_TOP_RUN     ?= $(BUILD)/signoff/corr_top
-VIEW_PART_RUN    ?= $(BUILD)/signoff/corr_part
 VIEW_RUN_NAME    ?=
 VIEW_FIGURES     := $(VIEWS_DIR)/integration_figures.rst
 VIEW_LATENCY     := $(VIEWS_WORK)/corr_top/port_latency.tsv
@@ -213,9 +214,6 @@ VIEW_SIGNOFF_LEFS = $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(foreach m,$(VIEW_TOP_SRAMS
                     $(VIEW_PART_DIR)/views/corr_part.lef
 view_signoff_libs = $(VIEW_KIT_LIB_$(1)) $(foreach m,$(VIEW_TOP_SRAMS),$(call sram_lib,$(m),$(VIEW_SRAM_CORNER_$(1)))) \
                     $(VIEW_PART_DIR)/views/corr_part_$(1).lib
-VIEW_SPEF_NAME_slow := slow_1p08V_125C
-VIEW_SPEF_NAME_typ  := typ_1p20V_25C
-VIEW_SPEF_NAME_fast := fast_1p32V_m40C
 
 .PHONY: integration-figures
 integration-figures: $(VIEW_FIGURES)

@@ -17,18 +17,18 @@ gds   = "build/corr_top/corr_top.gds"
 # own VDD and VSS pins on the outermost north and south straps.
 [power]
 sources.VDD = [
-    ["TopMetal2",   30.00,   30.78],
-    ["TopMetal2", 1668.48,   30.78],
-    ["TopMetal2", 3307.20,   30.78],
-    ["TopMetal2",  856.80, 2189.78],
-    ["TopMetal2", 2480.16, 2189.78],
+    ["TopMetal2",   30.00,   16.78],
+    ["TopMetal2", 1668.48,   16.78],
+    ["TopMetal2", 3307.20,   16.78],
+    ["TopMetal2",  856.80, 2203.78],
+    ["TopMetal2", 2480.16, 2203.78],
 ]
 sources.VSS = [
-    ["TopMetal2",   30.00, 2297.73],
-    ["TopMetal2", 1668.48, 2297.73],
-    ["TopMetal2", 3307.20, 2297.73],
-    ["TopMetal2",  856.80,  138.73],
-    ["TopMetal2", 2480.16,  138.73],
+    ["TopMetal2",   30.00, 2311.73],
+    ["TopMetal2", 1668.48, 2311.73],
+    ["TopMetal2", 3307.20, 2311.73],
+    ["TopMetal2",  856.80,  124.73],
+    ["TopMetal2", 2480.16,  124.73],
 ]
 
 # ----------------------------------------------------------------------------
