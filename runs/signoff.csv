@@ -31,23 +31,23 @@ corr_top,bench_bins_per_cycle,2
 corr_top,bench_broadcast_latency_edges,9
 corr_top,bench_capture_to_butterfly_cycles,14
 corr_top,bench_epoch_cycles,28651
-corr_top,bench_idle_end_ns,71781.6
-corr_top,bench_idle_start_ns,5117
-corr_top,bench_one_end_ns,150384
-corr_top,bench_one_start_ns,145863
+corr_top,bench_idle_end_ns,71816.4
+corr_top,bench_idle_start_ns,5151.8
+corr_top,bench_one_end_ns,150410
+corr_top,bench_one_start_ns,145889
 corr_top,bench_result_spacing_cycles,34502
-corr_top,bench_window_end_ns,850375
-corr_top,bench_window_start_ns,845854
-corr_top,cell_area_um2,499653
+corr_top,bench_window_end_ns,850410
+corr_top,bench_window_start_ns,845889
+corr_top,cell_area_um2,501197
 corr_top,core_area_um2,2.34649e+06
 corr_top,die_area_um2,7.77116e+06
 corr_top,excepted_endpoints,370
 corr_top,exceptions,20
-corr_top,hold_slack_ns,0.080633
+corr_top,hold_slack_ns,0.004092
 corr_top,max_delays_ns,8.695
 corr_top,period_ns,8.695
-corr_top,power_mw,172.604
-corr_top,setup_slack_ns,0.435662
-corr_top,synth_cells,25797
+corr_top,power_mw,173.393
+corr_top,setup_slack_ns,0.085682
+corr_top,synth_cells,25816
 corr_top,timed_endpoints,32695
-corr_top,wire_length_um,2.12439e+06
+corr_top,wire_length_um,2.15799e+06
