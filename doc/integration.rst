@@ -17,13 +17,14 @@ corner. Its function, ports and registers are given in the specification
 (*Carnarvon-CORR specification*) and the interface specification
 (*Carnarvon-CORR interface*).
 
-Figures taken from a layout or a report name their run. Run T10 is the
-routed top and P06 the routed partition, each with its whole sign-off run.
-``make integration-figures`` prints the tables of sections 2, 3, 4.3, 6.1
-and 7
-from the sign-off runs in ``build/signoff``, so that they can be replaced
-when the release runs are made. The open items of section 8 name
-their source. Figures with no run are the specification's or the constraints'.
+Figures taken from a layout or a report name their run. Run T15 is the
+routed top, whose last stage is the routed repair, and P07 the routed
+partition. Both passed their whole sign-off runs. ``make integration-figures``
+prints the tables of sections 2, 3, 4.3, 6.1 and 7 from the two sign-off
+runs, which are ``build/signoff/corr_top`` and ``build/signoff/corr_part``
+unless ``VIEW_TOP_RUN`` and ``VIEW_PART_RUN`` name others. The open items of
+section 8 name their source. Figures with no run are the specification's or
+the constraints'.
 
 1.1 Views
 ---------
@@ -60,9 +61,11 @@ Each timing model is written in a session with only its corner loaded,
 from the layout flow's constraints without their input drivers. In those
 constraints ``scan_en`` and ``test_mode`` are free, so a model holds the arcs
 of all modes. The top's model is written with the partition's model of the
-same corner. The parasitics are one nominal extraction with the capacitance
-scaled by 1.12 and 0.88 for the slow and fast corners and the resistance
-unchanged. Sign-off scales its extraction in the same way.
+same corner. The parasitics of each corner are copied from the sign-off run
+of the same level, so the views time the block as it was signed off, and
+``make views`` must run after ``make signoff``. Sign-off extracts at
+nominal and scales the capacitance by 1.12 and 0.88 for the slow and fast
+corners, with the resistance unchanged.
 
 Each constraint file reads alone. The files it sources are written
 into it, and the port budgets name their reference register (section 4.1)
@@ -77,11 +80,11 @@ routed netlist at each corner and fails on any warning or error of the read.
 2.1 Outline
 -----------
 
-The outlines of both levels are listed below (T10 and P06). The abstract
+The outlines of both levels are listed below (T15 and P07). The abstract
 blocks every layer from Metal1 to TopMetal2 over the whole die, so no wire of
 the chip may cross the block.
 
-.. list-table:: Outline (T10 and P06)
+.. list-table:: Outline (T15 and P07)
    :header-rows: 1
 
    * - Level
@@ -94,10 +97,10 @@ the chip may cross the block.
      - 1,593.60
      - 808.92
 
-The partitions are placed inside the top as listed below (T10). The spine
+The partitions are placed inside the top as listed below (T15). The spine
 between the two rows holds the logic and SRAMs of the top.
 
-.. list-table:: Partition placement (T10)
+.. list-table:: Partition placement (T15)
    :header-rows: 1
 
    * - Instance
@@ -119,12 +122,13 @@ between the two rows holds the logic and SRAMs of the top.
 2.2 Signal pins
 ---------------
 
-The signal pins are listed below by group (T10). Positions are pin centres
+The signal pins are listed below by group (T15). Positions are pin centres
 in the block's frame, x on the south edge and y on the west and east edges.
-The pins on the south edge alternate between Metal2 and Metal4, and all
-others are on Metal3. The abstract gives the pin shapes.
+The pins on the south edge alternate between Metal2 and Metal4, and pins on
+the two layers may share a position. All others are on Metal3. The abstract
+gives the pin shapes.
 
-.. list-table:: Signal pins (T10)
+.. list-table:: Signal pins (T15)
    :header-rows: 1
 
    * - Ports
@@ -136,7 +140,7 @@ others are on Metal3. The abstract gives the pin shapes.
      - 1
      - south
      - Metal4
-     - x 1,656.96
+     - x 1,656.00
    * - ``core_rst_n``
      - 1
      - south
@@ -146,52 +150,52 @@ others are on Metal3. The abstract gives the pin shapes.
      - 19
      - south
      - Metal2, Metal4
-     - x 1,656.00 to 1,680.96
+     - x 1,676.64 to 1,680.96
    * - ``pkt_out_*``
      - 19
      - south
      - Metal2, Metal4
-     - x 1,656.48 to 1,677.12
+     - x 1,670.88 to 1,676.64
    * - ``sample_clk``
      - 1
      - west
      - Metal3
-     - y 1,169.28
+     - y 1,166.76
    * - ``sample_rst_n``
      - 1
      - west
      - Metal3
-     - y 1,105.44
+     - y 1,103.34
    * - ``smp_*``
      - 25
      - west
      - Metal3
-     - y 1,159.20 to 1,241.52
+     - y 1,156.68 to 1,245.30
    * - ``synth_*``
      - 49
      - east
      - Metal3
-     - y 832.86 to 1,076.46
+     - y 832.86 to 943.74
    * - ``tap_tck``
      - 1
      - west
      - Metal3
-     - y 905.52
+     - y 1,433.04
    * - ``tap_trst_n``
      - 1
      - west
      - Metal3
-     - y 843.78
+     - y 1,465.80
    * - ``tap_tms``, ``tap_tdi``, ``tap_tdo``
      - 3
      - west
      - Metal3
-     - y 847.14 to 894.60
+     - y 1,452.36 to 1,472.94
    * - ``scan_en``, ``test_mode``
      - 2
      - west
      - Metal3
-     - y 1,099.98 to 1,138.62
+     - y 1,102.50 to 1,148.28
    * - ``scan_in``, ``scan_out``
      - 12
      - west
@@ -201,13 +205,21 @@ others are on Metal3. The abstract gives the pin shapes.
 2.3 Supply taps
 ---------------
 
-Supply enters through five TopMetal2 taps a rail, each a pin of 50 by 50 um.
-The taps and the current that the static drop analysis of T10 puts through
-each of them are listed below. That analysis carries the power of the top in
-the four-product window (172.6 mW) and none of the partitions' power, which
-the sign-off run of the partition analyses.
+TopMetal2 carries only the supply, in 22 rail straps across the die. Each
+rail strap is a pair of 22 um straps 6 um apart over the 50 um that one
+strap took before, because the kit's extra rules want a slit in any
+TopMetal2 wider than 30 um. Supply enters through five taps a rail on the
+outermost north and south straps. Each tap is a TopMetal2 pin of 50 by 22 um
+on the outer strap of its pair.
 
-.. list-table:: Supply taps (T10)
+The taps and the current that the static drop analysis of T15 feeds in at
+each of them are listed below. The analysis places its source at the
+centre of each pin, on a square of 22 by 22 um, and the current is the sum
+over the grid's resistors that leave that square. It carries the block's
+whole power in the four-product window (173.4 mW), in which each partition
+copy counts at the 35.8 mW of P07.
+
+.. list-table:: Supply taps (T15)
    :header-rows: 1
 
    * - Rail
@@ -216,64 +228,64 @@ the sign-off run of the partition analyses.
      - Current (mA)
    * - VDD
      - TopMetal2
-     - (30.00, 30.78)
-     - 20.7
+     - (30.00, 16.78)
+     - 21.6
    * - VDD
      - TopMetal2
-     - (1,668.48, 30.78)
-     - 27.5
+     - (1,668.48, 16.78)
+     - 26.8
    * - VDD
      - TopMetal2
-     - (3,307.20, 30.78)
-     - 20.7
+     - (3,307.20, 16.78)
+     - 21.4
    * - VDD
      - TopMetal2
-     - (856.80, 2,189.78)
-     - 37.5
-   * - VDD
-     - TopMetal2
-     - (2,480.16, 2,189.78)
+     - (856.80, 2,203.78)
      - 37.4
+   * - VDD
+     - TopMetal2
+     - (2,480.16, 2,203.78)
+     - 37.3
    * - VSS
      - TopMetal2
-     - (30.00, 2,297.73)
-     - 22.5
+     - (30.00, 2,311.73)
+     - 23.9
    * - VSS
      - TopMetal2
-     - (1,668.48, 2,297.73)
-     - 27.3
+     - (1,668.48, 2,311.73)
+     - 27.2
    * - VSS
      - TopMetal2
-     - (3,307.20, 2,297.73)
-     - 22.2
+     - (3,307.20, 2,311.73)
+     - 23.7
    * - VSS
      - TopMetal2
-     - (856.80, 138.73)
-     - 35.9
+     - (856.80, 124.73)
+     - 35.1
    * - VSS
      - TopMetal2
-     - (2,480.16, 138.73)
-     - 36.0
+     - (2,480.16, 124.73)
+     - 34.7
 
-The current of each rail in the four-product window is listed below (T10 and
-P06). The partitions' share is their window power (35.8 mW each) over 1.2 V.
-It flows through the same taps, but its split over them was not analysed.
+The current of each rail in the four-product window is split below by
+load (T15 and P07). The partitions' share is their window power over 1.2 V,
+and the top's own share is the rest of the block's 173.4 mW.
 
-.. list-table:: Rail current in the four-product window (T10 and P06)
+.. list-table:: Rail current in the four-product window (T15 and P07)
    :header-rows: 1
 
    * - Rail
      - Top logic and SRAMs (mA)
      - Four partitions (mA)
-     - Block (mA)
+     - Block, through the taps (mA)
    * - VDD
-     - 143.8
+     - 25.1
      - 119.4
-     - 263.2
+     - 144.5
    * - VSS
-     - 143.8
+     - 25.1
      - 119.4
-     - 263.2
+     - 144.5
 
 3 Clocks
 ========
@@ -282,10 +294,10 @@ It flows through the same taps, but its split over them was not analysed.
 --------------
 
 The clock pins and the mean clock arrival at each clock's registers are
-listed below (T10). The arrival is the mean of early and late arrival with
+listed below (T15). The arrival is the mean of early and late arrival with
 the 5% derates, over the registers of the top, as sign-off measures it.
 
-.. list-table:: Clocks (T10)
+.. list-table:: Clocks (T15)
    :header-rows: 1
 
    * - Clock
@@ -297,21 +309,21 @@ the 5% derates, over the registers of the top, as sign-off measures it.
    * - ``core_clk``
      - 8.695
      - south, Metal4
-     - 3.525
-     - 2.198
-     - 1.465
+     - 3.251
+     - 2.018
+     - 1.333
    * - ``sample_clk``
      - 32.552
      - west, Metal3
-     - 3.496
-     - 2.196
-     - 1.496
+     - 3.354
+     - 2.104
+     - 1.428
    * - ``tap_tck``
      - 40.0
      - west, Metal3
-     - 0.692
-     - 0.449
-     - 0.315
+     - 1.094
+     - 0.700
+     - 0.489
 
 ``sample_clk`` and ``tap_tck`` are asynchronous to ``core_clk`` and to each
 other. In scan shift the tester drives all three at 25 MHz in step.
@@ -321,12 +333,21 @@ other. In scan shift the tester drives all three at 25 MHz in step.
 
 The fronthaul and synthesizer neighbours are balanced to 5.1 ns of
 ``core_clk`` insertion delay at the slow corner. The registers on the packet
-and synthesizer port paths are clocked late towards that figure, and their
-insertion delay at each corner is listed below (T10, with sign-off's
-parasitics, arrival as in section 3.1). A register that serves an input and
-an output counts in both rows.
+and synthesizer port paths are clocked late towards that figure. The layout
+flow clocks them at a target of 4.65 ns, in late arrival at the slow corner
+on its own parasitics. Timed flat at the slow corner with sign-off's parasitics of both
+levels, none of them may be reached later than 4.95 ns (*Carnarvon-CORR
+specification*, section 7). The latest is reached at 4.669 ns
+(``u_servo.synth_phase[11]``), 0.431 ns below the 5.1 ns cap (T15 and P07,
+``make own-insertion_delay``).
 
-.. list-table:: Port register insertion delay (T10)
+The insertion delay of these registers at each corner is listed below (T15,
+with sign-off's parasitics). It is the mean of early and late arrival, as in
+section 3.1, which lies 5% below the late arrival that the target and the
+flat limit refer to. A register that serves an input and an output counts in
+both rows.
+
+.. list-table:: Port register insertion delay (T15)
    :header-rows: 1
 
    * - Ports
@@ -336,24 +357,25 @@ an output counts in both rows.
      - Fast (ns)
    * - packet inputs
      - 48
-     - 4.640 to 4.809
-     - 2.883 to 2.991
-     - 1.925 to 1.996
+     - 4.371 to 4.442
+     - 2.733 to 2.772
+     - 1.844 to 1.860
    * - packet outputs
      - 19
-     - 4.662 to 4.691
-     - 2.900 to 2.936
-     - 1.935 to 1.980
+     - 4.288 to 4.442
+     - 2.695 to 2.772
+     - 1.830 to 1.860
    * - synthesizer outputs
      - 49
-     - 4.648 to 4.749
-     - 2.905 to 2.968
-     - 1.952 to 1.995
+     - 4.399 to 4.447
+     - 2.762 to 2.791
+     - 1.867 to 1.886
 
 The constraints take the neighbours' latency at the typical and fast corners
 as 5.1 ns scaled by the ratio of the mean ``core_clk`` arrival of the top to
-its slow-corner value, as listed below. A neighbour whose tree scales
-differently changes the hold budget of these ports at the fast corner.
+its slow-corner value, as listed below. T15 gives ratios of 0.621 and 0.410.
+A neighbour whose tree scales differently changes the hold budget of these
+ports (section 8).
 
 .. list-table:: Neighbours' clock latency
    :header-rows: 1
@@ -451,11 +473,11 @@ The budgets assume the drivers and loads listed below.
 4.3 Sign-off slack
 ------------------
 
-The worst slack of the block in each mode and corner is listed below (T10).
+The worst slack of the block in each mode and corner is listed below (T15).
 It covers the paths of the top and its paths into the timing models of the
 partitions, with each port at its budget.
 
-.. list-table:: Worst slack of corr_top (T10)
+.. list-table:: Worst slack of corr_top (T15)
    :header-rows: 1
 
    * - Mode
@@ -464,40 +486,47 @@ partitions, with each port at its budget.
      - Hold (ns)
    * - func
      - slow
-     - +0.436
-     - +0.212
+     - +0.086
+     - +0.013
    * - func
      - typical
-     - +2.187
-     - +0.120
+     - +2.135
+     - +0.004
    * - func
      - fast
-     - +2.993
-     - +0.081
+     - +2.839
+     - +0.014
    * - shift
      - slow
-     - +6.656
-     - +0.300
+     - +6.634
+     - +0.272
    * - shift
      - typical
-     - +7.489
-     - +0.168
+     - +7.477
+     - +0.164
    * - shift
      - fast
-     - +7.951
-     - +0.083
+     - +7.946
+     - +0.079
    * - bist
      - slow
-     - +0.436
-     - +0.212
+     - +0.086
+     - +0.013
    * - bist
      - typical
-     - +2.187
-     - +0.120
+     - +2.135
+     - +0.004
    * - bist
      - fast
-     - +2.993
-     - +0.081
+     - +2.839
+     - +0.014
+
+Timed flat, with the netlists and sign-off parasitics of both levels at the
+slow and fast corners, every mode meets setup and hold, and the worst
+slacks lie within 0.1 ns of those above. The worst are +0.084 ns of setup
+and +0.013 ns of hold in ``func`` and ``bist`` at the slow corner (T15 and
+P07, ``make own-flat_timing``). The worst hold in the functional modes is
+output hold against the neighbours' clock (section 8).
 
 5 Resets
 ========
@@ -540,14 +569,13 @@ taken, and a sample offered in the first sample cycle counts as sample 0.
 Every flop is a scan flop. Scan shift needs ``scan_en`` and ``test_mode``
 high and all three clocks at 25 MHz in step, and ``test_mode`` opens all
 clock gates. Each chain holds flops of one clock domain, so no chain
-has a lockup latch. The six chains are listed below. The order is the one
-that the layout is being changed to, in which chains 0 to 3 enter the four
-partitions' chain of the same number first and end on the flops of the top.
-The flop counts are read from the netlists of the T10 and P06 snapshot, in
-which the flops of the top still stand ahead of ``u_part0``. They will be read
-again from the layout with the new order.
+has a lockup latch. Chains 0 to 3 pass through the chain of the same number
+in ``u_part0``, ``u_part1``, ``u_part2`` and ``u_part3`` in turn and end on
+a segment of the top's own flops. Chains 4 and 5 hold flops of the top only.
+The six chains are listed below, with the flop counts traced in the final
+netlists of T15 and P07.
 
-.. list-table:: Scan chains (flop counts from the T10 and P06 snapshot)
+.. list-table:: Scan chains (T15 and P07)
    :header-rows: 1
 
    * - Chain
@@ -637,46 +665,55 @@ The power of both levels by load is given below.
 
 .. include:: generated/power_table.rst
 
-The four-product window of the bench's workload run lies from 845,853.9 to
-850,375.3 ns at the top and from 845,888.7 to 850,410.1 ns at the partition's
-instance (T10 and P06). The static IR drop of each level is judged at the
-power of that window, and is listed below with the specification's share of each level
-(T10 and P06). At 1.25 times that power the two levels sum to 0.906%,
-against 2.0% (T10 and P06, ``make own-ir_sum``).
+The four-product window of the bench's workload run lies from 845,888.7 to
+850,410.1 ns at both levels (T15 and P07). The static IR drop of each level
+is judged at the power of that window, which is 173.4 mW for the block, with
+each partition copy at 35.8 mW, and 35.8 mW for the partition. The drop of
+each level is listed below (T15 and P07). The specification's share of each
+level applies at 1.25 times the window's power, and the top's VDD drop comes
+within 0.02% of its share there. The two levels sum to 1.154% at 1.25 times
+the power, against 2.0% (T15 and P07, ``make own-ir_sum``).
 
-.. list-table:: Static IR drop in the four-product window (T10 and P06)
+.. list-table:: Static IR drop in the four-product window (T15 and P07)
    :header-rows: 1
 
    * - Level
      - Rail
      - Drop (%)
      - Drop (mV)
+     - At 1.25 times the power (%)
      - Limit (%)
    * - ``corr_top``
      - VDD
-     - 0.586
-     - 7.03
+     - 0.784
+     - 9.41
+     - 0.980
      - 1.0
    * - ``corr_top``
      - VSS
-     - 0.561
-     - 6.73
+     - 0.708
+     - 8.49
+     - 0.884
      - 1.0
    * - ``corr_part``
      - VDD
      - 0.139
      - 1.66
+     - 0.173
      - 0.6
    * - ``corr_part``
      - VSS
      - 0.083
      - 0.99
+     - 0.103
      - 0.6
 
 8 Open items and estimates
 ==========================
 
-The items below are open at T10 and P06, each with its figure.
+The items below are open at T15 and P07, each with its figure. Every check
+of both sign-off runs passed, so the items come from what the runs left out
+or met with almost no margin.
 
 .. list-table:: Open items
    :header-rows: 1
@@ -684,40 +721,33 @@ The items below are open at T10 and P06, each with its figure.
    * - Item
      - Figure
      - State
-   * - Flat timing of both levels
-     - hold -2.928 ns at the fast corner in ``func`` and ``bist`` (T10 and
-       P06, ``make own-flat_timing``)
-     - The top's view-based sign-off meets hold there (+0.081 ns). The
-       cause is being settled.
-   * - Flat insertion delay
-     - 5.049 ns at ``u_parser.port_data[4]``, against 5.1 ns (T10 and P06,
-       ``make own-insertion_delay``)
-     - The port registers' target comes down from 4.8 to 4.65 ns in the
-       next top layout, which will change the table of section 3.2.
-   * - Scan order
-     - 784 or 785 top flops ahead of ``u_part0`` on chains 0 to 3 (T10,
-       ``make integration-figures``)
-     - The layout is being changed to the order of section 6.1.
-   * - Equivalence and RTL check of the top
-     - no answer (T10 sign-off report)
-     - The list of inserted scan ports names ``u_part0/scan_in*``, which
-       matches no port of the final netlist, so the netlist view has no
-       equivalence proof.
-   * - Gate-level runs of the top
-     - every run stopped on a partition assertion (T10 sign-off report)
-     - A netlist started from random values saw no reset edge. The bench
-       now gives one, and the runs have not been repeated.
-   * - Levels
-     - the partition's whole run predates RTL edits of the top (T10
-       sign-off report)
-     - The partition and then the top must run again on the committed RTL.
-   * - Parasitic views
-     - setup +0.303 ns at the slow corner in ``func`` with the route stage's
-       extraction, against +0.434 ns with sign-off's (T10, both read by the
-       timer on its layout, ``make views-extraction``)
-     - The route stage's extraction gives 3.0% more wire capacitance than
-       sign-off's (354.4 against 344.0 pF at nominal), so the parasitic
-       views are pessimistic in setup.
+   * - Density of the top
+     - global density of Activ 30.08% against 35%, of Metal1 to Metal5
+       22.81%, 14.96%, 17.63%, 17.05% and 10.19% against 35%, and of
+       TopMetal1 16.84% against 25% (T10, kit's extra rules and density)
+     - The top has no metal or Activ fill, so the kit's density rules are
+       not met. Fill must be added before the final GDS is taken.
+   * - Kit's extra rules on T15
+     - not run (T15 sign-off report, DRC notes)
+     - The whole sign-off leaves the extra rules and density out. On T10
+       they found the 50 um TopMetal2 straps without a slit, which the
+       paired 22 um straps replace, and the density above. T15 has not been
+       checked against them.
+   * - Output hold against the neighbours' clock
+     - +0.004 ns at the typical corner (``u_formatter.pkt_out_data[11]`` to
+       ``pkt_out_data[11]``), +0.013 ns at the slow corner
+       (``u_servo.synth_fcw[19]`` to ``synth_fcw[19]``) and +0.014 ns at the
+       fast corner, in ``func`` and ``bist`` (T15 sign-off report,
+       ``output_hold`` items)
+     - Met, with a margin of a few picoseconds. A neighbour whose clock
+       arrives later than the latency of section 3.2 by more than that
+       misses hold at these ports.
+   * - Equivalence of the netlists to the RTL
+     - 266 of 11,823 compare points of the top and 408 of 4,298 of the
+       partition rest on 64 random runs of 20,000 cycles with no difference
+       (T15 and P07 sign-off reports, RTL check)
+     - Both RTL checks pass, and every other compare point is proved.
+       These points are checked by simulation only.
 
 The figures below are estimates, each with what it rests on.
 
@@ -726,9 +756,11 @@ The figures below are estimates, each with what it rests on.
 
    * - Figure
      - Basis
-   * - Partitions' current through the taps (119.4 mA a rail)
-     - Their window power over 1.2 V, not split over the taps by any
-       analysis.
+   * - Partitions' share of the block's power and drop (35.8 mW a copy,
+       119.4 mA a rail for the four)
+     - Each copy at the window power of the partition's own run P07, with
+       its own activity, in place of the activity of that copy inside the
+       block.
    * - Neighbours' latency at typical and fast (3.16 and 2.09 ns)
      - The ratio of the mean arrival of the top to its slow-corner value, on the
        assumption that the neighbours' trees are built of the same cells.
@@ -738,8 +770,8 @@ The figures below are estimates, each with what it rests on.
    * - Port budgets of the constraint views at all corners
      - One reference register for each clock, chosen with all three corners
        loaded, where sign-off picks one for each corner. Its arrival was
-       within 6.5 ps of the mean at each corner in the snapshot databases
-       (``pins_MODE.tsv`` of ``make views``).
+       within 11.5 ps of the mean at each corner on T15 (``pins_MODE.tsv`` of
+       ``make views``).
    * - Top's timing models
      - The writer leaves out exceptions that name a ``-to`` or
        ``-through`` point. In the routed constraints these are the
