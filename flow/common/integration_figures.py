@@ -118,12 +118,21 @@ def supply_taps(pins):
 # ============================================================================
 # Supply currents
 # ============================================================================
+def source_square(box):
+    """The drop analysis feeds a tap at a square of the strap's width at the
+    pin's centre, so its current is counted there."""
+    x1, y1, x2, y2 = box
+    half = min(x2 - x1, y2 - y1) / 2
+    cx, cy = (x1 + x2) / 2, (y1 + y2) / 2
+    return (cx - half, cy - half, cx + half, cy + half)
+
+
 def tap_currents(ir_folder, taps):
     """Current into each tap: the sum over the grid's resistors that join a
-    node inside the tap's shape to one outside it."""
+    node inside the tap's source square to one outside it."""
     currents = {}
     for net in sorted({name for name, _, _ in taps}):
-        boxes = [(layer, box) for name, layer, box in taps if name == net]
+        boxes = [(layer, source_square(box)) for name, layer, box in taps if name == net]
         sums = [0.0] * len(boxes)
         path = Path(ir_folder) / f"{net}.current.csv"
         if not path.is_file():
@@ -264,10 +273,12 @@ def main(argv=None):
                          f"{x2 - x1:g} x {y2 - y1:g}", f"{current * 1e3:.1f}"])
     table(f"Supply taps{run}", ["Rail", "Layer", "Centre (um)", "Size (um)", "Current (mA)"], tap_rows)
     part_mw = figure(part_report, "power_mw")
-    rails = [[net, f"{sum(values) * 1e3:.1f}", f"{4 * part_mw / volts:.1f}", f"{(power_mw + 4 * part_mw) / volts:.1f}"]
+    # The top's power already counts each partition copy at its own run's power.
+    rails = [[net, f"{(power_mw - 4 * part_mw) / volts:.1f}", f"{4 * part_mw / volts:.1f}",
+              f"{sum(values) * 1e3:.1f}"]
              for net, values in sorted(currents.items())]
-    table(f"Rail currents{run}", ["Rail", "Top's own, over the taps (mA)", "Four partitions (mA)", "Block (mA)"],
-          rails)
+    table(f"Rail current in the four-product window{run}",
+          ["Rail", "Top logic and SRAMs (mA)", "Four partitions (mA)", "Block, through the taps (mA)"], rails)
 
     window = (figure(report, "bench_window_start_ns"), figure(report, "bench_window_end_ns"))
     power_rows = [["corr_top, four-product window", f"{power_mw:.1f}",
