@@ -209,6 +209,36 @@ area after the stage, without macros.
      - 0
      - 499,236
      - top_t11_closure.rst
+   * - T14
+     - corr_top
+     - TopMetal2 straps in pairs, whole sign-off (fail on setup)
+     - -0.026
+     - -0.048
+     - n/a
+     - 0
+     - 0
+     - n/a
+     - top_t11_closure.rst
+   * - P07
+     - corr_part
+     - routed, GDS, whole sign-off, recorded (SIGNOFF PASS)
+     - +1.018
+     - 0
+     - +0.051
+     - 0
+     - 0
+     - 210,367
+     - corr_part_signoff/
+   * - T15
+     - corr_top
+     - routed repair with setup, whole sign-off, recorded (SIGNOFF PASS)
+     - +0.086
+     - 0
+     - +0.004
+     - 0
+     - 0
+     - 501,197
+     - top_t11_closure.rst, corr_top_signoff/
 
 2 P01, the planned outline
 ==========================

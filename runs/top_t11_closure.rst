@@ -1,10 +1,10 @@
 ..
    ===========================================================================
-   top_t11_closure.rst  -  top closure runs T11 to T14
+   top_t11_closure.rst  -  top closure runs T11 to T15
    ===========================================================================
 
 ===================================
-Runs T11 to T14: closure of the top
+Runs T11 to T15: closure of the top
 ===================================
 
 1 Scan order (T11)
@@ -98,21 +98,58 @@ and 17 of 20), and failed only on a pending row of the gate-level runs under
 which nothing failed any more. The partition was P06 throughout, whose GDS
 is unchanged by this work.
 
-4 TopMetal2 straps (T14)
-========================
+4 TopMetal2 straps and setup in the routed repair (T14, T15)
+============================================================
 
 The one run of the kit's extra rules and density on T10 (record
 ``top_antenna_drc.rst``) found 22 ``Slt.c.TM2`` markers: the kit wants a slit
 in TopMetal2 wider than 30 um, and every rail strap was 50 um. Each strap is
-now a pair of 22 um straps 6 um apart over the same 50 um. T14 is this
-layout, built and signed off by the release run, whose figures are in the
-runs table and the README.
+now a pair of 22 um straps 6 um apart over the same 50 um. That layout (T14)
+placed and routed slightly differently, and its whole sign-off missed setup
+at the slow corner on two squarer endpoints of the peak unit:
+
+::
+
+    fail setup/func/slow_1p08V_125C: -0.025847 ns (at least 0),
+         u_fft.loaded[30]$_DFF_PP0_/Q to u_fft.u_peak.square0_real[30]$_DFF_PP0_/D; 2 of 7749 endpoints miss
+
+The routed repair now also repairs setup in the functional mode on its own
+extraction, with 0.05 ns in hand, by sizing and buffering only (no pin swaps,
+cloning or changes to the clock tree). On T15 it buffered 7 nets for slew
+and resized one cell, and its extraction then read +0.143 ns. The paired
+straps also moved the tap pins, so the drop analysis' sources were moved to
+the new pins' centres; the first run of T15 had stopped on sources in the
+gap of a pair.
+
+.. list-table:: Top before and after the setup repair
+   :header-rows: 1
+
+   * - Figure
+     - T14
+     - T15
+   * - Setup, func, slow (sign-off)
+     - -0.026 ns, 2 endpoints
+     - +0.086 ns
+   * - Hold, worst corner (sign-off)
+     - not read
+     - +0.004 ns (typical, output)
+   * - Static IR drop, VDD
+     - not run
+     - 0.784% (limit 1.0%)
+   * - Verdict
+     - FAIL (slack)
+     - SIGNOFF PASS
+
+T15's whole sign-off passed every check, and the partition's run P07 of the
+same commit passed as well, so the top's levels check read a passing
+partition. The drop rose from 0.58% to 0.78% with the narrower straps.
 
 5 Not run or open
 =================
 
-The output hold against the neighbours' latency is +0.018 ns at the
-typical corner and +0.021 ns at the fast corner on T13 (``pkt_out_data``),
-because the port registers moved 0.15 ns earlier. The
+The output hold against the neighbours' latency is thin: +0.004 ns at the
+typical corner and +0.014 ns at the fast corner on T15, because the port
+registers moved 0.15 ns earlier. The drop of 0.784% leaves 0.02% of the
+top's share at 1.25 times the window's power. The
 density rules fail, since the top has no fill (record
 ``top_antenna_drc.rst``).
