@@ -604,8 +604,9 @@ given below under each set of parasitics.
      - 5.049 ns
 
 T10 was clocked at a target of 4.8 ns and reached 5.049 ns, 0.051 ns below
-the cap. The target of 4.65 ns is 0.15 ns lower, which gives about 4.75 ns in
-the flow's report and 4.90 ns flat.
+the cap. The target of 4.65 ns is 0.15 ns lower. The signed-off top T15
+reaches 4.587 ns in the flow's report and 4.669 ns flat, 0.431 ns below the
+cap.
 
 8 Power
 =======
