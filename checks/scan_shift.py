@@ -286,7 +286,8 @@ def main():
         run_tool(simulator + ["--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "--x-initial", "unique",
                               "--top-module", "scan_shift_tb", "--Mdir", str(build), "-f", str(work / "files.f")],
                  work / "build.log", timeout=3600, done_mark=None)
-        output = run_tool([str(build / "Vscan_shift_tb"), f"+verilator+seed+{args.seed}", "+verilator+rand+reset+2"],
+        output = run_tool([str(build / "Vscan_shift_tb"), f"+verilator+seed+{args.seed}", "+verilator+rand+reset+2",
+                           "+sram_rules_off"],
                           work / "run.log", timeout=3600, done_mark="SCAN SHIFT DONE")
         seen = {int(words[0]): (int(words[1]), int(words[2])) for words in result_lines(output, "CHAIN")}
         if sorted(seen) != sorted(chains):
