@@ -88,7 +88,7 @@ area after the stage, without macros.
      - 0
      - 0
      - 210,370
-     - corr_part_signoff/
+     - none kept (P07 repeats its layout)
    * - T01
      - corr_top
      - global route, 540 um spine
@@ -178,7 +178,7 @@ area after the stage, without macros.
      - 20
      - 0
      - 500,297
-     - corr_top_signoff/
+     - none kept
    * - T11
      - corr_top
      - routed, partitions' scan chaining as in the RTL, equiv and rtl only
@@ -228,7 +228,7 @@ area after the stage, without macros.
      - 0
      - 0
      - 210,367
-     - corr_part_signoff/
+     - release_1_0.rst
    * - T15
      - corr_top
      - routed repair with setup, whole sign-off, recorded (SIGNOFF PASS)
@@ -238,7 +238,17 @@ area after the stage, without macros.
      - 0
      - 0
      - 501,197
-     - top_t11_closure.rst, corr_top_signoff/
+     - top_t11_closure.rst
+   * - R1
+     - both
+     - release 1.0 from a clean clone, both levels rebuilt, release bars (SIGNOFF PASS at both)
+     - +0.086 (top), +1.018 (partition)
+     - 0
+     - +0.004 (top), +0.051 (partition)
+     - 0
+     - 0
+     - 501,197 (top), 210,367 (partition)
+     - release_1_0.rst, corr_top_signoff/, corr_part_signoff/
 
 2 P01, the planned outline
 ==========================
