@@ -621,8 +621,8 @@ the routed netlists.
 The peak is the four-product window of the epoch, about 4.5 us long, in
 which all four partitions and both FFT banks are busy. From the SRAMs'
 typical energies it draws about 112 mW of SRAM power alone, against about
-19 mW averaged over the epoch, and it lasts far longer than any decap can
-carry. Static IR drop is therefore judged over that window at both levels.
+19 mW averaged over the epoch (the routed netlists give 79.6 mW and 9.4 mW,
+section 8.1), and it lasts far longer than any decap can carry. Static IR drop is therefore judged over that window at both levels.
 Supply enters through five TopMetal2 taps per rail, on the north and south
 edges. The drop is shared between the levels: at 1.25 times the window's
 power the top may drop 1.0% and the partition 0.6%, which sums to 2.0%.

@@ -12,74 +12,111 @@ placed four times as `u_part0` to `u_part3`, and the top `corr_top`.
 
 ![Routed top level: four partitions around the spine](doc/images/corr_top_routed.png)
 
-**Status: not signed off.** Both levels are routed to GDS and have had a
-whole sign-off run. Every layout, timing and deck check passes at both
-levels (setup and hold in all three modes at the slow, typical and fast
-corners, DRC, LVS, antennas, IR drop), and the power ratios and the clock
-insertion cap are met. The open items are function checks (mutant scores of
-the partition, gate-level runs and the equivalence of the scan inputs of
-`u_part0` at the top), the levels check, and the project's own flat timing
-check, which finds hold misses that the top's view-based sign-off does not
-report.
-They are listed in `signoff/pending` and below.
+**Status: signed off, release 1.0 (commit 53b91cb).** One `make signoff`
+from a clean checkout of that commit, with the release bars, gave SIGNOFF
+PASS for `corr_part` and `corr_top`, and every own check passed. The open
+items below are outside what the sign-off judges (fill and density, the kit's
+extra DRC rules) or thin margins that pass.
 
 **RTL freeze: commit e2e9162.** Later RTL changes need a reason from a
 report, a review or a failing test, cited in their commit message.
 
+## Release 1.0
+
+Release 1.0 is commit 53b91cb. Its release run R1 (record
+[runs/release_1_0.rst](runs/release_1_0.rst)) rebuilt both levels from a clean
+clone of that commit and ran the whole sign-off with the release bars, which
+compare every figure with the record of the runs P07 and T15 in
+`runs/signoff.csv` and fail on any open item:
+
+    SIGNOFF PASS corr_part: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS corr_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+Every own check passed in the same command:
+
+    OWN PASS  insertion_delay
+    OWN PASS  interface_balance
+    OWN PASS  flat_timing
+    OWN PASS  power_ratios
+    OWN PASS  ir_sum
+    OWN PASS  scan_shift
+    OWN PASS  reset_xcheck
+    OWN PASS  antenna_strict
+
+Signed off are both levels in every check of the sign-off command, at the
+slow, typical and fast corners and in the func, shift and bist modes, and
+every target of the table below. The lock check has nothing to compare in a
+clone outside the project's folder, and passes in the working copy
+(`signoff lock`). A release of this size leaves the kit's extra DRC rules
+out. The partition's recorded run P07 ran them and passed, and at the top
+they ran once on the release layout by `make top-drc-extra`, whose density
+rules fail for want of fill (see the open items). `make views`, run in the
+same clone after the sign-off, wrote every hand-off view, and each of its 18
+standalone constraint files read back against the routed netlist without a
+warning, with the sign-off's slack (top func, slow corner: setup +0.084 ns).
+
 ## Targets and results
 
-The layout and sign-off figures come from the whole sign-off runs of both
-levels on the RTL of commit 074d2fe with the layout scripts of commit
-5a2522c. Commits e2e9162 and c3a2638 change the form of two RTL writes (not
-their logic) and the bench, and were not laid out again. The own checks'
-outputs are under `runs/own_checks/`. Runs are listed in
+The figures below come from the release run R1 (`make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout of commit 53b91cb), which
+repeats the layouts of the recorded runs P07 (partition) and T15 (top), and
+from the own checks and the power table that the same command ran. Their figures are in
+[runs/signoff.csv](runs/signoff.csv), the runs are listed in
 [runs/README.rst](runs/README.rst), and report excerpts are under
-`runs/corr_part_signoff/` and `runs/corr_top_signoff/`.
+`runs/corr_part_signoff/`, `runs/corr_top_signoff/` and `runs/own_checks/`.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, slow corner, partition | 8.695 ns | setup +1.018 ns, hold +0.051 ns (fast) | P06, whole sign-off |
-| Core clock, slow corner, top | 8.695 ns | setup +0.436 ns, hold +0.081 ns (fast) | T10, whole sign-off |
-| Flat timing across both levels | no negative slack | setup +0.043 ns, hold -2.93 ns at the fast corner (open) | own check `flat_timing`, T10 and P06 netlists |
+| Core clock, partition | 8.695 ns | setup +1.018 ns (slow), hold +0.051 ns (fast) | R1 |
+| Core clock, top | 8.695 ns | setup +0.086 ns (slow), hold +0.004 ns (typical, output to the neighbours) | R1 |
+| Flat timing across both levels | no negative slack | setup +0.084 ns, hold +0.013 ns | own check `flat_timing`, R1 |
 | Four-candidate epoch | under 34,000 cycles | 28,651 cycles | bench `workload` |
 | Bins per product (accumulate cycles x bins per cycle) | at most 1,024 | 512 x 2 = 1,024 | bench `workload` |
 | Broadcast read to accumulator write | at most 10 cycles | 9 edges, asserted in RTL | bench, every run |
-| Clock insertion delay, partitions included | at most 5.1 ns | 4.90 ns (flow report), 5.05 ns (own flat check, partition wires not annotated) | T10, own check `insertion_delay` |
-| Idle power | at most 15% of full load | 11.4% (3.53 of 31.1 mW) | own check `power_ratios`, T09 netlists |
-| One-candidate load | at most 12% of the busy partition | 0.89% worst gated partition | own check `power_ratios`, T09 netlists |
-| Static IR drop, top | at most 1.0% | 0.586% at the four-product window | T10, whole sign-off |
-| Static IR drop, partition | at most 0.6% | 0.139% at the four-product window | P06, whole sign-off |
-| Sum at 1.25 x peak | at most 2.0% | 0.91% (1.25 x (0.586 + 0.139)) | own check `ir_sum` |
+| Clock insertion delay, partitions included | at most 5.1 ns, 0.15 ns kept | 4.669 ns flat (0.431 ns below the cap) | own check `insertion_delay` |
+| Interface registers against the partitions' | within 0.3 ns | 0.147 ns flat | own check `interface_balance` |
+| Idle power | at most 15% of full load | 11.97% (3.81 of 31.84 mW) | own check `power_ratios` |
+| One-candidate load | at most 12% of the busy partition | 0.89% worst gated partition (0.298 of 33.52 mW) | own check `power_ratios` |
+| Static IR drop, top | at most 1.0% | 0.784% at the four-product window | R1 |
+| Static IR drop, partition | at most 0.6% | 0.139% at the four-product window | R1 |
+| Sum at 1.25 x peak | at most 2.0% | 1.154% | own check `ir_sum` |
+| Antenna ratio, stricter deck at the top | under 200 | 0 markers, worst ratio 198.1 | own check `antenna_strict` |
 | Partition starting utilization | 52% | 52.0% | P05 |
 | Channels between partitions | at most 30 um | 29.76 um | T03 |
-| Partition cells | estimate 16,000, ceiling 32,000 | 13,652 synthesized | P05 |
-| Top's own cells | estimate 15,000, ceiling 30,000 | 25,797 synthesized | T10 |
-| Coverage, top bench | 90% lines and branches | 98.3% lines, 97.0% branches | T10, whole sign-off |
+| Partition cells | estimate 16,000, ceiling 32,000 | 13,649 synthesized | R1 |
+| Top's own cells | estimate 15,000, ceiling 30,000 | 25,816 synthesized | R1 |
+| Coverage, top bench | 90% lines and branches | 98.3% lines, 97.1% branches | R1 |
+| Mutants, partition and top | 85% of 30, 70% of 20 in control | partition 29 of 30 and 17 of 20, top 27 of 30 and 17 of 20 | R1 |
 
 The IR figures are judged at the four-product window's power; the own check
-scales the sum of both levels linearly to 1.25 times that power.
+scales the sum of both levels linearly to 1.25 times that power. The power
+figures of every window, by level and kind, are in the specification's
+power section and in `doc/generated/power_table.rst`, which `make
+power-table` writes.
 
 ## Open items
 
 | Item | Figure | Cause |
 |---|---|---|
-| Partition mutants | 24 of 30 caught (85% needed), control 13 of 20 | survivors change nothing visible at the ports: unreset synchronizer and port flops, a clock gate's test pin, enables that only save power |
-| Top equivalence and RTL check | 4 of 1,396 partition inputs differ | the layout stitches the top's chains ahead of `u_part0`'s scan inputs, and the sign-off's list of inserted scan ports takes top ports only |
-| Top gate-level runs | all runs stopped at 4 ns on a partition assertion | a netlist from random values saw no reset edge before the first clock edge; the bench now gives one, not yet rerun |
-| Levels | the partition's whole run predates RTL edits of the top | the partition must run again on the committed RTL, then the top |
-| Flat timing | hold -2.93 ns at the fast corner in func and bist | on the capture FIFO's reset-synchronizer paths, which the top's sign-off reports as met; the flat run did not annotate the partition copies' wires, so the cause is not settled |
-| Flat insertion delay | 5.05 ns, within 5.1 ns | the flat run did not annotate the partition copies' wires, so the figure is not complete |
+| Fill and density | 194 density markers on the release layout: Activ 30.1%, Metal1 to Metal5 10.3% to 22.8% (minimum 35%), TopMetal1 16.9% (minimum 25%), and 187 windows of Metal1 to Metal5 | the top has no metal or Activ fill, and fill is not part of the flow |
+| The kit's extra DRC rules at the top | the run on the release layout had finished two of its six parts, with no marker, and the density rules when this README was written; the other four parts are not yet judged | a release of this size leaves them out, so they run once by `make top-drc-extra` (record `runs/top_antenna_drc.rst`) |
+| Output hold against the neighbours' clock | +0.004 ns (typical), +0.014 ns (fast) on `pkt_out_data` | passes; the port registers were moved 0.15 ns earlier to keep the insertion margin |
+| Static IR drop of the top | 0.784% of 1.0% | passes; at 1.25 times the window's power the top's VDD drop is within 0.02% of its share |
+| Partition mutant survivors | 1 of 30 and 3 of 20 (both bars met) | the reset synchronizer's first stage is invisible at the top's ports, and three scan-enable terms of the SRAM enables show only with scan_en high in traffic (design review, section 3) |
+| Proofs resting on random cycles | 266 of 11,823 compare points at the top, 408 of 4,298 in the partition | the butterfly's and the lanes' products are not proved, and rest on 20,000 random cycles as the RTL check allows |
+| `BINS_PER_CYCLE` = 1 | not simulated | the RTL elaborates at 1; only 2 is verified |
 
 ## Cell counts and the sizing parameter
 
 `BINS_PER_CYCLE` is 2, the planned value. At 1 the partition would lose one of
 its two multiply-accumulate lanes and move further below its estimate, so 2
-is the value nearest the estimates. The partition synthesizes to 13,652 cells
-against 16,000. The top's own logic synthesizes to 25,797 cells against
-15,000. Its excess is in the FFT butterfly (about 5,900 cells, four 16x16
-products over two stages), the peak unit (about 5,000 cells: two squares for
-the power, the serial divider and the CORDIC) and the twiddle ROM (about
-1,100 cells). Nothing was padded or cut to approach the estimates.
+is the value nearest the estimates. The partition synthesizes to 13,649
+cells against 16,000. The top's own logic synthesizes to 25,816 cells
+against 15,000. Its excess is in the FFT butterfly (about 5,900 cells, four
+16x16 products over two stages), the peak unit (about 5,000 cells: two
+squares for the power, the serial divider and the CORDIC) and the twiddle
+ROM (about 1,100 cells). Nothing was padded or cut to approach the
+estimates.
 
 ## Layout
 
@@ -88,36 +125,75 @@ the power, the serial divider and the CORDIC) and the twiddle ROM (about
 | corr_part | 1,593.60 x 808.92 um | 1,573.44 x 786.24 um | ports on Metal4, south edge, eastern half |
 | corr_top | 3,337.44 x 2,328.48 um | as the die, less one row at each edge | 700 um spine, 29.76 um channels, 60 um margins |
 
+The top's last layout stage is a scripted routed repair on the routed
+database (`flow/corr_top/eco.tcl`), which extracts the top as sign-off does
+and fixes slew, capacitance and setup there. On T15 it buffered 7 nets and
+resized one cell.
+
+## Hand-off views
+
+`make views` writes every view of both routed levels under `build/views`,
+after `make signoff`, whose parasitics the SPEF views copy. Views are built,
+never committed. The integration notes
+([doc/integration.rst](doc/integration.rst)) describe how the block is placed
+in the chip.
+
+| View | corr_part | corr_top |
+|---|---|---|
+| GDS | `corr_part/corr_part.gds` | `corr_top/corr_top.gds` |
+| LEF abstract | `corr_part/corr_part.lef` | `corr_top/corr_top.lef` |
+| Liberty, slow, typical, fast | `corr_part/corr_part_{slow,typ,fast}.lib` | `corr_top/corr_top_{slow,typ,fast}.lib` |
+| Netlist | `corr_part/corr_part.v` | `corr_top/corr_top.v` |
+| SPEF, slow, typical, fast | `corr_part/corr_part_{slow,typ,fast}.spef` | `corr_top/corr_top_{slow,typ,fast}.spef` |
+| SDC, standalone | `corr_part/corr_part_{func,shift,bist}.sdc` | `corr_top/corr_top_{func,bist}_{slow,typ,fast}.sdc`, `corr_top/corr_top_shift.sdc` |
+
+The top's func and bist constraints come one file per corner, because the
+neighbours' clock latency that they time the ports against follows the
+corner. Each standalone file is read back against the routed netlist, and
+the target fails on any warning.
+
 ## Building and testing
 
 The project needs the installed sign-off command `signoff`, and the
 synthesis, place-and-route, simulation and equivalence tools that
-[tools/README.rst](tools/README.rst) lists with their versions, together with
-OpenROAD-flow-scripts and the IHP SG13G2 kit. `.ci/run` installs the Python
-packages the tests use.
+[tools/README.rst](tools/README.rst) lists with their versions and steps,
+together with OpenROAD-flow-scripts and the IHP SG13G2 kit. `.ci/run`
+installs the Python packages the tests use.
 
 The test command, which CI runs, is:
 
     make ci
 
 It runs the model's and the checks' unit tests, the function sign-off (lock,
-design, bench, coverage and mutants) of both levels, the partition's flow through
-global placement with its equivalence proof and floorplan rules, and the
-early sign-off of both levels.
+design, bench, coverage and mutants) of both levels, the partition's flow
+through global placement with its equivalence proof and floorplan rules, and
+the early sign-off of both levels.
 
-Other targets: `make cases` regenerates the bench vectors from the reference
-model, `make sim` runs every bench run in the simulator, `make part-place` and
-`make top-place` build each level through placement, and `make signoff`
-rebuilds every level and runs the whole sign-off and the project's own
-checks.
+`make signoff NUM_CORES=4` rebuilds both levels from the RTL to GDS, runs the
+whole sign-off of the partition and then the top, with their figures written
+to `runs/signoff.csv`, the project's own checks and the power table. The
+layouts repeat exactly at a fixed thread count, and the recorded runs use
+four. A release run is `make signoff NUM_CORES=4 SIGNOFF_FLAGS=--release`,
+which compares the figures with that record. `make top-drc-extra` runs the
+kit's extra DRC rules and density on the final top GDS, and `make views`
+writes the hand-off views. Other targets: `make cases` regenerates the bench
+vectors from the reference model, `make sim` runs every bench run in the
+simulator, and `make part-place` and `make top-place` build each level
+through placement.
 
 ## Documents
 
 - [doc/spec.rst](doc/spec.rst): the specification, with the floorplan,
-  clocking and derived sizes.
+  clocking, power figures and derived sizes.
 - [doc/interface.rst](doc/interface.rst): ports, packets, registers and the
   outcome of every conflict.
+- [doc/integration.rst](doc/integration.rst): integration notes for placing
+  the block in the chip.
 - [doc/design_review.rst](doc/design_review.rst): review findings and what
   covers them.
-- [flow/corr_part/README.rst](flow/corr_part/README.rst): the partition's
-  physical design.
+- [flow/corr_part/README.rst](flow/corr_part/README.rst) and
+  [flow/corr_top/README.rst](flow/corr_top/README.rst): the physical design
+  of each level.
+- [checks/README.rst](checks/README.rst): the project's own checks.
+- [tools/README.rst](tools/README.rst): the tools behind each step.
+- [runs/README.rst](runs/README.rst): the runs table and the run records.
