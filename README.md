@@ -60,8 +60,9 @@ warning, with the sign-off's slack (top func, slow corner: setup +0.084 ns).
 The figures below come from the release run R1 (`make signoff
 SIGNOFF_FLAGS=--release` from a clean checkout of commit 53b91cb), which
 repeats the layouts of the recorded runs P07 (partition) and T15 (top), and
-from the own checks and the power table that the same command ran. Their figures are in
-[runs/signoff.csv](runs/signoff.csv), the runs are listed in
+from the own checks and the power table that the same command ran. The
+recorded figures are in [runs/signoff.csv](runs/signoff.csv), the runs are
+listed in
 [runs/README.rst](runs/README.rst), and report excerpts are under
 `runs/corr_part_signoff/`, `runs/corr_top_signoff/` and `runs/own_checks/`.
 
@@ -88,8 +89,8 @@ from the own checks and the power table that the same command ran. Their figures
 | Coverage, top bench | 90% lines and branches | 98.3% lines, 97.1% branches | R1 |
 | Mutants, partition and top | 85% of 30, 70% of 20 in control | partition 29 of 30 and 17 of 20, top 27 of 30 and 17 of 20 | R1 |
 
-The IR figures are judged at the four-product window's power; the own check
-scales the sum of both levels linearly to 1.25 times that power. The power
+The IR figures are judged at the four-product window's power, and the own
+check scales the sum of both levels linearly to 1.25 times that power. The power
 figures of every window, by level and kind, are in the specification's
 power section and in `doc/generated/power_table.rst`, which `make
 power-table` writes.
