@@ -74,3 +74,4 @@ help:
 	@echo "make views          hand-off views of both routed levels under build/views"
 	@echo "make power-table    power of the routed netlists from the bench, after make signoff"
 	@echo "make top-drc-extra  the kit's extra DRC rules and density on the final top GDS"
+	@echo "make part-drc-extra the same on the final partition GDS"

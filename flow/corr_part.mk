@@ -198,7 +198,9 @@ $(PART_DIR)/route.def $(PART_DIR)/route.v $(PART_DIR)/route.spef: $(PART_DIR)/ro
 
 # The stock merge writes port shapes on the pin purpose alone, and the kit's
 # deck counts only drawn metal, so pin_shapes.py copies them onto drawing.
-$(PART_GDS): $(PART_DIR)/route.odb flow/common/pin_shapes.py
+PART_GDS_UNFILLED := $(PART_DIR)/corr_part_unfilled.gds
+
+$(PART_GDS_UNFILLED): $(PART_DIR)/route.odb flow/common/pin_shapes.py
 	@echo "gds: corr_part"
 	@$(PART_ORFS) do-gds > $(PART_DIR)/logs/gds.log 2>&1 \
 	    || { tail -n 40 $(PART_DIR)/logs/gds.log; echo "gds merge failed"; exit 1; }
@@ -206,11 +208,57 @@ $(PART_GDS): $(PART_DIR)/route.odb flow/common/pin_shapes.py
 	    > $(PART_DIR)/logs/pin_shapes.log 2>&1 || { cat $(PART_DIR)/logs/pin_shapes.log; rm -f $@; exit 1; }
 	@cat $(PART_DIR)/logs/pin_shapes.log
 
-.PHONY: part-cts part-grt part-route part-gds
+# Density fill, in the GDS alone: the database and everything extracted
+# from it stay without fill. The stage reruns when the unfilled GDS, the
+# script or the settings change in content.
+PART_FILL_INPUTS := $(PART_GDS_UNFILLED) flow/common/fill.py $(PART_FLOW)/fill.toml \
+                    $(PART_DIR)/fill_nets.txt $(PART_DIR)/route.def
+
+# The nets that the fill keeps further away from: the clock network and
+# the nets of paths under 0.6 ns of setup slack at the slow corner.
+$(PART_DIR)/fill_nets.txt: $(PART_DIR)/route.odb flow/common/fill_nets.tcl
+	@echo "fill nets: corr_part"
+	@FN_LIBS="$(KIT_SLOW_LIB) $(corr_part_MACRO_LIBS)" FN_DB=$(PART_DIR)/route.odb FN_SDC=$(PART_DIR)/route.sdc \
+	    FN_RCX_RULES=$(KIT_PLATFORM)/rcx_patterns.rules FN_CAP_SCALE=1.12 FN_SLACK=0.6 FN_OUT=$@ \
+	    PLATFORM_DIR=$(KIT_PLATFORM) $(ROUTER) $(ROUTER_FLAGS) flow/common/fill_nets.tcl \
+	    > $(PART_DIR)/logs/fill_nets.log 2>&1 \
+	    || { tail -n 20 $(PART_DIR)/logs/fill_nets.log; rm -f $@; echo "fill nets failed"; exit 1; }
+	@grep '^fill_nets:' $(PART_DIR)/logs/fill_nets.log
+
+$(PART_DIR)/fill.sha256: FORCE $(PART_GDS_UNFILLED) $(PART_DIR)/fill_nets.txt
+	$(call content_stamp,$@,$(PART_FILL_INPUTS),)
+
+$(PART_GDS): $(PART_DIR)/fill.sha256
+	@echo "fill: corr_part"
+	@$(or $(PYTHON_EXE),$(PYTHON)) flow/common/fill.py --gds $(PART_GDS_UNFILLED) --top corr_part \
+	    --config $(PART_FLOW)/fill.toml --out $@ --report $(PART_DIR)/fill.txt --jobs $(FILL_JOBS) \
+	    --nets $(PART_DIR)/fill_nets.txt --def $(PART_DIR)/route.def \
+	    --boxes $(PART_DIR)/fill_boxes.txt > $(PART_DIR)/logs/fill.log 2>&1 || { tail -n 20 $(PART_DIR)/logs/fill.log; rm -f $@; exit 1; }
+	@cat $(PART_DIR)/fill.txt
+
+$(PART_DIR)/fill_boxes.txt: $(PART_GDS)
+
+# What the fill does to timing: the routed database extracted with and
+# without the fill tiles, one corner a session (flow/common/fill_timing.tcl).
+PART_FT_slow  = FT_LIBS="$(KIT_SLOW_LIB) $(corr_part_MACRO_LIBS)" FT_CAP_SCALE=1.12 FT_CHECK=max
+PART_FT_fast  = FT_LIBS="$(PART_VIEW_LIBS_fast)" FT_CAP_SCALE=0.88 FT_CHECK=min
+
+$(PART_DIR)/fill_timing_%.txt: $(PART_DIR)/fill_boxes.txt $(PART_DIR)/route.odb flow/common/fill_timing.tcl
+	@echo "fill timing: corr_part $*"
+	@$(PART_FT_$*) FT_DB=$(PART_DIR)/route.odb FT_SDC=$(PART_DIR)/route.sdc \
+	    FT_BOXES=$(PART_DIR)/fill_boxes.txt FT_RCX_RULES=$(KIT_PLATFORM)/rcx_patterns.rules \
+	    FT_OUT=$(PART_DIR)/fill_timing_$* FT_PATHS=20 PLATFORM_DIR=$(KIT_PLATFORM) \
+	    $(ROUTER) $(ROUTER_FLAGS) flow/common/fill_timing.tcl > $(PART_DIR)/logs/fill_timing_$*.log 2>&1 \
+	    || { tail -n 20 $(PART_DIR)/logs/fill_timing_$*.log; echo "fill timing failed"; exit 1; }
+	@head -n 2 $@
+
+.PHONY: part-cts part-grt part-route part-gds part-fill part-fill-timing
+part-fill-timing: $(PART_DIR)/fill_timing_slow.txt $(PART_DIR)/fill_timing_fast.txt
 part-cts: $(PART_DIR)/cts.odb
 part-grt: $(PART_DIR)/grt.odb
 part-route: $(PART_DIR)/route.odb
 part-gds: $(PART_GDS)
+part-fill: $(PART_GDS)
 
 # ----------------------------------------------------------------------------
 # Equivalence of the stitched netlist

@@ -263,9 +263,11 @@ $(TOP_DIR)/eco.def $(TOP_DIR)/eco.v: $(TOP_DIR)/eco.odb
 
 # The stock merge writes port shapes on the pin purpose alone, and the kit's
 # deck counts only drawn metal, so pin_shapes.py copies them onto drawing.
-TOP_GDS := $(TOP_DIR)/corr_top.gds
+# The merge takes the partition's filled GDS.
+TOP_GDS          := $(TOP_DIR)/corr_top.gds
+TOP_GDS_UNFILLED := $(TOP_DIR)/corr_top_unfilled.gds
 
-$(TOP_GDS): $(TOP_DIR)/eco.odb flow/common/pin_shapes.py
+$(TOP_GDS_UNFILLED): $(TOP_DIR)/eco.odb flow/common/pin_shapes.py $(TOP_PART_GDS)
 	@echo "gds: corr_top"
 	@cp $(TOP_DIR)/eco.odb $(TOP_RESULTS)/6_final.odb
 	@cp $(TOP_DIR)/eco.def $(TOP_RESULTS)/6_final.def
@@ -275,7 +277,54 @@ $(TOP_GDS): $(TOP_DIR)/eco.odb flow/common/pin_shapes.py
 	    > $(TOP_DIR)/logs/pin_shapes.log 2>&1 || { cat $(TOP_DIR)/logs/pin_shapes.log; rm -f $@; exit 1; }
 	@cat $(TOP_DIR)/logs/pin_shapes.log
 
-.PHONY: top-floorplan top-gpl top-place top-cts top-grt top-route top-eco top-gds
+# Density fill of the top's own area, in the GDS alone. It stays out of the
+# partitions and SRAMs, and checks that the top's TopMetal2 straps over each
+# partition lie in the channels that the partition's fill keeps free.
+TOP_FILL_INPUTS := $(TOP_GDS_UNFILLED) flow/common/fill.py $(TOP_FLOW)/fill.toml flow/corr_part/fill.toml \
+                   $(TOP_DIR)/fill_nets.txt $(TOP_DIR)/eco.def
+
+# The nets that the fill keeps further away from: the clock network and
+# the nets of paths under 0.6 ns of setup slack at the slow corner.
+$(TOP_DIR)/fill_nets.txt: $(TOP_DIR)/eco.odb flow/common/fill_nets.tcl
+	@echo "fill nets: corr_top"
+	@FN_LIBS="$(KIT_SLOW_LIB) $(corr_top_MACRO_LIBS)" FN_DB=$(TOP_DIR)/eco.odb FN_SDC=$(TOP_DIR)/eco.sdc \
+	    FN_RCX_RULES=$(KIT_PLATFORM)/rcx_patterns.rules FN_CAP_SCALE=1.12 FN_SLACK=0.6 FN_OUT=$@ \
+	    PLATFORM_DIR=$(KIT_PLATFORM) $(ROUTER) $(TOP_ROUTER_FLAGS) flow/common/fill_nets.tcl \
+	    > $(TOP_DIR)/logs/fill_nets.log 2>&1 \
+	    || { tail -n 20 $(TOP_DIR)/logs/fill_nets.log; rm -f $@; echo "fill nets failed"; exit 1; }
+	@grep '^fill_nets:' $(TOP_DIR)/logs/fill_nets.log
+
+$(TOP_DIR)/fill.sha256: FORCE $(TOP_GDS_UNFILLED) $(TOP_DIR)/fill_nets.txt
+	$(call content_stamp,$@,$(TOP_FILL_INPUTS),)
+
+$(TOP_GDS): $(TOP_DIR)/fill.sha256
+	@echo "fill: corr_top"
+	@$(PYTHON_EXE) flow/common/fill.py --gds $(TOP_GDS_UNFILLED) --top corr_top \
+	    --config $(TOP_FLOW)/fill.toml --out $@ --report $(TOP_DIR)/fill.txt --jobs $(FILL_JOBS) \
+	    --nets $(TOP_DIR)/fill_nets.txt --def $(TOP_DIR)/eco.def \
+	    --boxes $(TOP_DIR)/fill_boxes.txt > $(TOP_DIR)/logs/fill.log 2>&1 || { tail -n 20 $(TOP_DIR)/logs/fill.log; rm -f $@; exit 1; }
+	@cat $(TOP_DIR)/fill.txt
+
+$(TOP_DIR)/fill_boxes.txt: $(TOP_GDS)
+
+# What the fill does to timing: the routed database extracted with and
+# without the top's fill tiles, one corner a session, the partitions as
+# their timing views (flow/common/fill_timing.tcl).
+TOP_FT_slow  = FT_LIBS="$(KIT_SLOW_LIB) $(corr_top_MACRO_LIBS)" FT_CAP_SCALE=1.12 FT_CHECK=max
+TOP_FT_fast  = FT_LIBS="$(KIT_FAST_LIB) $(foreach m,$(TOP_SRAMS),$(call sram_lib,$(m),$(SRAM_FAST))) $(TOP_PART_LIB_FAST)" \
+               FT_CAP_SCALE=0.88 FT_CHECK=min
+
+$(TOP_DIR)/fill_timing_%.txt: $(TOP_DIR)/fill_boxes.txt $(TOP_DIR)/eco.odb flow/common/fill_timing.tcl
+	@echo "fill timing: corr_top $*"
+	@$(TOP_FT_$*) FT_DB=$(TOP_DIR)/eco.odb FT_SDC=$(TOP_DIR)/eco.sdc \
+	    FT_BOXES=$(TOP_DIR)/fill_boxes.txt FT_RCX_RULES=$(KIT_PLATFORM)/rcx_patterns.rules \
+	    FT_OUT=$(TOP_DIR)/fill_timing_$* FT_PATHS=20 PLATFORM_DIR=$(KIT_PLATFORM) \
+	    $(ROUTER) $(TOP_ROUTER_FLAGS) flow/common/fill_timing.tcl > $(TOP_DIR)/logs/fill_timing_$*.log 2>&1 \
+	    || { tail -n 20 $(TOP_DIR)/logs/fill_timing_$*.log; echo "fill timing failed"; exit 1; }
+	@head -n 2 $@
+
+.PHONY: top-floorplan top-gpl top-place top-cts top-grt top-route top-eco top-gds top-fill top-fill-timing
+top-fill-timing: $(TOP_DIR)/fill_timing_slow.txt $(TOP_DIR)/fill_timing_fast.txt
 top-floorplan: $(TOP_DIR)/floorplan.odb
 top-gpl: $(TOP_DIR)/gpl.odb
 top-place: $(TOP_DIR)/place.odb
@@ -284,6 +333,7 @@ top-grt: $(TOP_DIR)/grt.odb
 top-route: $(TOP_DIR)/route.odb
 top-eco: $(TOP_DIR)/eco.odb
 top-gds: $(TOP_GDS)
+top-fill: $(TOP_GDS)
 
 $(TOP_DIR)/floorplan.def: $(TOP_DIR)/floorplan.odb
 $(TOP_DIR)/gpl.def $(TOP_DIR)/gpl.v: $(TOP_DIR)/gpl.odb

@@ -9,16 +9,19 @@ DECK_CORES       ?= 3
 ANTENNA_TIMEOUT  ?= 7200
 ANTENNA_WORK     := $(CHECKS_WORK)/antenna_strict
 DRC_EXTRA_RUN    := $(SIGNOFF_OUT)/corr_top_drc_extra
+PART_EXTRA_RUN   := $(SIGNOFF_OUT)/corr_part_drc_extra
 
-.PHONY: own-antenna_strict top-antenna top-drc-extra
+.PHONY: own-antenna_strict top-antenna top-drc-extra part-drc-extra
 
 # ----------------------------------------------------------------------------
 # Strict antenna deck
 # ----------------------------------------------------------------------------
 # The deck's threads serve only its tiled mode, and it runs deep. Gates are
-# named from the sign-off run's export, which that run held to the GDS.
+# named from the sign-off run's export, which that run held to the GDS. It
+# reads the GDS before fill: fill is floating metal that joins no gate, so
+# the ratios are the same, and the deck's time stays that of the wiring.
 own-antenna_strict:
-	$(PYTHON) checks/antenna_strict.py --gds $(TOP_GDS) --top corr_top --klayout "$(KLAYOUT)" \
+	$(PYTHON) checks/antenna_strict.py --gds $(TOP_GDS_UNFILLED) --top corr_top --klayout "$(KLAYOUT)" \
 	    --threads 1 --timeout $(ANTENNA_TIMEOUT) --work $(ANTENNA_WORK) --json $(ANTENNA_WORK)/markers.json \
 	    --def $(TOP_RUN)/layout/final.def --block corr_part=$(PART_RUN)/layout/final.def \
 	    $(foreach lef,$(CHECK_LEFS) $(TOP_PART_LEF),--lef $(lef))
@@ -28,8 +31,15 @@ top-antenna: own-antenna_strict
 # ----------------------------------------------------------------------------
 # Extra DRC rules and density
 # ----------------------------------------------------------------------------
-# Every other run of the top leaves the kit's extra rules out. This run takes
-# them and density on the final GDS, in a folder of its own.
+# A release leaves the kit's extra rules out at both levels. These runs take
+# them, with the main rules and density, on each level's final (filled) GDS,
+# each in a folder of its own. The top's needs the partition's sign-off run
+# on the same partition GDS.
 top-drc-extra:
 	@mkdir -p $(SIGNOFF_OUT)
 	$(SIGNOFF) run signoff/corr_top.toml -D decks=extra --only drc -j $(DECK_CORES) --out $(DRC_EXTRA_RUN)
+
+# The partition's own runs take the extra rules unless they are a release.
+part-drc-extra:
+	@mkdir -p $(SIGNOFF_OUT)
+	$(SIGNOFF) run signoff/corr_part.toml --only drc -j $(DECK_CORES) --out $(PART_EXTRA_RUN)

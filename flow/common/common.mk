@@ -11,6 +11,8 @@ FLOW_HOME  ?= /opt/orfs/flow
 PDK_ROOT   ?= /opt/pdk
 NUM_CORES  ?= 6
 OPENROAD   ?= openroad
+# Layers filled side by side by the fill stage (its result does not depend on it)
+FILL_JOBS  ?= 4
 
 # ----------------------------------------------------------------------------
 # Kit
