@@ -670,3 +670,65 @@ The epoch budget with four candidates and one repetition is
 the limit of 34,000. One repetition needs about 5,760 cycles of transform
 and broadcast, while a sequence period is 3,833 cycles, so with sequences in
 every period every second one is accumulated.
+
+9.1 Fill
+--------
+
+The hand-off GDS of both levels carries density fill (Activ and Metal1 to
+TopMetal1 at both levels, TopMetal2 in the partition only); its shapes,
+distances and the rules they serve are given in the flow's description of
+the fill stage. Sign-off extracts from the database, which holds no fill, so
+the fill's effect on timing is an estimate that the sign-off slack must
+cover.
+
+The estimate (run F1, ``make part-fill-timing top-fill-timing`` on the
+working build of commit 1d60e16) extracts each routed database twice with
+the router's extraction, without fill and with every metal fill tile as a
+grounded conductor, and times setup at the slow corner (1.12 times
+capacitance) and hold at the fast corner (0.88 times). Grounded fill bounds
+the added capacitance from above; floating fill adds less. The fill keeps
+3.0 um on the same layer and 2.0 um on the layers above and below from the
+clock network and from every net of a path with less than 0.6 ns of setup
+slack. Without that wider keep-away, the first estimate lost 0.22 ns on the
+top's worst setup path (the clock gate enable of ``u_formatter``, +0.086 ns
+at sign-off), mostly on the clock port's net and the enable's long net.
+
+.. list-table:: Fill's effect on timing (F1, grounded fill)
+   :header-rows: 1
+
+   * - Level and check
+     - Worst slack without fill (ns)
+     - With fill (ns)
+     - Largest change among the 20 worst endpoints (ns)
+     - Sign-off slack (R1, ns)
+   * - corr_part setup and recovery, slow
+     - +1.008
+     - +0.989
+     - -0.032
+     - +1.019 (same path)
+   * - corr_part hold, fast
+     - +0.054
+     - +0.081
+     - none worse
+     - +0.051 fast (``u_reference.u_sram/A_DIN[4]``, in the list)
+   * - corr_top setup and recovery, slow
+     - +0.143
+     - +0.117
+     - -0.042
+     - +0.086 (same path as the router's worst)
+   * - corr_top hold, fast
+     - -0.043 (router's port model)
+     - -0.026
+     - none worse
+     - +0.004 typical, +0.014 fast (``pkt_out_data[11]``)
+
+The worst setup loss at the top, 0.025 ns on the sign-off's worst path and
+at most 0.042 ns on any of the 20 worst endpoints, leaves at least +0.044 ns
+of the sign-off's +0.086 ns; at the partition at most 0.032 ns of +1.019 ns
+is taken.
+Fill adds delay to data paths more than to the clock, whose nets it
+keeps clear of, so hold improves at all 40 listed endpoints, the top's
+output ports with the thinnest hold margin among them (+0.012 to +0.038 ns).
+The router's timer models the top's output ports without the sign-off's
+neighbour clock, so its hold figures there are lower than sign-off's; the
+change is what the estimate gives.
