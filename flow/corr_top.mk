@@ -323,7 +323,13 @@ $(TOP_DIR)/fill_timing_%.txt: $(TOP_DIR)/fill_boxes.txt $(TOP_DIR)/eco.odb flow/
 	    || { tail -n 20 $(TOP_DIR)/logs/fill_timing_$*.log; echo "fill timing failed"; exit 1; }
 	@head -n 2 $@
 
-.PHONY: top-floorplan top-gpl top-place top-cts top-grt top-route top-eco top-gds top-fill top-fill-timing
+# Picture of the fill at u_part0's south edge over the spine, Metal4 drawn
+# and filler (generated; committed as doc/images/fill_detail.png).
+top-fill-picture: $(TOP_GDS)
+	$(PYTHON_EXE) flow/common/fill_picture.py --gds $(TOP_GDS) --top corr_top \
+	    --window 1560 1440 1720 1560 --layers 50/0,50/2,50/22 --out doc/images/fill_detail.png
+
+.PHONY: top-floorplan top-gpl top-place top-cts top-grt top-route top-eco top-gds top-fill top-fill-timing top-fill-picture
 top-fill-timing: $(TOP_DIR)/fill_timing_slow.txt $(TOP_DIR)/fill_timing_fast.txt
 top-floorplan: $(TOP_DIR)/floorplan.odb
 top-gpl: $(TOP_DIR)/gpl.odb
