@@ -278,6 +278,14 @@ def fill_layer(level, name, settings):
     grow = level.um(keep)
     area -= blocked.sized(grow, grow, 2)
 
+    # A wider margin round the outlines of some macros, where set
+    for pattern, margin in level.config.get("macro_margin", {}).items():
+        if pattern not in level.macros:
+            fail(f"macro_margin names {pattern}, which [macros] does not")
+        wide = level.um(max(keep, on_grid(margin, f"macro_margin.{pattern}")))
+        for box in level.macros[pattern]:
+            area -= db.Region(box.enlarged(wide, wide))
+
     # The listed nets: a wider distance on their own layer, and none of this
     # layer's fill over or under their wires on the layers next to it.
     wide = level.config.get("wide_keep")
