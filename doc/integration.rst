@@ -41,7 +41,8 @@ flat.
    * - File
      - Content
    * - ``corr_top.gds``
-     - layout, with the partitions' and the SRAMs' layouts merged
+     - layout, with the partitions' and the SRAMs' layouts merged, and the
+       density fill of both levels (section 2.1)
    * - ``corr_top.lef``
      - abstract with pin shapes and antenna data
    * - ``corr_top_slow.lib``, ``_typ.lib``, ``_fast.lib``
@@ -96,6 +97,81 @@ the chip may cross the block.
    * - ``corr_part``
      - 1,593.60
      - 808.92
+
+**Fill.** Both levels carry their own density fill in their own top cell:
+Activ, Metal1 to Metal5 and TopMetal1 at both levels, TopMetal2 in the
+partition. The fill stops 0.3 um inside the outline on Activ and Metal1 to
+Metal5 and 1.5 um inside it on the top metals. The chip's fill must not
+enter the block's outline, and must keep at least 0.3 um (Activ, Metal1 to
+Metal5) and 1.5 um (TopMetal1, TopMetal2) from it, so that fill on both
+sides of the edge keeps the kit's fill spacing. The block then meets the
+kit's density rules on its own; its global densities are listed below, from
+the kit's density deck.
+
+.. list-table:: Global density before and after fill (%)
+   :header-rows: 1
+
+   * - Layer
+     - Minimum
+     - corr_part before
+     - corr_part after
+     - corr_top before
+     - corr_top after
+   * - Activ
+     - 35
+     - 30.41
+     - 38.77
+     - 30.09
+     - TOPAFTER_ACTIV
+   * - Metal1
+     - 35
+     - 23.95
+     - 44.51
+     - 22.82
+     - TOPAFTER_M1
+   * - Metal2
+     - 35
+     - 17.10
+     - 39.22
+     - 14.96
+     - TOPAFTER_M2
+   * - Metal3
+     - 35
+     - 19.48
+     - 44.01
+     - 17.60
+     - TOPAFTER_M3
+   * - Metal4
+     - 35
+     - 19.17
+     - 45.17
+     - 17.04
+     - TOPAFTER_M4
+   * - Metal5
+     - 35
+     - 9.53
+     - 53.30
+     - 10.32
+     - TOPAFTER_M5
+   * - TopMetal1
+     - 25
+     - 5.64
+     - 43.93
+     - 16.89
+     - TOPAFTER_TM1
+   * - TopMetal2
+     - 25
+     - 0.00
+     - 26.50
+     - 41.6
+     - TOPAFTER_TM2
+
+Before: the partition's layout without fill (the kit's deck run on its own)
+and the top's release 1.0 layout (the kit's deck in its extra-rule run;
+TopMetal2 from the project's own count). After: the sign-off's density
+check of release 1.1 (section 8 of the README names the runs). The fill's
+effect on timing is estimated in the specification's margin section: at
+most 0.044 ns of setup at the top, none on hold.
 
 The partitions are placed inside the top as listed below (T15). The spine
 between the two rows holds the logic and SRAMs of the top.

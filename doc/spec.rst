@@ -682,7 +682,7 @@ the fill's effect on timing is an estimate that the sign-off slack must
 cover.
 
 The estimate (run F1, ``make part-fill-timing top-fill-timing`` on the
-working build of commit 1d60e16) extracts each routed database twice with
+working build of commit 7e33348) extracts each routed database twice with
 the router's extraction, without fill and with every metal fill tile as a
 grounded conductor, and times setup at the slow corner (1.12 times
 capacitance) and hold at the fast corner (0.88 times). Grounded fill bounds
@@ -714,21 +714,21 @@ at sign-off), mostly on the clock port's net and the enable's long net.
    * - corr_top setup and recovery, slow
      - +0.143
      - +0.117
-     - -0.042
+     - -0.044
      - +0.086 (same path as the router's worst)
    * - corr_top hold, fast
      - -0.043 (router's port model)
-     - -0.026
+     - -0.027
      - none worse
      - +0.004 typical, +0.014 fast (``pkt_out_data[11]``)
 
-The worst setup loss at the top, 0.025 ns on the sign-off's worst path and
-at most 0.042 ns on any of the 20 worst endpoints, leaves at least +0.044 ns
+The worst setup loss at the top, 0.026 ns on the sign-off's worst path and
+at most 0.044 ns on any of the 20 worst endpoints, leaves at least +0.042 ns
 of the sign-off's +0.086 ns; at the partition at most 0.032 ns of +1.019 ns
 is taken.
 Fill adds delay to data paths more than to the clock, whose nets it
 keeps clear of, so hold improves at all 40 listed endpoints, the top's
-output ports with the thinnest hold margin among them (+0.012 to +0.038 ns).
+output ports with the thinnest hold margin among them (+0.007 to +0.038 ns).
 The router's timer models the top's output ports without the sign-off's
 neighbour clock, so its hold figures there are lower than sign-off's; the
 change is what the estimate gives.
