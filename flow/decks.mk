@@ -11,7 +11,7 @@ ANTENNA_WORK     := $(CHECKS_WORK)/antenna_strict
 DRC_EXTRA_RUN    := $(SIGNOFF_OUT)/corr_top_drc_extra
 PART_EXTRA_RUN   := $(SIGNOFF_OUT)/corr_part_drc_extra
 
-.PHONY: own-antenna_strict top-antenna top-drc-extra part-drc-extra
+.PHONY: own-antenna_strict top-antenna top-drc-extra part-drc-extra top-edge-check
 
 # ----------------------------------------------------------------------------
 # Strict antenna deck
@@ -43,3 +43,12 @@ top-drc-extra:
 part-drc-extra:
 	@mkdir -p $(SIGNOFF_OUT)
 	$(SIGNOFF) run signoff/corr_part.toml --only drc -j $(DECK_CORES) --out $(PART_EXTRA_RUN)
+
+# ----------------------------------------------------------------------------
+# Stand-in for the sign-off's M2.a and M2.b items at the partitions' edges
+# ----------------------------------------------------------------------------
+# The sign-off's black-box copy of the partitions flags router patches whose
+# vias it leaves out (signoff/pending). This checks each flagged place on the
+# whole geometry of the top's GDS, partitions and vias included.
+top-edge-check:
+	$(PYTHON) checks/macro_edge_width.py --gds $(TOP_GDS) --top corr_top --report $(TOP_RUN)/drc/back.lyrdb
