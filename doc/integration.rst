@@ -122,54 +122,54 @@ the kit's density deck.
      - 30.41
      - 38.77
      - 30.09
-     - TOPAFTER_ACTIV
+     - 37.39
    * - Metal1
      - 35
      - 23.95
      - 44.51
      - 22.82
-     - TOPAFTER_M1
+     - 44.20
    * - Metal2
      - 35
      - 17.10
      - 39.22
      - 14.96
-     - TOPAFTER_M2
+     - 40.74
    * - Metal3
      - 35
      - 19.48
      - 44.01
      - 17.60
-     - TOPAFTER_M3
+     - 43.10
    * - Metal4
      - 35
      - 19.17
      - 45.17
      - 17.04
-     - TOPAFTER_M4
+     - 43.88
    * - Metal5
      - 35
      - 9.53
      - 53.30
      - 10.32
-     - TOPAFTER_M5
+     - 49.09
    * - TopMetal1
      - 25
      - 5.64
      - 43.93
      - 16.89
-     - TOPAFTER_TM1
+     - 46.77
    * - TopMetal2
      - 25
      - 0.00
      - 26.50
      - 41.6
-     - TOPAFTER_TM2
+     - 59.15
 
 Before: the partition's layout without fill (the kit's deck run on its own)
 and the top's release 1.0 layout (the kit's deck in its extra-rule run;
 TopMetal2 from the project's own count). After: the sign-off's density
-check of release 1.1 (section 8 of the README names the runs). The fill's
+check of the release 1.1 run R3 (``runs/release_1_1.rst``). The fill's
 effect on timing is estimated in the specification's margin section: at
 most 0.044 ns of setup at the top, none on hold.
 
@@ -787,9 +787,9 @@ the power, against 2.0% (T15 and P07, ``make own-ir_sum``).
 8 Open items and estimates
 ==========================
 
-The items below are open at T15 and P07, each with its figure. Every check
-of both sign-off runs passed, so the items come from what the runs left out
-or met with almost no margin.
+The items below are open at release 1.1 (run R3, same layouts as T15 and
+P07), each with its figure. Every check of both sign-off runs passed, so the
+items come from what the runs left out or met with almost no margin.
 
 .. list-table:: Open items
    :header-rows: 1
@@ -797,18 +797,12 @@ or met with almost no margin.
    * - Item
      - Figure
      - State
-   * - Density of the top
-     - global density of Activ 30.08% against 35%, of Metal1 to Metal5
-       22.81%, 14.96%, 17.63%, 17.05% and 10.19% against 35%, and of
-       TopMetal1 16.84% against 25% (T10, kit's extra rules and density)
-     - The top has no metal or Activ fill, so the kit's density rules are
-       not met. Fill must be added before the final GDS is taken.
-   * - Kit's extra rules on T15
-     - not run (T15 sign-off report, DRC notes)
-     - The whole sign-off leaves the extra rules and density out. On T10
-       they found the 50 um TopMetal2 straps without a slit, which the
-       paired 22 um straps replace, and the density above. T15 has not been
-       checked against them.
+   * - Markers inside the partitions in the top's DRC report
+     - 4 of M2.a and M2.b in R3's report (32 in R2's), uncounted by the
+       sign-off, which judges the partitions as black boxes
+     - Its copy of the layout holds some partition wires without the vias
+       that join them; the own check ``macro_edge_width`` finds every place
+       clean on the whole geometry, and the partition's own deck passes it.
    * - Output hold against the neighbours' clock
      - +0.004 ns at the typical corner (``u_formatter.pkt_out_data[11]`` to
        ``pkt_out_data[11]``), +0.013 ns at the slow corner

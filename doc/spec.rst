@@ -705,7 +705,7 @@ at sign-off), mostly on the clock port's net and the enable's long net.
      - +1.008
      - +0.989
      - -0.032
-     - +1.019 (same path)
+     - +1.018 (same path)
    * - corr_part hold, fast
      - +0.054
      - +0.081
@@ -724,7 +724,7 @@ at sign-off), mostly on the clock port's net and the enable's long net.
 
 The worst setup loss at the top, 0.026 ns on the sign-off's worst path and
 at most 0.044 ns on any of the 20 worst endpoints, leaves at least +0.042 ns
-of the sign-off's +0.086 ns; at the partition at most 0.032 ns of +1.019 ns
+of the sign-off's +0.086 ns; at the partition at most 0.032 ns of +1.018 ns
 is taken.
 Fill adds delay to data paths more than to the clock, whose nets it
 keeps clear of, so hold improves at all 40 listed endpoints, the top's

@@ -45,10 +45,10 @@ part-drc-extra:
 	$(SIGNOFF) run signoff/corr_part.toml --only drc -j $(DECK_CORES) --out $(PART_EXTRA_RUN)
 
 # ----------------------------------------------------------------------------
-# Stand-in for the sign-off's M2.a and M2.b items at the partitions' edges
+# The deck's M2.a and M2.b markers inside the partitions at the top
 # ----------------------------------------------------------------------------
-# The sign-off's black-box copy of the partitions flags router patches whose
-# vias it leaves out (signoff/pending). This checks each flagged place on the
-# whole geometry of the top's GDS, partitions and vias included.
+# Sign-off does not count markers inside the partitions' black boxes, whose
+# copy leaves some vias out. This checks each such place on the whole
+# geometry of the top's GDS, partitions and vias included.
 top-edge-check:
 	$(PYTHON) checks/macro_edge_width.py --gds $(TOP_GDS) --top corr_top --report $(TOP_RUN)/drc/back.lyrdb

@@ -249,7 +249,56 @@ area after the stage, without macros.
      - 0
      - 501,197 (top), 210,367 (partition)
      - release_1_0.rst, corr_top_signoff/, corr_part_signoff/
-
+   * - F1
+     - both
+     - fill's timing estimate, extraction with and without grounded fill (7e33348)
+     - +0.117 (top), +0.989 (partition), with fill
+     - 0
+     - improves at every listed endpoint
+     - n/a
+     - n/a
+     - as R1
+     - release_1_1.rst; specification, margin section
+   * - X1
+     - corr_part
+     - kit's extra rules, main rules and density on the filled GDS (``make part-drc-extra``)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 markers, 862 rules
+     - n/a
+     - release_1_1.rst, decks_1_1/
+   * - R2
+     - both
+     - release run of 1d60e16 (first fill); partition SIGNOFF PASS, stopped in the top's sign-off
+     - as R1
+     - 0
+     - as R1
+     - 0
+     - top: 1 density window, 32 markers of the black-box check
+     - as R1
+     - release_1_1.rst, section 6
+   * - X2
+     - corr_top
+     - kit's extra rules, main rules and density on the filled GDS (``make top-drc-extra``)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 counted markers, all six extra parts
+     - n/a
+     - release_1_1.rst, decks_1_1/
+   * - R3
+     - both
+     - release 1.1 (7e33348) from a clean clone beside the locked files, density on (SIGNOFF PASS at both)
+     - +0.086 (top), +1.018 (partition)
+     - 0
+     - +0.004 (top), +0.051 (partition)
+     - 0
+     - 0
+     - 501,197 (top), 210,367 (partition)
+     - release_1_1.rst, decks_1_1/
 2 P01, the planned outline
 ==========================
 

@@ -12,14 +12,59 @@ placed four times as `u_part0` to `u_part3`, and the top `corr_top`.
 
 ![Routed top level: four partitions around the spine](doc/images/corr_top_routed.png)
 
-**Status: signed off, release 1.0 (commit 53b91cb).** One `make signoff`
-from a clean checkout of that commit, with the release bars, gave SIGNOFF
-PASS for `corr_part` and `corr_top`, and every own check passed. The open
-items below are outside what the sign-off judges (fill and density, the kit's
-extra DRC rules) or thin margins that pass.
+**Status: signed off, release 1.1 (commit 7e33348).** One `make signoff`
+from a clean checkout of that commit, beside the locked files and with the
+release bars, gave SIGNOFF PASS for `corr_part` and `corr_top` with the
+kit's density rules on the filled GDS of both levels (run R3). The kit's
+extra DRC rules, which a release leaves out, finished all six parts on the
+same GDS files of both levels with no marker (X1, X2). OWN_STATUS The open
+items below are thin margins that pass, checks that rest on simulation,
+and what was not run.
 
 **RTL freeze: commit e2e9162.** Later RTL changes need a reason from a
 report, a review or a failing test, cited in their commit message.
+
+## Release 1.1
+
+Release 1.1 is commit 7e33348 (record
+[runs/release_1_1.rst](runs/release_1_1.rst)). It adds the density fill at
+both levels, a layout stage on the GDS alone after each level's last
+database stage ([flow/README.rst](flow/README.rst), section 1), and the
+locked limits with density on; the databases, and so every timing, power and
+IR figure, are those of release 1.0. The release run R3 (`make signoff
+NUM_CORES=4 JOBS=10 CHECK_CORES=4 SIGNOFF_FLAGS=--release` in a clean clone
+beside the locked files) gave:
+
+    SIGNOFF PASS corr_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS corr_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+OWN_LINES
+
+The lock check compared the locked limits, and the record check found every
+figure within 2% of P07 and T15, so `runs/signoff.csv` was not rewritten.
+LVS and the routing check passed with the fill at both levels.
+
+| Layer | Minimum | corr_part before | corr_part after | corr_top before | corr_top after |
+|---|---|---|---|---|---|
+| Activ | 35% | 30.41 | 38.77 | 30.09 | 37.39 |
+| Metal1 | 35% | 23.95 | 44.51 | 22.82 | 44.20 |
+| Metal2 | 35% | 17.10 | 39.22 | 14.96 | 40.74 |
+| Metal3 | 35% | 19.48 | 44.01 | 17.60 | 43.10 |
+| Metal4 | 35% | 19.17 | 45.17 | 17.04 | 43.88 |
+| Metal5 | 35% | 9.53 | 53.30 | 10.32 | 49.09 |
+| TopMetal1 | 25% | 5.64 | 43.93 | 16.89 | 46.77 |
+| TopMetal2 | 25% | 0.00 | 26.50 | 41.6 | 59.15 |
+
+"After" is R3's density check; no 800 um window is below its minimum.
+The kit's extra rules ran by `make part-drc-extra` (X1: 862 rules, 1,298 s,
+0 markers) and `make top-drc-extra` (X2: 5,150 s, 0 markers in all six
+parts, the longest 2,801 s) on GDS files equal byte for byte to the release
+clone's. Sign-off extracts from the database, which holds no fill; the
+estimate F1 (grounded fill, [doc/spec.rst](doc/spec.rst) section 9.1) takes
+at most 0.044 ns of the top's setup slack (+0.086 ns at sign-off) and 0.032
+ns of the partition's (+1.018 ns), and hold improves. VIEWS_LINE
+
+![Fill at u_part0's south edge, Metal4 drawn and fill](doc/images/fill_detail.png)
 
 ## Release 1.0
 
@@ -45,26 +90,27 @@ Every own check passed in the same command:
 
 Signed off are both levels in every check of the sign-off command, at the
 slow, typical and fast corners and in the func, shift and bist modes, and
-every target of the table below. The lock check has nothing to compare in a
-clone outside the project's folder, and passes in the working copy
-(`signoff lock`). A release of this size leaves the kit's extra DRC rules
-out. The partition's recorded run P07 ran them and passed, and at the top
-they ran once on the release layout by `make top-drc-extra`, whose density
-rules fail for want of fill (see the open items). `make views`, run in the
+every target of the table below. The lock check had nothing to compare in a
+clone outside the project's folder. Release 1.0's GDS has no fill, so the
+kit's density rules, which its limits did not yet ask for, fail on it;
+release 1.1 adds the fill and changes nothing else. `make views`, run in the
 same clone after the sign-off, wrote every hand-off view, and each of its 18
 standalone constraint files read back against the routed netlist without a
 warning, with the sign-off's slack (top func, slow corner: setup +0.084 ns).
 
 ## Targets and results
 
-The figures below come from the release run R1 (`make signoff
+The figures below come from the release run R1 of release 1.0 (`make signoff
 SIGNOFF_FLAGS=--release` from a clean checkout of commit 53b91cb), which
 repeats the layouts of the recorded runs P07 (partition) and T15 (top), and
-from the own checks and the power table that the same command ran. The
+from the own checks and the power table that the same command ran. Release
+1.1 keeps those databases: its run R3 found every recorded figure within 2%
+of that record (the sign-off's record check), with the fill added to the
+GDS alone. The
 recorded figures are in [runs/signoff.csv](runs/signoff.csv), the runs are
-listed in
-[runs/README.rst](runs/README.rst), and report excerpts are under
-`runs/corr_part_signoff/`, `runs/corr_top_signoff/` and `runs/own_checks/`.
+listed in [runs/README.rst](runs/README.rst), and report excerpts are under
+`runs/corr_part_signoff/`, `runs/corr_top_signoff/`, `runs/own_checks/` and,
+for the decks of release 1.1, `runs/decks_1_1/`.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -99,8 +145,8 @@ power-table` writes.
 
 | Item | Figure | Cause |
 |---|---|---|
-| Fill and density | 194 density markers on the release layout: Activ 30.1%, Metal1 to Metal5 10.3% to 22.8% (minimum 35%), TopMetal1 16.9% (minimum 25%), and 187 windows of Metal1 to Metal5 | the top has no metal or Activ fill, and fill is not part of the flow |
-| The kit's extra DRC rules at the top | the run on the release layout had finished two of its six parts, with no marker, and the density rules when this README was written; the other four parts are not yet judged | a release of this size leaves them out, so they run once by `make top-drc-extra` (record `runs/top_antenna_drc.rst`) |
+| Markers inside the partitions in the top's DRC report | 4 of M2.a and M2.b in R3's report, uncounted by the sign-off (32 in the stopped run R2) | the sign-off judges the partitions as black boxes and its copy of them leaves some vias out; the own check `macro_edge_width` (`make top-edge-check`) finds every place clean on the whole geometry |
+| Fill's effect on timing | estimate only: at most -0.044 ns of setup at the top (F1) | sign-off extracts without fill; the estimate treats fill as grounded, an upper bound |
 | Output hold against the neighbours' clock | +0.004 ns (typical), +0.014 ns (fast) on `pkt_out_data` | passes; the port registers were moved 0.15 ns earlier to keep the insertion margin |
 | Static IR drop of the top | 0.784% of 1.0% | passes; at 1.25 times the window's power the top's VDD drop is within 0.02% of its share |
 | Partition mutant survivors | 1 of 30 and 3 of 20 (both bars met) | the reset synchronizer's first stage is invisible at the top's ports, and three scan-enable terms of the SRAM enables show only with scan_en high in traffic (design review, section 3) |
@@ -175,9 +221,13 @@ whole sign-off of the partition and then the top, with their figures written
 to `runs/signoff.csv`, the project's own checks and the power table. The
 layouts repeat exactly at a fixed thread count, and the recorded runs use
 four. A release run is `make signoff NUM_CORES=4 SIGNOFF_FLAGS=--release`,
-which compares the figures with that record. `make top-drc-extra` runs the
-kit's extra DRC rules and density on the final top GDS, and `make views`
-writes the hand-off views. Other targets: `make cases` regenerates the bench
+which compares the figures with that record. The last layout stage of each
+level is the density fill (`make part-fill`, `make top-fill`; described in
+[flow/README.rst](flow/README.rst)), and `make part-fill-timing
+top-fill-timing` estimates what the fill does to timing. `make
+part-drc-extra` and `make top-drc-extra` run the kit's extra DRC rules with
+the main rules and density on each level's final GDS, which a release
+leaves out, and `make views` writes the hand-off views. Other targets: `make cases` regenerates the bench
 vectors from the reference model, `make sim` runs every bench run in the
 simulator, and `make part-place` and `make top-place` build each level
 through placement.
@@ -192,6 +242,8 @@ through placement.
   the block in the chip.
 - [doc/design_review.rst](doc/design_review.rst): review findings and what
   covers them.
+- [flow/README.rst](flow/README.rst): the stages both levels share, the
+  density fill among them.
 - [flow/corr_part/README.rst](flow/corr_part/README.rst) and
   [flow/corr_top/README.rst](flow/corr_top/README.rst): the physical design
   of each level.
