@@ -4,7 +4,7 @@
    ===========================================================================
 
 ====================================================
-Release 1.1: filled GDS at both levels, run R3
+Release 1.1: filled GDS at both levels, run R4
 ====================================================
 
 1 Run
@@ -24,14 +24,30 @@ off by one command::
 
 It rebuilt both levels from the RTL to the filled GDS, ran the whole
 sign-off of ``corr_part`` and then ``corr_top`` with the release bars, the
-project's own checks and the power table. RUN_TIME
+project's own checks and the power table. Run R4 started at 08:24 and ended
+at 10:45 on 2026-12-22 (2 h 20 min). It repeats R3, a release run of the
+same commit whose own checks were cut off by a machine restart; R3's
+sign-off verdicts, GDS files (SHA-256) and figures equal R4's.
 
 2 Verdicts
 ==========
 
 ::
 
-VERDICTS
+    SIGNOFF PASS corr_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS corr_top: 31 passed; not applicable: frozen, rebuilt, faults
+    OWN PASS  insertion_delay
+    OWN PASS  interface_balance
+    OWN PASS  flat_timing
+    power_table: PASS
+    OWN PASS  power_ratios
+    OWN PASS  ir_sum
+    OWN PASS  scan_shift
+    OWN PASS  reset_xcheck
+    OWN PASS  antenna_strict
+
+Top: DRC 3,326 s, LVS 2,276 s; partition: DRC 703 s, LVS 524 s. Own-check
+excerpts: ``own_checks_1_1/``.
 
 The lock check compared the locked limits (PASS at both levels). The
 ``record`` check found every figure of both levels within 2% of the record
@@ -54,9 +70,9 @@ density deck printed in the runs named.
    * - Layer
      - Limits
      - corr_part before
-     - corr_part after (R3)
+     - corr_part after (R4)
      - corr_top before
-     - corr_top after (R3)
+     - corr_top after (R4)
    * - Activ
      - 35 to 55
      - 30.41
@@ -122,35 +138,37 @@ count of drawn area, which that run did not print).
 
 A release of over 10,000 cells leaves the kit's extra rules out, so each
 level's final GDS ran them in a folder of its own, with the main rules and
-density: ``make part-drc-extra`` (X1) and ``make top-drc-extra`` (X2). Both
-ran in the working copy on GDS files equal byte for byte to the release
-clone's (SHA-256 below); the top's run takes the partition as a black box
-backed by the partition's own passing run on the same file.
+density, in the release clone after R4: ``make part-drc-extra
+DECK_CORES=3`` (X3) and then ``make top-drc-extra DECK_CORES=6`` (X4). The
+top's run takes the partition as a black box backed by R4's passing run of
+the partition on the same file.
 
 .. list-table:: Extra-rule runs on the release GDS
    :header-rows: 1
 
    * - Run
-     - GDS (SHA-256, equal in the release clone)
+     - GDS (SHA-256)
      - Verdict of drc
-     - Time of each part (s): extra0 to extra5, density, front, back, wells
+     - Time of each part (s): extra0 to extra5; density; front, back, wells
      - Markers
-   * - X1, ``make part-drc-extra DECK_CORES=3``
+   * - X3, ``make part-drc-extra DECK_CORES=3``
      - ``corr_part.gds`` 540725c1...6221
-     - PASS, 862 rules and density, 1,298 s
-     - 683, 226, 275, 243, 468, 201; 334; 137, 131, 110
+     - PASS, 862 rules and density, 1,221 s
+     - 555, 196, 205, 226, 413, 223; 349; 150, 188, 127
      - 0 in every part
-   * - X2, ``make top-drc-extra DECK_CORES=4``
+   * - X4, ``make top-drc-extra DECK_CORES=6``
      - ``corr_top.gds`` c5d81838...98e6f
-     - PASS, density and the extra rules, 5,150 s
-     - 2,801, 1,006, 852, 792, 2,078, 864; 1,628; 463, 464, 493
-     - 0 in every extra part, density and front; back's report lists the
-       same 4 uncounted markers inside the partitions as R3
+     - PASS, 862 rules and density, 3,495 s
+     - 2,132, 802, 653, 537, 1,569, 586; 1,287; 279, 336, 390
+     - 0 in every extra part, density, front and wells; back's report
+       lists the same 4 uncounted markers inside the partitions as R4
 
 All six parts of the extra rules finished at both levels with no marker.
-The top's run took the partition as a black box backed by the partition's
-own DRC and LVS run on the same file (``build/signoff/fill-part``, PASS).
-Excerpts: ``decks_1_1/corr_part_extra.txt`` and ``corr_top_extra.txt``.
+The same GDS files (equal SHA-256) passed the same runs earlier in the
+working copy (X1: 1,298 s; X2: 5,150 s at DECK_CORES=4). The own check
+``macro_edge_width`` (``make top-edge-check`` on R4's GDS and report) found
+4 of 4 listed places clean. Excerpts: ``decks_1_1/corr_part_extra.txt`` and
+``corr_top_extra.txt``.
 
 5 Fill's effect on timing
 =========================
@@ -199,4 +217,11 @@ shown:
 7 Not run
 =========
 
-NOT_RUN
+- The fill's effect on timing is an estimate with grounded fill (F1); no
+  sign-off extraction of the filled layout was run, since sign-off
+  extracts from the database.
+- GatPoly takes no fill: the cells alone meet its global minimum.
+- ``BINS_PER_CYCLE`` = 1 is not simulated (as in release 1.0).
+- No complete CI dry run on a clean clone was made for release 1.1: the
+  one started beside R4 shared its folder with an earlier start and is not
+  counted. Its unit tests passed (195).

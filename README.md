@@ -15,9 +15,11 @@ placed four times as `u_part0` to `u_part3`, and the top `corr_top`.
 **Status: signed off, release 1.1 (commit 7e33348).** One `make signoff`
 from a clean checkout of that commit, beside the locked files and with the
 release bars, gave SIGNOFF PASS for `corr_part` and `corr_top` with the
-kit's density rules on the filled GDS of both levels (run R3). The kit's
+kit's density rules on the filled GDS of both levels (run R4, which repeats
+R3 with equal GDS files and figures). The kit's
 extra DRC rules, which a release leaves out, finished all six parts on the
-same GDS files of both levels with no marker (X1, X2). OWN_STATUS The open
+same GDS files of both levels with no marker (X3, X4, in the release
+clone). Every own check and the power table passed in the same command. The open
 items below are thin margins that pass, checks that rest on simulation,
 and what was not run.
 
@@ -31,14 +33,24 @@ Release 1.1 is commit 7e33348 (record
 both levels, a layout stage on the GDS alone after each level's last
 database stage ([flow/README.rst](flow/README.rst), section 1), and the
 locked limits with density on; the databases, and so every timing, power and
-IR figure, are those of release 1.0. The release run R3 (`make signoff
+IR figure, are those of release 1.0. The release run R4 (`make signoff
 NUM_CORES=4 JOBS=10 CHECK_CORES=4 SIGNOFF_FLAGS=--release` in a clean clone
 beside the locked files) gave:
 
     SIGNOFF PASS corr_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS corr_top: 31 passed; not applicable: frozen, rebuilt, faults
 
-OWN_LINES
+Every own check passed in the same command (excerpts `runs/own_checks_1_1/`),
+with the figures of release 1.0, and so did the power table:
+
+    OWN PASS  insertion_delay
+    OWN PASS  interface_balance
+    OWN PASS  flat_timing
+    OWN PASS  power_ratios
+    OWN PASS  ir_sum
+    OWN PASS  scan_shift
+    OWN PASS  reset_xcheck
+    OWN PASS  antenna_strict
 
 The lock check compared the locked limits, and the record check found every
 figure within 2% of P07 and T15, so `runs/signoff.csv` was not rewritten.
@@ -55,14 +67,17 @@ LVS and the routing check passed with the fill at both levels.
 | TopMetal1 | 25% | 5.64 | 43.93 | 16.89 | 46.77 |
 | TopMetal2 | 25% | 0.00 | 26.50 | 41.6 | 59.15 |
 
-"After" is R3's density check; no 800 um window is below its minimum.
-The kit's extra rules ran by `make part-drc-extra` (X1: 862 rules, 1,298 s,
-0 markers) and `make top-drc-extra` (X2: 5,150 s, 0 markers in all six
-parts, the longest 2,801 s) on GDS files equal byte for byte to the release
-clone's. Sign-off extracts from the database, which holds no fill; the
+"After" is R4's density check; no 800 um window is below its minimum.
+The kit's extra rules ran in the release clone after the sign-off, by `make
+part-drc-extra DECK_CORES=3` (X3: 862 rules and density, 1,221 s, 0 markers)
+and `make top-drc-extra DECK_CORES=6` (X4: 862 rules and density, 3,495 s, 0
+markers in all six parts, the longest 2,132 s). Sign-off extracts from the database, which holds no fill; the
 estimate F1 (grounded fill, [doc/spec.rst](doc/spec.rst) section 9.1) takes
 at most 0.044 ns of the top's setup slack (+0.086 ns at sign-off) and 0.032
-ns of the partition's (+1.018 ns), and hold improves. VIEWS_LINE
+ns of the partition's (+1.018 ns), and hold improves. `make views` ran in
+the release clone after the sign-off and wrote every hand-off view; each of
+its 18 standalone constraint checks passed (top func, slow corner: setup
++0.084 ns).
 
 ![Fill at u_part0's south edge, Metal4 drawn and fill](doc/images/fill_detail.png)
 
