@@ -298,6 +298,36 @@ area after the stage, without macros.
      - 0
      - 0
      - 501,197 (top), 210,367 (partition)
+     - release_1_1.rst, decks_1_1/ (own checks cut off by a machine restart)
+   * - R4
+     - both
+     - release 1.1 (7e33348) again from a clean clone beside the locked files, density on (SIGNOFF PASS at both, every own check and the power table passing, equal GDS to R3)
+     - +0.086 (top), +1.018 (partition)
+     - 0
+     - +0.004 (top), +0.051 (partition)
+     - 0
+     - 0
+     - 501,197 (top), 210,367 (partition)
+     - release_1_1.rst, decks_1_1/, own_checks_1_1/
+   * - X3
+     - corr_part
+     - kit's extra rules, main rules and density on R4's GDS in the release clone (``make part-drc-extra``)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 markers, 862 rules, 1,221 s
+     - n/a
+     - release_1_1.rst, decks_1_1/
+   * - X4
+     - corr_top
+     - kit's extra rules, main rules and density on R4's GDS in the release clone (``make top-drc-extra``)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 counted markers, all six extra parts, 3,495 s
+     - n/a
      - release_1_1.rst, decks_1_1/
 2 P01, the planned outline
 ==========================

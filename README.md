@@ -119,7 +119,7 @@ The figures below come from the release run R1 of release 1.0 (`make signoff
 SIGNOFF_FLAGS=--release` from a clean checkout of commit 53b91cb), which
 repeats the layouts of the recorded runs P07 (partition) and T15 (top), and
 from the own checks and the power table that the same command ran. Release
-1.1 keeps those databases: its run R3 found every recorded figure within 2%
+1.1 keeps those databases: its run R4 found every recorded figure within 2%
 of that record (the sign-off's record check), with the fill added to the
 GDS alone. The
 recorded figures are in [runs/signoff.csv](runs/signoff.csv), the runs are
@@ -160,7 +160,7 @@ power-table` writes.
 
 | Item | Figure | Cause |
 |---|---|---|
-| Markers inside the partitions in the top's DRC report | 4 of M2.a and M2.b in R3's report, uncounted by the sign-off (32 in the stopped run R2) | the sign-off judges the partitions as black boxes and its copy of them leaves some vias out; the own check `macro_edge_width` (`make top-edge-check`) finds every place clean on the whole geometry |
+| Markers inside the partitions in the top's DRC report | 4 of M2.a and M2.b in R3's and R4's reports, uncounted by the sign-off (32 in the stopped run R2) | the sign-off judges the partitions as black boxes and its copy of them leaves some vias out; the own check `macro_edge_width` (`make top-edge-check`) finds every place clean on the whole geometry |
 | Fill's effect on timing | estimate only: at most -0.044 ns of setup at the top (F1) | sign-off extracts without fill; the estimate treats fill as grounded, an upper bound |
 | Output hold against the neighbours' clock | +0.004 ns (typical), +0.014 ns (fast) on `pkt_out_data` | passes; the port registers were moved 0.15 ns earlier to keep the insertion margin |
 | Static IR drop of the top | 0.784% of 1.0% | passes; at 1.25 times the window's power the top's VDD drop is within 0.02% of its share |
