@@ -35,6 +35,7 @@ SIM_FILES_FLAG    = -f
 SIM_TOP_FLAG      = --top
 SIM_SEED_FLAG     = --seed
 SIM_DEFINE_FLAG   = -D
+SIM_PARAM_FLAG    = -G
 SIM_INCDIR_FLAG   = -I
 SIM_VCD_FLAG      = -vcd
 SIM_TIMEOUT_FLAG  = -timeout
