@@ -64,13 +64,14 @@ signoff-early: part-gpl top-synth | $(BUILD)
 # Continuous integration
 # ============================================================================
 
-ci: test-model signoff-function part-gpl part-equivalence part-rules signoff-early
+ci: test-model signoff-function sim-bins1 part-gpl part-equivalence part-rules signoff-early
 
 help:
 	@echo "make ci             model tests, function sign-off, partition through global placement,"
 	@echo "                    equivalence, floorplan rules and early sign-off of both levels"
 	@echo "make cases          regenerate the bench vectors from the reference model"
 	@echo "make sim            every bench run in the simulator"
+	@echo "make sim-bins1      every bench run at BINS_PER_CYCLE = 1, on a copy of the RTL"
 	@echo "make views          hand-off views of both routed levels under build/views"
 	@echo "make power-table    power of the routed netlists from the bench, after make signoff"
 	@echo "make top-drc-extra  the kit's extra DRC rules and density on the final top GDS"
