@@ -345,8 +345,13 @@ A product's accumulation time, printed as ``accumulate_cycles``, counts from
 its first accepted beat to its last, inclusive: 512 cycles at two bins per
 cycle. The sizing parameter ``BINS_PER_CYCLE`` is 2. At 1, the broadcast and
 readback data are 32 bits, ``bc_addr`` and ``rb_addr`` are 10 bits (word j
-and a select bit), a product takes 1,024 beats, and a reference word arrives
-as two beats, low half first. The value 1 is elaborated but not verified.
+and a select bit), a product and a candidate's readback each take 1,024
+beats, and a reference word arrives as two beats, low half first. At 1,
+every bench run passes in simulation (``make sim-bins1``, on a copy of the
+RTL whose default is 1, since the partition takes no parameter from the
+top), with ``accumulate_cycles`` 1,024 and ``epoch_cycles`` 31,211 in the
+workload run against 28,651 at 2. The value 1 is not synthesized, laid out
+or signed off.
 
 4 Memories
 ==========

@@ -166,7 +166,7 @@ power-table` writes.
 | Static IR drop of the top | 0.784% of 1.0% | passes; at 1.25 times the window's power the top's VDD drop is within 0.02% of its share |
 | Partition mutant survivors | 1 of 30 and 3 of 20 (both bars met) | the reset synchronizer's first stage is invisible at the top's ports, and three scan-enable terms of the SRAM enables show only with scan_en high in traffic (design review, section 3) |
 | Proofs resting on random cycles | 266 of 11,823 compare points at the top, 408 of 4,298 in the partition | the butterfly's and the lanes' products are not proved, and rest on 20,000 random cycles as the RTL check allows |
-| `BINS_PER_CYCLE` = 1 | not simulated | the RTL elaborates at 1; only 2 is verified |
+| `BINS_PER_CYCLE` = 1 | simulated only: all 12 bench runs pass (`make sim-bins1`, part of `make ci`) | the block is built and signed off at 2, the planned value; 1 is not synthesized, laid out or signed off |
 
 ## Cell counts and the sizing parameter
 
@@ -227,7 +227,8 @@ The test command, which CI runs, is:
     make ci
 
 It runs the model's and the checks' unit tests, the function sign-off (lock,
-design, bench, coverage and mutants) of both levels, the partition's flow
+design, bench, coverage and mutants) of both levels, every bench run at
+`BINS_PER_CYCLE` = 1 in the simulator, the partition's flow
 through global placement with its equivalence proof and floorplan rules, and
 the early sign-off of both levels.
 
