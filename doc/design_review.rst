@@ -232,16 +232,31 @@ sign-off draw with seed 0.
      - ``bist``: after the core reset in mid-run, the stale compare flag
        opens the SRAM clock for an edge with no access
 
-Four survivors remain, and the bars allow for them. Mutant 5 leaves the
-first stage of the partition's reset synchronizer out of the reset, so the
-partition leaves reset at the fifth core clock edge after ``core_rst_n``
-rises instead of the sixth (two stages at the top, two in the top's
-partition reset and two in the partition). The first beat that can reach a
-partition after a reset is a word of a reference load whose header is
-taken when ``pkt_in_ready`` first rises, two cycles after the top's
-synchronized release, and it arrives several cycles after the sixth edge.
-No port of the top can therefore see the difference. Mutants 95, 101 and
-103 ignore ``scan_en`` in an SRAM enable. They act only while ``scan_en``
-is high with an access pending, which in the final netlists is a scan
-shift, so no run can hold ``scan_en`` high during traffic and still pass at
+Four survivors of the top's bench remain, and the bars allow for them.
+Mutant 5 leaves the first stage of the partition's reset synchronizer out of
+the reset, so the partition leaves reset at the fifth core clock edge after
+``core_rst_n`` rises instead of the sixth (two stages at the top, two in the
+top's partition reset and two in the partition). The first beat that can
+reach a partition after a reset is a word of a reference load whose header
+is taken when ``pkt_in_ready`` first rises, two cycles after the top's
+synchronized release, and it arrives several cycles after the sixth edge. No
+port of the top can therefore see the difference. Mutants 95, 101 and 103
+ignore ``scan_en`` in an SRAM enable (the reference SRAM's BIST enable and
+the partial banks' write enables). They act only while ``scan_en`` is high
+with an access pending, which in the final netlists is a scan shift, so no
+run of the top can hold ``scan_en`` high during traffic and still pass at
 gate level.
+
+The partition's directed bench (``tb/corr_part_tb.sv``, an extra bench of
+the partition's sign-off) answers all four at the partition's ports. Its run
+``reset_latency`` offers a readback request for the second, third and fourth
+edge after the release and expects only the last to be answered, at the
+seventh edge (interface specification, section 1.2); mutant 5 answers the
+third. Its run ``scan_hold`` raises ``scan_en`` over a product's bank write,
+over a reference write and over a BIST write of the reference SRAM, and
+finds the old contents afterwards by a product and by a BIST compare; each
+window ends with a reset while ``scan_en`` is still high, so that a netlist,
+whose flip-flops shift meanwhile, continues as the RTL does. With it the
+partition's function sign-off (``make ci``) catches 30 of 30 and 20 of 20. A
+release counts the design's own bench alone, and its figures stay 29 of 30
+and 17 of 20.

@@ -294,6 +294,17 @@ The broadcast bus is shared, so a broadcast starts only once the enable of
 every partition outside the epoch's mask is low, which can delay it by up to
 15 cycles after a reference load.
 
+After ``core_rst_n`` rises, the partition's own two-stage synchronizer
+releases its registers at the second ``core_clk`` edge. The ``part_clk_en``
+register samples the enable from the third edge, and the root gate passes
+its first edge at the fourth, so the port registers first sample their
+inputs at the fourth edge after the release: a readback request sampled at
+the fourth edge is answered at the seventh, and one offered for the second
+or third edge is ignored. While ``scan_en`` is high, every memory enable of
+every SRAM, functional and BIST, is low (specification, section 4), so no
+SRAM is written or read. The partition's directed bench checks both rules at
+its ports.
+
 2 Packets
 =========
 
