@@ -260,3 +260,61 @@ whose flip-flops shift meanwhile, continues as the RTL does. With it the
 partition's function sign-off (``make ci``) catches 30 of 30 and 20 of 20. A
 release counts the design's own bench alone, and its figures stay 29 of 30
 and 17 of 20.
+
+4 Top mutants
+=============
+
+The top's mutant check leaves six survivors of its own bench (27 of 30 and
+17 of 20 with the draw of seed 0, which are the figures a release counts). A
+second bench entry of the top's sign-off runs the ``workload`` run in
+capture mode (``+capture_mode``: ``test_mode`` high and ``scan_en`` low once
+the resets are released, so every clock gate is open and every reset
+synchronizer is bypassed) and catches two of them. The other four change no
+port, as far as the design shows; none is proved equivalent, and they are
+listed below with the reasoning.
+
+.. list-table:: Top survivors of the top's bench
+   :header-rows: 1
+   :widths: 8 42 50
+
+   * - No.
+     - Change
+     - Outcome
+   * - 19
+     - The march engine's running flag inverted in its hold path while
+       idle
+     - Caught by the capture-mode run, in which the engine's gate is open
+       while idle, where the mutated hold path acts
+   * - 28
+     - Partition 0's reset held low in test mode (the synchronizer's bypass
+       operand)
+     - Caught by the capture-mode run: partition 0 stays in reset and the
+       epoch never reports
+   * - 11
+     - A reference load's open phase wakes partition c xor 1 instead of c
+     - Survives. Partition c still wakes from the pending-word term before
+       its first reference write reaches its port register, so the loaded
+       words are unchanged; only the four-cycle lead of the enable
+       (interface specification, section 1.2) and the power of a needless
+       wake differ, which no port shows
+   * - 91
+     - The peak unit's pair-valid register left out of the reset
+     - Survives. It follows the power stream at every edge of the peak's
+       clock, and a stale value behind a closed gate meets a best pair that
+       the reset has cleared to power 0 at lag 0, which leaves the search's
+       result unchanged
+   * - 97
+     - The divider's done flag inverted
+     - Survives. The fine delay is then taken as ready early, but a peak
+       finishes only with the CORDIC's phase, which starts at the first
+       probe's return and takes 14 steps, against the division's 8 steps
+       from the third probe's power. Neither latency depends on the data,
+       and in every run the quotient is final by then
+   * - 99
+     - The broadcast address reloaded with the reference-launch address in
+       every cycle without a beat
+     - Survives. A partition reads ``bc_addr`` only with ``bc_valid`` or
+       ``bc_ref_wr``, so only the bus's toggling (power) changes
+
+With the capture-mode run the top's function sign-off (``make ci``) catches
+29 of 30 and 17 of 20.

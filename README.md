@@ -149,7 +149,7 @@ for the decks of release 1.1, `runs/decks_1_1/`.
 | Top's own cells | estimate 15,000, ceiling 30,000 | 25,816 synthesized | R1 |
 | Coverage, top bench | 90% lines and branches | 98.3% lines, 97.1% branches | R1 |
 | Mutants, partition and top | 85% of 30, 70% of 20 in control | partition 29 of 30 and 17 of 20, top 27 of 30 and 17 of 20 | R1 |
-| Mutants, partition, with its directed bench | as above (a release counts the design's own bench alone) | 30 of 30 and 20 of 20 | function sign-off in `make ci`, excerpt `runs/function/corr_part_function.txt` |
+| Mutants with the extra benches (partition's directed bench, top's capture-mode run) | as above (a release counts the design's own bench alone) | partition 30 of 30 and 20 of 20, top 29 of 30 and 17 of 20 | function sign-off in `make ci`, excerpts `runs/function/` |
 
 The IR figures are judged at the four-product window's power, and the own
 check scales the sum of both levels linearly to 1.25 times that power. The power
@@ -165,7 +165,7 @@ power-table` writes.
 | Fill's effect on timing | estimate only: at most -0.044 ns of setup at the top (F1) | sign-off extracts without fill; the estimate treats fill as grounded, an upper bound |
 | Output hold against the neighbours' clock | +0.004 ns (typical), +0.014 ns (fast) on `pkt_out_data` | passes; the port registers were moved 0.15 ns earlier to keep the insertion margin |
 | Static IR drop of the top | 0.784% of 1.0% | passes; at 1.25 times the window's power the top's VDD drop is within 0.02% of its share |
-| Partition mutant survivors of the top's bench | 1 of 30 and 3 of 20 (both bars met), the figures a release counts | the reset synchronizer's first stage is invisible at the top's ports, and three scan-enable terms of the SRAM enables show only with scan_en high in traffic; the partition's directed bench (`tb/corr_part_tb.sv`) catches all four, which counts outside a release only (design review, section 3) |
+| Mutant survivors of each level's own bench | partition 1 of 30 and 3 of 20, top 3 of 30 and 3 of 20 (bars met), the figures a release counts | the partition's directed bench (`tb/corr_part_tb.sv`) catches its four, and the top's capture-mode run catches two of the top's six; these extra runs count outside a release only. The top's four left (11, 91, 97, 99) change no port by the design's reasoning and are not proved equivalent (design review, sections 3 and 4) |
 | Proofs resting on random cycles | 266 of 11,823 compare points at the top, 408 of 4,298 in the partition | the butterfly's and the lanes' products are not proved, and rest on 20,000 random cycles as the RTL check allows |
 | `BINS_PER_CYCLE` = 1 | simulated only: all 12 bench runs pass (`make sim-bins1`, part of `make ci`) | the block is built and signed off at 2, the planned value; 1 is not synthesized, laid out or signed off |
 
@@ -228,7 +228,9 @@ The test command, which CI runs, is:
     make ci
 
 It runs the model's and the checks' unit tests, the function sign-off (lock,
-design, bench, coverage and mutants) of both levels, every bench run at
+design, bench, coverage and mutants) of both levels, with two extra benches
+(the partition's directed bench `tb/corr_part_tb.sv`, and the top's bench in
+capture mode), every bench run at
 `BINS_PER_CYCLE` = 1 in the simulator, the partition's flow
 through global placement with its equivalence proof and floorplan rules, and
 the early sign-off of both levels.
