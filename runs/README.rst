@@ -329,6 +329,17 @@ area after the stage, without macros.
      - 0 counted markers, all six extra parts, 3,495 s
      - n/a
      - release_1_1.rst, decks_1_1/
+   * - R5
+     - both
+     - whole ``make signoff NUM_CORES=4 JOBS=10 CHECK_CORES=4`` (no release bars) of 5a51960 in a clean clone beside the locked files, on a new machine, 64 minutes: SIGNOFF PASS at both, every own check and the power table passing, GDS equal to R3 and R4, ``runs/signoff.csv`` and the power table written unchanged
+     - +0.086 (top), +1.018 (partition)
+     - 0
+     - +0.004 (top), +0.051 (partition)
+     - 0
+     - 0
+     - 501,197 (top), 210,367 (partition)
+     - README, section "Status"
+
 2 P01, the planned outline
 ==========================
 

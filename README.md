@@ -23,6 +23,20 @@ clone). Every own check and the power table passed in the same command. The open
 items below are thin margins that pass, checks that rest on simulation,
 and what was not run.
 
+Later commits add verification and records and change no design, constraint
+or layout file. A whole `make signoff NUM_CORES=4 JOBS=10 CHECK_CORES=4`
+of 5a51960 in a clean clone beside the locked files, on another machine
+(run R5, 64 minutes, without the release bars), gave
+
+    SIGNOFF PASS corr_part: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS corr_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+with every own check and the power table passing, GDS files equal to R4's
+(sha256 540725c1...6221 and c5d81838...98e6f) and every recorded figure
+unchanged. Figures after the release are named with their run: the
+function sign-off with the extra benches (`runs/function/`, the CI run of
+2a987e0) and the simulation at `BINS_PER_CYCLE` = 1.
+
 **RTL freeze: commit e2e9162.** Later RTL changes need a reason from a
 report, a review or a failing test, cited in their commit message.
 
