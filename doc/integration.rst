@@ -169,7 +169,8 @@ the kit's density deck.
 Before: the partition's layout without fill (the kit's deck run on its own)
 and the top's release 1.0 layout (the kit's deck in its extra-rule run;
 TopMetal2 from the project's own count). After: the sign-off's density
-check of the release 1.1 run R3 (``runs/release_1_1.rst``). The fill's
+check of the release 1.1 run R3 (record "Release 1.1: filled GDS at both
+levels, run R4"). The fill's
 effect on timing is estimated in the specification's margin section: at
 most 0.044 ns of setup at the top, none on hold.
 

@@ -43,9 +43,9 @@ report, a review or a failing test, cited in their commit message.
 ## Release 1.1
 
 Release 1.1 is commit 7e33348 (record
-[runs/release_1_1.rst](runs/release_1_1.rst)). It adds the density fill at
+[Release 1.1: filled GDS at both levels, run R4](runs/release_1_1.rst)). It adds the density fill at
 both levels, a layout stage on the GDS alone after each level's last
-database stage ([flow/README.rst](flow/README.rst), section 1), and the
+database stage ([Shared layout stages](flow/README.rst), section 1), and the
 locked limits with density on; the databases, and so every timing, power and
 IR figure, are those of release 1.0. The release run R4 (`make signoff
 NUM_CORES=4 JOBS=10 CHECK_CORES=4 SIGNOFF_FLAGS=--release` in a clean clone
@@ -86,7 +86,7 @@ The kit's extra rules ran in the release clone after the sign-off, by `make
 part-drc-extra DECK_CORES=3` (X3: 862 rules and density, 1,221 s, 0 markers)
 and `make top-drc-extra DECK_CORES=6` (X4: 862 rules and density, 3,495 s, 0
 markers in all six parts, the longest 2,132 s). Sign-off extracts from the database, which holds no fill; the
-estimate F1 (grounded fill, [doc/spec.rst](doc/spec.rst) section 9.1) takes
+estimate F1 (grounded fill, [Carnarvon-CORR specification](doc/spec.rst), section 9.1) takes
 at most 0.044 ns of the top's setup slack (+0.086 ns at sign-off) and 0.032
 ns of the partition's (+1.018 ns), and hold improves. `make views` ran in
 the release clone after the sign-off and wrote every hand-off view; each of
@@ -98,7 +98,7 @@ its 18 standalone constraint checks passed (top func, slow corner: setup
 ## Release 1.0
 
 Release 1.0 is commit 53b91cb. Its release run R1 (record
-[runs/release_1_0.rst](runs/release_1_0.rst)) rebuilt both levels from a clean
+[Release 1.0: run R1 from a clean copy](runs/release_1_0.rst)) rebuilt both levels from a clean
 clone of that commit and ran the whole sign-off with the release bars, which
 compare every figure with the record of the runs P07 and T15 in
 `runs/signoff.csv` and fail on any open item:
@@ -137,7 +137,7 @@ from the own checks and the power table that the same command ran. Release
 of that record (the sign-off's record check), with the fill added to the
 GDS alone. The
 recorded figures are in [runs/signoff.csv](runs/signoff.csv), the runs are
-listed in [runs/README.rst](runs/README.rst), and report excerpts are under
+listed in [Carnarvon-CORR runs](runs/README.rst), and report excerpts are under
 `runs/corr_part_signoff/`, `runs/corr_top_signoff/`, `runs/own_checks/` and,
 for the decks of release 1.1, `runs/decks_1_1/`.
 
@@ -212,7 +212,7 @@ resized one cell.
 `make views` writes every view of both routed levels under `build/views`,
 after `make signoff`, whose parasitics the SPEF views copy. Views are built,
 never committed. The integration notes
-([doc/integration.rst](doc/integration.rst)) describe how the block is placed
+([Carnarvon-CORR integration notes](doc/integration.rst)) describe how the block is placed
 in the chip.
 
 | View | corr_part | corr_top |
@@ -233,7 +233,7 @@ the target fails on any warning.
 
 The project needs the installed sign-off command `signoff`, and the
 synthesis, place-and-route, simulation and equivalence tools that
-[tools/README.rst](tools/README.rst) lists with their versions and steps,
+[Carnarvon-CORR tools](tools/README.rst) lists with their versions and steps,
 together with OpenROAD-flow-scripts and the IHP SG13G2 kit. `.ci/run`
 installs the Python packages the tests use.
 
@@ -256,7 +256,7 @@ layouts repeat exactly at a fixed thread count, and the recorded runs use
 four. A release run is `make signoff NUM_CORES=4 SIGNOFF_FLAGS=--release`,
 which compares the figures with that record. The last layout stage of each
 level is the density fill (`make part-fill`, `make top-fill`; described in
-[flow/README.rst](flow/README.rst)), and `make part-fill-timing
+[Shared layout stages](flow/README.rst), section 1), and `make part-fill-timing
 top-fill-timing` estimates what the fill does to timing. `make
 part-drc-extra` and `make top-drc-extra` run the kit's extra DRC rules with
 the main rules and density on each level's final GDS, which a release
