@@ -339,6 +339,16 @@ area after the stage, without macros.
      - 0
      - 501,197 (top), 210,367 (partition)
      - README, section "Status"
+   * - R6
+     - both
+     - release run ``make signoff NUM_CORES=4 JOBS=10 CHECK_CORES=4 SIGNOFF_FLAGS=--release`` of 6302a42 in a clean clone beside the locked files, 60 minutes: SIGNOFF PASS at both (lock compared, record 28 of 28 within 2%), every own check and the power table passing, GDS equal to R3, R4 and R5
+     - +0.086 (top), +1.018 (partition)
+     - 0
+     - +0.004 (top), +0.051 (partition)
+     - 0
+     - 0
+     - 501,197 (top), 210,367 (partition)
+     - README, section "Status"
 
 2 P01, the planned outline
 ==========================

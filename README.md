@@ -23,19 +23,22 @@ clone). Every own check and the power table passed in the same command. The open
 items below are thin margins that pass, checks that rest on simulation,
 and what was not run.
 
-Later commits add verification and records and change no design, constraint
-or layout file. A whole `make signoff NUM_CORES=4 JOBS=10 CHECK_CORES=4`
-of 5a51960 in a clean clone beside the locked files, on another machine
-(run R5, 64 minutes, without the release bars), gave
+Later commits add verification, checks and records, and change no RTL,
+constraint or layout setting (a comment in the top's fill settings aside). A
+release run of 6302a42 in a clean clone beside the locked
+files, on another machine (run R6: `make signoff NUM_CORES=4 JOBS=10
+CHECK_CORES=4 SIGNOFF_FLAGS=--release`, 60 minutes), gave
 
-    SIGNOFF PASS corr_part: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-    SIGNOFF PASS corr_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+    SIGNOFF PASS corr_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS corr_top: 31 passed; not applicable: frozen, rebuilt, faults
 
-with every own check and the power table passing, GDS files equal to R4's
-(sha256 540725c1...6221 and c5d81838...98e6f) and every recorded figure
-unchanged. Figures after the release are named with their run: the
-function sign-off with the extra benches (`runs/function/`, the CI run of
-2a987e0) and the simulation at `BINS_PER_CYCLE` = 1.
+with the lock compared, the record check passing 28 of 28 figures, every
+own check and the power table passing, and GDS files equal to R4's (sha256
+540725c1...6221 and c5d81838...98e6f). Run R5, the whole sign-off of
+5a51960 without the release bars, agreed and rewrote `runs/signoff.csv`
+unchanged. Figures after the release are named with their run: the function
+sign-off with the extra benches (`runs/function/`, the CI run of 2a987e0)
+and the simulation at `BINS_PER_CYCLE` = 1.
 
 **RTL freeze: commit e2e9162.** Later RTL changes need a reason from a
 report, a review or a failing test, cited in their commit message.
