@@ -51,6 +51,7 @@ def main(argv=None):
     parser.add_argument("--run", required=True, type=Path, help="the sign-off's --out folder")
     parser.add_argument("--source", required=True, help="what produced the log, for the header")
     parser.add_argument("--out", required=True, type=Path)
+    parser.add_argument("--what", default="function sign-off", help="what the run was, for the header")
     args = parser.parse_args(argv)
 
     try:
@@ -64,7 +65,7 @@ def main(argv=None):
     rule = "=" * 76
     text = [
         rule,
-        f"{args.out.name}  -  function sign-off of {args.level}, excerpt",
+        f"{args.out.name}  -  {args.what} of {args.level}, excerpt",
         rule,
         "",
         f"Written by scripts/function_excerpt.py from {args.source}.",
