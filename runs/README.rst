@@ -348,7 +348,7 @@ area after the stage, without macros.
      - 0
      - 0
      - 501,197 (top), 210,367 (partition)
-     - README, section "Status"
+     - README, section "Status"; release_1_1_r6/
 
 2 P01, the planned outline
 ==========================

@@ -32,7 +32,8 @@ CHECK_CORES=4 SIGNOFF_FLAGS=--release`, 60 minutes), gave
     SIGNOFF PASS corr_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS corr_top: 31 passed; not applicable: frozen, rebuilt, faults
 
-with the lock compared, the record check passing 28 of 28 figures, every
+(excerpts `runs/release_1_1_r6/`) with the lock compared, the record check
+passing 28 of 28 figures, every
 own check and the power table passing, and GDS files equal to R4's (sha256
 540725c1...6221 and c5d81838...98e6f). Run R5, the whole sign-off of
 5a51960 without the release bars, agreed and rewrote `runs/signoff.csv`
