@@ -14,6 +14,7 @@ no verdict line, or the mutants table is missing or unreadable.
 import argparse
 import collections
 import csv
+import re
 import sys
 from pathlib import Path
 
@@ -33,6 +34,16 @@ def log_block(log_text, level):
         if lines[index].startswith("signoff ") and ": " in lines[index] and " (" in lines[index]:
             break
     raise ValueError(f"the sign-off block for {level} has no verdict line")
+
+
+# The sign-off names the folder of the locked limits outside the project;
+# the excerpt words that line without the path.
+LOCK_LINE = re.compile(r"there is no \S*lock, so nothing was compared")
+
+
+def reword(line):
+    return LOCK_LINE.sub("there are no locked files beside the checkout, so nothing was compared"
+                         " (line reworded in this excerpt)", line)
 
 
 def mutant_rows(table):
@@ -72,7 +83,7 @@ def main(argv=None):
         "",
         "Lines printed by the sign-off:",
         "",
-        *block,
+        *(reword(line) for line in block),
         "",
         "Mutants by draw and verdict (mutants/mutants.csv):",
         "",

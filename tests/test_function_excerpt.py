@@ -12,6 +12,7 @@ SCRIPT = ROOT / "scripts" / "function_excerpt.py"
 LOG = """\
 make: noise
 signoff 1.6d: corr_part (block, ihp-sg13g2); logs in build/x
+N/A   lock         there is no ../elsewhere/lock, so nothing was compared
 PASS  design       14 of 14 items passed, 1 s
 PASS  mutants      2 of 2 items passed, 254 s
 SIGNOFF PARTIAL corr_part (not signed off): 2 passed
@@ -50,6 +51,8 @@ def test_good_input(tmp_path):
     assert "5 all      survived" in text
     assert "90 control  set aside" in text
     assert "all      caught       1" in text
+    assert "elsewhere" not in text
+    assert "no locked files beside the checkout" in text
 
 
 def test_missing_level_fails(tmp_path):

@@ -38,7 +38,7 @@ own check and the power table passing, and GDS files equal to R4's (sha256
 540725c1...6221 and c5d81838...98e6f). Run R5, the whole sign-off of
 5a51960 without the release bars, agreed and rewrote `runs/signoff.csv`
 unchanged. Figures after the release are named with their run: the function
-sign-off with the extra benches (`runs/function/`, the CI run of 2a987e0)
+sign-off with the extra benches (`runs/function/`, the CI run of f6ca898)
 and the simulation at `BINS_PER_CYCLE` = 1.
 
 **RTL freeze: commit e2e9162.** Later RTL changes need a reason from a
