@@ -184,7 +184,7 @@ power-table` writes.
 | Output hold against the neighbours' clock | +0.004 ns (typical), +0.014 ns (fast) on `pkt_out_data` | passes; the port registers were moved 0.15 ns earlier to keep the insertion margin |
 | Static IR drop of the top | 0.784% of 1.0% | passes; at 1.25 times the window's power the top's VDD drop is within 0.02% of its share |
 | Mutant survivors of each level's own bench | partition 1 of 30 and 3 of 20, top 3 of 30 and 3 of 20 (bars met), the figures a release counts | the partition's directed bench (`tb/corr_part_tb.sv`) catches its four, and the top's capture-mode run catches two of the top's six; these extra runs count outside a release only. The top's four left (11, 91, 97, 99) change no port by the design's reasoning and are not proved equivalent (design review, sections 3 and 4) |
-| Proofs resting on random cycles | 266 of 11,823 compare points at the top, 408 of 4,298 in the partition | the butterfly's and the lanes' products are not proved, and rest on 20,000 random cycles as the RTL check allows |
+| Proofs resting on random cycles | 266 of 11,823 compare points at the top in R4 and R6 (212 in R5: the count varies from run to run), 408 of 4,298 in the partition | the butterfly's and the lanes' products are not proved, and rest on 20,000 random cycles as the RTL check allows |
 | `BINS_PER_CYCLE` = 1 | simulated only: all 12 bench runs pass (`make sim-bins1`, part of `make ci`) | the block is built and signed off at 2, the planned value; 1 is not synthesized, laid out or signed off |
 
 ## Cell counts and the sizing parameter
