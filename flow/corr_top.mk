@@ -237,10 +237,12 @@ $(TOP_DIR)/route.def $(TOP_DIR)/route.v: $(TOP_DIR)/route.odb
 # long detour can still pass. This stage extracts the routed top as sign-off
 # does, repairs what breaks a limit there, routes the change and extracts
 # again. Its database is the one that is streamed and signed off.
-TOP_ECO_INPUTS := $(TOP_DIR)/route.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/layers.tcl $(TOP_FLOW)/config.mk
+TOP_ECO_INPUTS := $(TOP_DIR)/route.odb flow/corr_top.mk $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/layers.tcl $(TOP_FLOW)/config.mk
 TOP_ECO_ENV     = ECO_LIBS="$(KIT_SLOW_LIB) $(corr_top_MACRO_LIBS)" ECO_DB=$(TOP_DIR)/route.odb \
                   ECO_SDC=$(TOP_DIR)/route.sdc ECO_OUT=$(TOP_DIR)/eco ECO_CAP_SCALE=1.12 \
                   ECO_RCX_RULES=$(KIT_PLATFORM)/rcx_patterns.rules ECO_LAYERS_TCL=$(TOP_FLOW)/layers.tcl \
+                  ECO_FAST_LIBS="$(KIT_FAST_LIB) $(foreach m,$(TOP_SRAMS),$(call sram_lib,$(m),$(SRAM_FAST))) $(TOP_PART_LIB_FAST)" \
+                  ECO_FAST_CAP_SCALE=0.88 ECO_HOLD_MARGIN=0.1 ECO_DELAY_CELL=sg13g2_dlygate4sd1_1 \
                   ECO_BUFFER=sg13g2_buf_4 ECO_SETUP_MARGIN=0.05 ECO_FILL_CELLS="$(TOP_FILL_CELLS)" \
                   MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 PLATFORM_DIR=$(KIT_PLATFORM)
 TOP_FILL_CELLS := $(shell sed -n 's/^export FILL_CELLS *= *//p' $(TOP_FLOW)/config.mk)

@@ -45,19 +45,24 @@ export LIB_FILES      = $(SLOW_LIB_FILES)
 # central channel between 60 um margins, and the spine between the two rows.
 # The core is rounded up to whole sites and rows (0.48 x 3.78 um), and the die
 # adds one row on the north and south edges, so that the rails' vias at
-# the core's edges stay inside it. The spine holds the stacked FFT banks
-# (2 x 219.77 um), 140 um between their pin rows and a 60 um strip on each
-# side for the partitions' ports. The banks cover the partitions' port rows
-# up to TopMetal1, so the nets to those ports run along the strips; with 40 um
-# strips global routing needed 134% of their capacity next to the channel.
-TOP_MARGIN      = 60
-TOP_CHANNEL     = 30
-TOP_SPINE       = 700
-TOP_PORT_STRIP  = 60
-TOP_EDGE        = 3.78
-PART_SIZE      := $(shell awk '$$1 == "SIZE" { print $$2, $$4; exit }' $(PART_LEF) 2>/dev/null)
-PART_WIDTH      = $(word 1,$(PART_SIZE))
-PART_HEIGHT     = $(word 2,$(PART_SIZE))
+# the core's edges stay inside it. One macro row sets the spine: the FFT banks
+# stand side by side across the centre line, staggered (219.77 um each), with
+# a 60 um strip between each bank's back edge and the partitions for their
+# ports. A 160 um gap between the banks keeps the crossing wires out of the
+# congestion that 80 um gave at global route. At 514 um the spine gives a die
+# of 7,140,383 um2 against the goal of 7,150,000 um2. A 480 um spine routed
+# too, with more overflow and less slack, and 460 um missed setup after the
+# clock tree.
+TOP_MARGIN        = 60
+TOP_CHANNEL       = 30
+TOP_SPINE         = 514
+TOP_PORT_STRIP    = 60
+TOP_BANK_GAP      = 160
+TOP_CAPTURE_STRIP = 10
+TOP_EDGE          = 3.78
+PART_SIZE         := $(shell awk '$$1 == "SIZE" { print $$2, $$4; exit }' $(PART_LEF) 2>/dev/null)
+PART_WIDTH        = $(word 1,$(PART_SIZE))
+PART_HEIGHT       = $(word 2,$(PART_SIZE))
 TOP_CORE_WIDTH := $(shell awk 'BEGIN { w = 2 * $(PART_WIDTH) + $(TOP_CHANNEL) + 2 * $(TOP_MARGIN); \
                       n = int(w / 0.48); if (n * 0.48 < w - 1e-6) n++; printf "%.2f", n * 0.48 }')
 TOP_CORE_HEIGHT := $(shell awk 'BEGIN { h = 2 * $(PART_HEIGHT) + $(TOP_SPINE); \
@@ -67,7 +72,7 @@ TOP_CORE_TOP   := $(shell awk 'BEGIN { printf "%.2f", $(TOP_CORE_HEIGHT) + $(TOP
 
 export DIE_AREA  = 0 0 $(TOP_CORE_WIDTH) $(TOP_DIE_HEIGHT)
 export CORE_AREA = 0 $(TOP_EDGE) $(TOP_CORE_WIDTH) $(TOP_CORE_TOP)
-export TOP_MARGIN TOP_CHANNEL TOP_PORT_STRIP
+export TOP_MARGIN TOP_CHANNEL TOP_PORT_STRIP TOP_BANK_GAP TOP_CAPTURE_STRIP
 
 export MAKE_TRACKS          = $(FLOW_COMMON)/tracks.tcl
 export FASTROUTE_TCL        = $(TOP_FLOW_DIR)/layers.tcl

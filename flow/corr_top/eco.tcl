@@ -2,8 +2,13 @@
 # eco.tcl  -  routed repair of the top on sign-off's parasitics
 # ============================================================================
 
+# The slow corner for setup, slew and load, the fast one for output hold
+define_corners slow fast
 foreach lib $::env(ECO_LIBS) {
-    read_liberty $lib
+    read_liberty -corner slow $lib
+}
+foreach lib $::env(ECO_FAST_LIBS) {
+    read_liberty -corner fast $lib
 }
 read_db $::env(ECO_DB)
 read_sdc $::env(ECO_SDC)
@@ -28,22 +33,26 @@ proc ::eco_violations {} {
     return [regexp -all {\(VIOLATED\)} $text]
 }
 
-# The timer takes extracted parasitics through a SPEF file, whose
-# capacitance unit is scaled to sign-off's slow corner.
+# The timer takes extracted parasitics through SPEF files, one a corner,
+# whose capacitance unit is scaled to sign-off's figure at that corner.
 proc ::eco_extract {name} {
-    set spef $::env(ECO_OUT)_$name.spef
     extract_parasitics -ext_model_file $::env(ECO_RCX_RULES)
+    set spef $::env(ECO_OUT)_$name.spef
     write_spef $spef
     set handle [open $spef]
     set text [read $handle]
     close $handle
-    if {[regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $::env(ECO_CAP_SCALE) PF" text] != 1} {
-        error "eco.tcl: $spef has no '*C_UNIT 1 PF' line"
+    foreach corner {slow fast} scale [list $::env(ECO_CAP_SCALE) $::env(ECO_FAST_CAP_SCALE)] {
+        set scaled $text
+        if {[regsub -line {^\*C_UNIT 1 PF$} $scaled "*C_UNIT $scale PF" scaled] != 1} {
+            error "eco.tcl: $spef has no '*C_UNIT 1 PF' line"
+        }
+        set corner_spef $::env(ECO_OUT)_${name}_$corner.spef
+        set handle [open $corner_spef w]
+        puts -nonewline $handle $scaled
+        close $handle
+        read_spef -corner $corner $corner_spef
     }
-    set handle [open $spef w]
-    puts -nonewline $handle $text
-    close $handle
-    read_spef $spef
 }
 
 # The flow's constraints leave scan_en and test_mode free. The repair
@@ -111,6 +120,71 @@ foreach name $nets {
 # as it is.
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp -skip_gate_cloning \
     -skip_pin_swap -repair_tns 100
+
+# ----------------------------------------------------------------------------
+# Output hold against the neighbours
+# ----------------------------------------------------------------------------
+# The flow repairs the ports' hold on estimated wires, and a port register
+# placed beside its pin can come out short of the neighbours' early clock on
+# the routed wires at the fast corner. Delay cells go in ahead of the port's
+# output buffer until the port keeps ECO_HOLD_MARGIN there. Inputs are left
+# to the flow, since their paths have little setup slack to give.
+proc ::eco_output_hold {port} {
+    set worst ""
+    foreach end [find_timing_paths -path_delay min -to $port -corner fast -group_path_count 10] {
+        set slack [get_property $end slack]
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+set delay_count 0
+foreach port [get_ports -filter "direction == output"] {
+    set port_name [get_full_name $port]
+    set slack [eco_output_hold $port]
+    if {$slack eq "" || $slack >= $::env(ECO_HOLD_MARGIN)} {
+        continue
+    }
+    set before $slack
+    for {set step 0} {$step < 4 && $slack < $::env(ECO_HOLD_MARGIN)} {incr step} {
+        set output_buffer ""
+        foreach iterm [[$block findNet $port_name] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set output_buffer [$iterm getInst]
+            }
+        }
+        set inputs {}
+        if {$output_buffer ne ""} {
+            foreach iterm [$output_buffer getITerms] {
+                if {[$iterm isInputSignal]} {
+                    lappend inputs $iterm
+                }
+            }
+        }
+        if {[llength $inputs] != 1} {
+            error "eco.tcl: output $port_name is not driven by a buffer"
+        }
+        set input [lindex $inputs 0]
+        lassign [$input getAvgXY] found x y
+        set dbu [$block getDefUnits]
+
+        # Port buffers are kept from repair, so the hold is lifted around the edit.
+        set buffer_cell [get_cells [$output_buffer getName]]
+        unset_dont_touch $buffer_cell
+        insert_buffer -buffer_cell $::env(ECO_DELAY_CELL) -net [get_nets [[$input getNet] getName]] \
+            -load_pins [get_pins [$output_buffer getName]/[[$input getMTerm] getName]] \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name eco_hold_$delay_count -net_name eco_hold_$delay_count
+        set_dont_touch $buffer_cell
+        incr delay_count
+        set slack [eco_output_hold $port]
+    }
+    puts [format "eco: %s output hold %.3f ns, %.3f ns after delay cells at the fast corner" \
+        $port_name $before $slack]
+}
+puts "eco: $delay_count delay cells for output hold"
 
 # ----------------------------------------------------------------------------
 # Legalize the changes and route them

@@ -103,34 +103,46 @@ if {$gap > $channel || $west_x < $margin || $east_margin < $margin} {
 # ----------------------------------------------------------------------------
 # Spine SRAMs
 # ----------------------------------------------------------------------------
-# Each pair is stacked with its bottom-edge pins facing each other across the
-# spine: the north one at R0, the south one mirrored (MX). A strip between the
-# SRAMs and the partitions leaves room for the partitions' Metal4 pins to
-# escape.
+# One macro row sets the spine's height. The FFT banks stand side by side
+# across the centre line, staggered: bank 0 west of the centre against the
+# north strip with its pins facing south (R0), bank 1 east of it against the
+# south strip with its pins facing north (MX). Each bank's back edge keeps a
+# strip to the partitions for their ports, and each pin row faces open spine,
+# in which the butterfly, the broadcast and readback registers and the other
+# partitions' ports lie. The gap between the banks on the centre line holds
+# the clock trunk's centre and the unit gates, and lets the packet port's
+# nets pass north from the central channel.
 set port_strip $::env(TOP_PORT_STRIP)
+set bank_gap   $::env(TOP_BANK_GAP)
 
-proc ::place_pair {pair x bottom top strip} {
+proc ::sram_pair {masters} {
+    set pair [macros_of $masters]
     if {[llength $pair] != 2} {
-        error "macros.tcl: expected a pair of SRAMs, found [llength $pair]"
+        error "macros.tcl: expected a pair of $masters, found [llength $pair]"
     }
-    lassign $pair north south
-    lassign [master_size $north] width height
-    set north_y [expr {floor(($top - $strip - $height) / 0.005) * 0.005}]
-    set south_y [expr {ceil(($bottom + $strip) / 0.005) * 0.005}]
-    fix_macro $north $x $north_y R0
-    fix_macro $south $x $south_y MX
+    return $pair
 }
 
-# FFT banks on the die's centre line
-set banks [macros_of RM_IHPSG13_2P_512x32_c2_bm_bist]
-lassign [master_size [lindex $banks 0]] bank_width bank_height
-set bank_x [snap [expr {$centre_x - $bank_width / 2.0}] $column]
-place_pair $banks $bank_x $spine_bottom $spine_top $port_strip
+set banks [sram_pair RM_IHPSG13_2P_512x32_c2_bm_bist]
+lassign $banks bank_west bank_east
+lassign [master_size $bank_west] bank_width bank_height
+set west_bank_x [snap [expr {$centre_x - $bank_gap / 2.0 - $bank_width}] $column]
+set east_bank_x [snap [expr {$centre_x + $bank_gap / 2.0}] $column]
+fix_macro $bank_west $west_bank_x [expr {floor(($spine_top - $port_strip - $bank_height) / 0.005) * 0.005}] R0
+fix_macro $bank_east $east_bank_x [expr {ceil(($spine_bottom + $port_strip) / 0.005) * 0.005}] MX
 
-# Capture buffer at the west end, beside the sample input's logic
-set captures [macros_of RM_IHPSG13_1P_512x32_c2_bm_bist]
+# Capture buffer at the west end, beside the sample input's logic, stacked
+# with the pin rows facing each other. No partition port lies this far west,
+# so only a narrow strip separates each SRAM from the partitions.
+set capture_strip $::env(TOP_CAPTURE_STRIP)
+set captures [sram_pair RM_IHPSG13_1P_512x32_c2_bm_bist]
+lassign $captures capture_north capture_south
+lassign [master_size $capture_north] capture_width capture_height
 set capture_x [snap [expr {$margin + 100.0}] $column]
-place_pair $captures $capture_x $spine_bottom $spine_top $port_strip
+fix_macro $capture_north $capture_x [expr {floor(($spine_top - $capture_strip - $capture_height) / 0.005) * 0.005}] R0
+fix_macro $capture_south $capture_x [expr {ceil(($spine_bottom + $capture_strip) / 0.005) * 0.005}] MX
+puts [format "capture SRAMs: %.2f um between their pin rows" \
+    [expr {$spine_top - $spine_bottom - 2 * $capture_strip - 2 * $capture_height}]]
 
 foreach inst [concat $banks $captures] {
     halo $inst 5.0
