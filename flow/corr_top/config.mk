@@ -49,16 +49,21 @@ export LIB_FILES      = $(SLOW_LIB_FILES)
 # stand side by side across the centre line, staggered (219.77 um each), with
 # a 60 um strip between each bank's back edge and the partitions for their
 # ports. A 160 um gap between the banks keeps the crossing wires out of the
-# congestion that 80 um gave at global route. At 514 um the spine gives a die
-# of 7,140,383 um2 against the goal of 7,150,000 um2. A 480 um spine routed
-# too, with more overflow and less slack, and 460 um missed setup after the
-# clock tree.
+# congestion that 80 um gave at global route.
+#
+# The TopMetal2 pairs keep the 107.95 um pitch of the channels that the
+# partition's fill leaves free, so the north row must stand a whole number of
+# pitches above the south row. That allows a spine of 487.18 um (12 pitches)
+# or 595.13 um (13). The die is then 3,337.44 x 2,113.02 um (7,052,066 um2,
+# goal 7,150,000 um2). The next step down, 379.23 um, is below the 460 um
+# spine that already missed setup after the clock tree.
 TOP_MARGIN        = 60
 TOP_CHANNEL       = 30
-TOP_SPINE         = 514
+TOP_SPINE         = 487.18
 TOP_PORT_STRIP    = 60
 TOP_BANK_GAP      = 160
 TOP_CAPTURE_STRIP = 10
+TOP_STRAP_PITCH   = 107.95
 TOP_EDGE          = 3.78
 PART_SIZE         := $(shell awk '$$1 == "SIZE" { print $$2, $$4; exit }' $(PART_LEF) 2>/dev/null)
 PART_WIDTH        = $(word 1,$(PART_SIZE))
@@ -72,7 +77,7 @@ TOP_CORE_TOP   := $(shell awk 'BEGIN { printf "%.2f", $(TOP_CORE_HEIGHT) + $(TOP
 
 export DIE_AREA  = 0 0 $(TOP_CORE_WIDTH) $(TOP_DIE_HEIGHT)
 export CORE_AREA = 0 $(TOP_EDGE) $(TOP_CORE_WIDTH) $(TOP_CORE_TOP)
-export TOP_MARGIN TOP_CHANNEL TOP_PORT_STRIP TOP_BANK_GAP TOP_CAPTURE_STRIP
+export TOP_MARGIN TOP_CHANNEL TOP_SPINE TOP_PORT_STRIP TOP_BANK_GAP TOP_CAPTURE_STRIP TOP_STRAP_PITCH
 
 export MAKE_TRACKS          = $(FLOW_COMMON)/tracks.tcl
 export FASTROUTE_TCL        = $(TOP_FLOW_DIR)/layers.tcl

@@ -70,7 +70,14 @@ if {$east_x - ($west_x + $part_width) > $channel} {
     set east_x [expr {$east_x - $column}]
 }
 set south_y $core_bottom
-set north_y [expr {$core_top - $part_height}]
+# The north row stands one spine above the south row, rather than against the
+# core's top edge, because the spine is chosen so that the TopMetal2 pairs
+# cross both rows inside the channels that the partition's own fill keeps
+# free (see pdn.tcl).
+set north_y [expr {$south_y + $part_height + $::env(TOP_SPINE)}]
+if {$north_y + $part_height > $core_top} {
+    error "macros.tcl: the north partitions end above the core"
+}
 
 set part_place {
     0 {west  north R0}

@@ -102,8 +102,8 @@ foreach {from to} $spine_segments {
 set strap_width 22.0
 set strap_gap    6.0
 set strap_extent [expr {2 * $strap_width + $strap_gap}]
-set strap_count 22
-set strap_step  [on_grid [expr {($core_height - 4.0 - $strap_extent) / ($strap_count - 1)}]]
+set strap_step  [on_grid $::env(TOP_STRAP_PITCH)]
+set strap_count [expr {int(($core_height - 4.0 - $strap_extent) / $strap_step) + 1}]
 foreach shift [list 0.0 [expr {$strap_width + $strap_gap}]] {
     add_pdn_stripe -grid core -layer TopMetal2 -width $strap_width -starts_with POWER \
         -spacing [on_grid [expr {$strap_step - $strap_width}]] -pitch [on_grid [expr {2 * $strap_step}]] \

@@ -20,15 +20,15 @@ sources.VDD = [
     ["TopMetal2",   30.00,   16.78],
     ["TopMetal2", 1668.48,   16.78],
     ["TopMetal2", 3307.20,   16.78],
-    ["TopMetal2",  856.80, 2023.78],
-    ["TopMetal2", 2480.16, 2023.78],
+    ["TopMetal2",  856.80, 1987.88],
+    ["TopMetal2", 2480.16, 1987.88],
 ]
 sources.VSS = [
-    ["TopMetal2",   30.00, 2122.73],
-    ["TopMetal2", 1668.48, 2122.73],
-    ["TopMetal2", 3307.20, 2122.73],
-    ["TopMetal2",  856.80,  115.73],
-    ["TopMetal2", 2480.16,  115.73],
+    ["TopMetal2",   30.00, 2095.83],
+    ["TopMetal2", 1668.48, 2095.83],
+    ["TopMetal2", 3307.20, 2095.83],
+    ["TopMetal2",  856.80,  124.73],
+    ["TopMetal2", 2480.16,  124.73],
 ]
 
 # ----------------------------------------------------------------------------
