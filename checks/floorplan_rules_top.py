@@ -30,6 +30,7 @@ TAP_EDGE_UM = 200.0
 PART_CHAINS = 4
 WIDE_STRAP_UM = 10.0
 SPINE_TOLERANCE_UM = 5.0
+BANK_GAP_TOLERANCE_UM = 5.0
 HEADER_STATEMENTS = {"VERSION", "DIVIDERCHAR", "BUSBITCHARS", "DESIGN", "TECHNOLOGY", "HISTORY",
                      "ROW", "TRACKS", "GCELLGRID"}
 SKIPPED_SECTIONS = {"PROPERTYDEFINITIONS", "VIAS", "NONDEFAULTRULES", "REGIONS", "BLOCKAGES", "GROUPS",
@@ -225,6 +226,13 @@ def box_of(component, size):
     return (component["x"], component["y"], component["x"] + size[0], component["y"] + size[1])
 
 
+def bank_index(name):
+    match = re.search(r"bank(\d+)", name)
+    if not match:
+        raise RuleError(f"FFT bank {name} has no bank number")
+    return int(match.group(1))
+
+
 # ----------------------------------------------------------------------------
 # Rules
 # ----------------------------------------------------------------------------
@@ -325,11 +333,21 @@ class Rules:
                 self.result("sram_place", inside and bool(faces),
                             f"{name} in the spine with its pins facing the spine's middle"
                             if inside and faces else f"{name} outside the spine or pins facing away")
+
+        # Banks astride the centre line
         bank_size = self.size(FFT_BANK)
-        bank_centres = [(c["x"] + bank_size[0] / 2.0) for _, c in banks]
-        centred = all(abs(x - self.centre_x) <= 5.0 for x in bank_centres)
-        self.result("fft_banks", centred, f"FFT bank centres at {', '.join(f'{x:.1f}' for x in bank_centres)} um, "
-                    f"die centre {self.centre_x:.1f} um")
+        (west_name, west), (east_name, east) = sorted(banks, key=lambda bank: bank_index(bank[0]))
+        west_box, east_box = box_of(west, bank_size), box_of(east, bank_size)
+        gap_middle = (west_box[2] + east_box[0]) / 2.0
+        sides = west_box[2] <= self.centre_x <= east_box[0]
+        centred = abs(gap_middle - self.centre_x) <= BANK_GAP_TOLERANCE_UM
+        faults = ([] if sides else ["not on their own sides"]) + \
+                 ([] if centred else [f"gap off centre by more than {BANK_GAP_TOLERANCE_UM:g}"])
+        self.result("fft_banks", sides and centred,
+                    f"{west_name} {west_box[0]:.2f} to {west_box[2]:.2f} um, {east_name} {east_box[0]:.2f} to "
+                    f"{east_box[2]:.2f} um, gap middle {gap_middle:.2f} um, die centre {self.centre_x:.2f} um"
+                    + "".join(f", {fault}" for fault in faults))
+
         capture_east = max(c["x"] + self.size(CAPTURE_SRAM)[0] for _, c in captures)
         bank_west = min(c["x"] for _, c in banks)
         self.result("capture_west", capture_east < bank_west,

@@ -78,6 +78,7 @@ def test_good_floorplan_passes():
     ("reset_stage_last.def", {"scan_chain"}),
     ("part_outside_die.def", {"partitions_inside", "spine"}),
     ("part_bypassed.def", {"scan_links"}),
+    ("banks_swapped.def", {"fft_banks"}),
 ])
 def test_faulty_floorplan_fails(case, rules):
     result = run_rules(case)

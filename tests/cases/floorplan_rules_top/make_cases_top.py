@@ -12,9 +12,12 @@ from pathlib import Path
 
 HERE = Path(__file__).resolve().parent
 DBU = 1000
-DIE = (3337440, 2328480)
+DIE = (3337440, 2113020)
 ROW_HEIGHT = 3780
 SITE = 480
+CELL_SITE = 1460
+CELL_ROW = 258
+STRAP_PITCH = 107950
 
 # ----------------------------------------------------------------------------
 # Partition stand-in
@@ -66,16 +69,16 @@ def part_lef():
 # Macros
 # ----------------------------------------------------------------------------
 PARTITIONS = {
-    "u_part0": (60000, 1515780, "N"),
-    "u_part1": (1683360, 1515780, "FN"),
+    "u_part0": (60000, 1299880, "N"),
+    "u_part1": (1683360, 1299880, "FN"),
     "u_part2": (60000, 3780, "FS"),
     "u_part3": (1683360, 3780, "S"),
 }
 SRAMS = [
-    ("u_capture.u_buffer0.u_sram", "RM_IHPSG13_1P_512x32_c2_bm_bist", 159840, 1264435, "N"),
-    ("u_capture.u_buffer1.u_sram", "RM_IHPSG13_1P_512x32_c2_bm_bist", 159840, 872700, "FS"),
-    ("u_fft.u_bank0.u_sram", "RM_IHPSG13_2P_512x32_c2_bm_bist", 1325760, 1236005, "N"),
-    ("u_fft.u_bank1.u_sram", "RM_IHPSG13_2P_512x32_c2_bm_bist", 1325760, 872700, "FS"),
+    ("u_capture.u_buffer0.u_sram", "RM_IHPSG13_1P_512x32_c2_bm_bist", 159840, 1098540, "N"),
+    ("u_capture.u_buffer1.u_sram", "RM_IHPSG13_1P_512x32_c2_bm_bist", 159840, 822700, "FS"),
+    ("u_fft.u_bank0.u_sram", "RM_IHPSG13_2P_512x32_c2_bm_bist", 903360, 1020105, "N"),
+    ("u_fft.u_bank1.u_sram", "RM_IHPSG13_2P_512x32_c2_bm_bist", 1748640, 872700, "FS"),
 ]
 
 # ----------------------------------------------------------------------------
@@ -175,9 +178,9 @@ class Layout:
 
     def place(self, name, master):
         # Standard cells go in rows across the gap between the capture SRAMs
-        # and the FFT banks, away from every macro.
-        x = 1460 * SITE + self.column
-        row = 264 + self.row % 40
+        # and bank 0, centred on the spine's middle, away from every macro.
+        x = CELL_SITE * SITE + self.column
+        row = CELL_ROW + self.row % 40
         y = ROW_HEIGHT * (row + 1)
         orient = "N" if row % 2 == 0 else "FS"
         self.components.append(f"    - {name} {master} + PLACED ( {x} {y} ) {orient} ;")
@@ -191,7 +194,7 @@ class Layout:
 # Case
 # ----------------------------------------------------------------------------
 def case(moved=None, orients=None, renamed=None, entry_into=None, bypassed=None, chains=None,
-         top_starts=None, unstitched=None, tied=None):
+         top_starts=None, unstitched=None, tied=None, srams_at=None):
     """A corr_top layout. Each argument breaks one rule of the good case."""
     layout = Layout()
     orients = orients or {}
@@ -205,6 +208,7 @@ def case(moved=None, orients=None, renamed=None, entry_into=None, bypassed=None,
         layout.components.append(f"    - {part_names[name]} corr_part + FIXED ( {x + dx} {y + dy} ) "
                                  f"{orients.get(name, orient)} ;")
     for name, master, x, y, orient in SRAMS:
+        x, y = (srams_at or {}).get(name, (x, y))
         layout.components.append(f"    - {name} {master} + FIXED ( {x} {y} ) {orient} ;")
 
     # Clocks, a clock gate in front of the peak unit
@@ -337,7 +341,7 @@ def pin_lines(name, direction, layer, rect, x, y):
 def port_places():
     places = {}
     for step, (name, direction) in enumerate(WEST_PORTS):
-        places[name] = (direction, "Metal3", (-360, -100, 360, 100), 360, 900000 + 20160 * step)
+        places[name] = (direction, "Metal3", (-360, -100, 360, 100), 360, 840000 + 16380 * step)
     for step, (name, direction) in enumerate(SOUTH_PORTS):
         layer = "Metal4" if step % 2 == 0 else "Metal2"
         places[name] = (direction, layer, (-100, -360, 100, 360), 1656000 + 960 * step, 360)
@@ -348,28 +352,30 @@ def port_places():
 
 def supply_lines():
     pins, special = [], []
-    taps = {"VDD": [(30000, 30780), (1668480, 30780), (3307200, 30780), (856800, 2189780), (2480160, 2189780)],
-            "VSS": [(30000, 2297730), (1668480, 2297730), (3307200, 2297730), (856800, 138730), (2480160, 138730)]}
+    taps = {"VDD": [(30000, 16780), (1668480, 16780), (3307200, 16780), (856800, 1987880), (2480160, 1987880)],
+            "VSS": [(30000, 2095830), (1668480, 2095830), (3307200, 2095830), (856800, 124730), (2480160, 124730)]}
     for net, use in (("VDD", "POWER"), ("VSS", "GROUND")):
         pins.append(f"    - {net} + NET {net} + SPECIAL + DIRECTION INOUT + USE {use}")
         for x, y in taps[net]:
-            pins += ["      + PORT", "        + LAYER TopMetal2 ( -25000 -25000 ) ( 25000 25000 )",
+            pins += ["      + PORT", "        + LAYER TopMetal2 ( -25000 -11000 ) ( 25000 11000 )",
                      f"        + FIXED ( {x} {y} ) N"]
         pins[-1] += " ;"
 
-    # TopMetal2 across the die, wide TopMetal1 in the margins and the channel,
-    # narrow TopMetal1 over the spine, Metal5 over the FFT banks
-    grids = {"VDD": (30780, 23000, 1662100, 3290960, 91800, (5780, 2214780), (815850, 1512630)),
-             "VSS": (138730, 46000, 1674860, 3313960, 121800, (113730, 2322730), (819630, 1508850))}
+    # TopMetal2 pairs across the die, wide TopMetal1 in the margins and the
+    # channel, narrow TopMetal1 over the spine, Metal5 over the FFT banks
+    grids = {"VDD": (16780, 23000, 1662100, 3290960, 91800, (5780, 1998880), (815850, 1296730)),
+             "VSS": (124730, 46000, 1674860, 3313960, 121800, (113730, 2106830), (819630, 1292950))}
+    bank_spans = ((909505, 1596800, 1020105), (1754785, 2440160, 872700))
     for net, (first_y, west, channel, east, spine_x, full, spine) in grids.items():
-        wires = [f"TopMetal2 50000 + SHAPE STRIPE ( 0 {first_y + 215900 * k} ) ( {DIE[0]} * )"
-                 for k in range(11)]
+        offset = 15000 if net == "VDD" else 35000
+        wires = [f"TopMetal2 22000 + SHAPE STRIPE ( 0 {first_y + 2 * STRAP_PITCH * k + pair} ) ( {DIE[0]} * )"
+                 for k in range(10) for pair in (0, 28000)]
         wires += [f"TopMetal1 {width} + SHAPE STRIPE ( {x} {full[0]} ) ( * {full[1]} )"
                   for width, x in ((20000, west), (9000, channel), (20000, east))]
         wires += [f"TopMetal1 10000 + SHAPE STRIPE ( {spine_x + 240000 * k} {spine[0]} ) ( * {spine[1]} )"
                   for k in range(14)]
-        wires += [f"Metal5 3000 + SHAPE STRIPE ( 1331905 {887700 + 40000 * k + (0 if net == 'VDD' else 20000)} )"
-                  f" ( 2020160 * )" for k in range(5)]
+        wires += [f"Metal5 3000 + SHAPE STRIPE ( {low} {bottom + offset + 40000 * k} ) ( {high} * )"
+                  for low, high, bottom in bank_spans for k in range(5)]
         wires += [f"TopMetal1 0 + SHAPE STRIPE ( {spine_x} {first_y} ) top_via_10000"]
         special.append(f"    - {net} ( PIN {net} ) ( * {net} ) + USE {'POWER' if net == 'VDD' else 'GROUND'}")
         special.append(f"      + ROUTED {wires[0]}")
@@ -390,15 +396,15 @@ def write(layout):
     header = ["VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', "DESIGN corr_top ;",
               f"UNITS DISTANCE MICRONS {DBU} ;", f"DIEAREA ( 0 0 ) ( {DIE[0]} {DIE[1]} ) ;",
               "ROW ROW_0 CoreSite 0 3780 N DO 6953 BY 1 STEP 480 0 ;",
-              "ROW ROW_264 CoreSite 0 1001700 N DO 6953 BY 1 STEP 480 0 ;",
+              f"ROW ROW_{CELL_ROW} CoreSite 0 {ROW_HEIGHT * (CELL_ROW + 1)} N DO 6953 BY 1 STEP 480 0 ;",
               "TRACKS X 480 DO 6952 STEP 480 LAYER Metal1 ;",
-              "TRACKS Y 420 DO 5543 STEP 420 LAYER Metal1 ;",
+              "TRACKS Y 420 DO 5030 STEP 420 LAYER Metal1 ;",
               "VIAS 1 ;",
               "    - top_via_10000 + RECT TopMetal1 ( -5000 -5000 ) ( 5000 5000 ) "
               "+ RECT TopVia2 ( -1000 -1000 ) ( 1000 1000 ) + RECT TopMetal2 ( -5000 -5000 ) ( 5000 5000 ) ;",
               "END VIAS",
               "REGIONS 1 ;",
-              "    - read_band_u_fft_u_bank0_u_sram ( 1325760 1215885 ) ( 2011250 1231005 ) ;",
+              "    - read_band_u_fft_u_bank0_u_sram ( 903360 999985 ) ( 1588850 1015105 ) ;",
               "END REGIONS"]
     unique = len({line.split()[1] for line in pins if line.startswith("    - ")})
     lines = header + [f"COMPONENTS {len(layout.components)} ;", *layout.components, "END COMPONENTS",
@@ -431,10 +437,12 @@ def faulty_cases(good):
         "top_swapped.def": case(top_starts={0: ("u_part3", 1), 1: ("u_part3", 0)}),
         "first_stage_last.def": case(chains=reordered(5, [STATE, STATUS_SECOND, SHIFT, STATUS_FIRST])),
         "reset_stage_last.def": case(chains=reordered(3, [PEAK, RESET_SECOND, INTEGRATOR, RESET_FIRST])),
-        "part_outside_die.def": case(moved={"u_part0": (0, 100000), "u_part1": (0, 100000)}),
+        "part_outside_die.def": case(moved={"u_part0": (0, 20000), "u_part1": (0, 20000)}),
         "part_bypassed.def": case(bypassed={1: "u_part1"}),
         "unstitched.def": case(unstitched=GRAY),
         "tied_off.def": case(tied=GRAY),
+        "banks_swapped.def": case(srams_at={"u_fft.u_bank0.u_sram": (1748640, 1020105),
+                                            "u_fft.u_bank1.u_sram": (903360, 872700)}),
     }
 
     # Faults of the file, not of the layout

@@ -3,170 +3,170 @@ DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN corr_top ;
 UNITS DISTANCE MICRONS 1000 ;
-DIEAREA ( 0 0 ) ( 3337440 2328480 ) ;
+DIEAREA ( 0 0 ) ( 3337440 2113020 ) ;
 ROW ROW_0 CoreSite 0 3780 N DO 6953 BY 1 STEP 480 0 ;
-ROW ROW_264 CoreSite 0 1001700 N DO 6953 BY 1 STEP 480 0 ;
+ROW ROW_258 CoreSite 0 979020 N DO 6953 BY 1 STEP 480 0 ;
 TRACKS X 480 DO 6952 STEP 480 LAYER Metal1 ;
-TRACKS Y 420 DO 5543 STEP 420 LAYER Metal1 ;
+TRACKS Y 420 DO 5030 STEP 420 LAYER Metal1 ;
 VIAS 1 ;
     - top_via_10000 + RECT TopMetal1 ( -5000 -5000 ) ( 5000 5000 ) + RECT TopVia2 ( -1000 -1000 ) ( 1000 1000 ) + RECT TopMetal2 ( -5000 -5000 ) ( 5000 5000 ) ;
 END VIAS
 REGIONS 1 ;
-    - read_band_u_fft_u_bank0_u_sram ( 1325760 1215885 ) ( 2011250 1231005 ) ;
+    - read_band_u_fft_u_bank0_u_sram ( 903360 999985 ) ( 1588850 1015105 ) ;
 END REGIONS
 COMPONENTS 46 ;
-    - u_part0 corr_part + FIXED ( 60000 1515780 ) N ;
-    - u_part1 corr_part + FIXED ( 1683360 1515780 ) N ;
+    - u_part0 corr_part + FIXED ( 60000 1299880 ) N ;
+    - u_part1 corr_part + FIXED ( 1683360 1299880 ) N ;
     - u_part2 corr_part + FIXED ( 60000 3780 ) FS ;
     - u_part3 corr_part + FIXED ( 1683360 3780 ) S ;
-    - u_capture.u_buffer0.u_sram RM_IHPSG13_1P_512x32_c2_bm_bist + FIXED ( 159840 1264435 ) N ;
-    - u_capture.u_buffer1.u_sram RM_IHPSG13_1P_512x32_c2_bm_bist + FIXED ( 159840 872700 ) FS ;
-    - u_fft.u_bank0.u_sram RM_IHPSG13_2P_512x32_c2_bm_bist + FIXED ( 1325760 1236005 ) N ;
-    - u_fft.u_bank1.u_sram RM_IHPSG13_2P_512x32_c2_bm_bist + FIXED ( 1325760 872700 ) FS ;
-    - clkbuf_core_0 sg13g2_buf_8 + PLACED ( 700800 1001700 ) N ;
-    - u_peak_gate.u_cell sg13g2_slgcp_1 + PLACED ( 700800 1005480 ) FS ;
-    - clkbuf_tck_0 sg13g2_buf_4 + PLACED ( 700800 1009260 ) N ;
-    - scan_en_buffer sg13g2_buf_8 + PLACED ( 700800 1013040 ) FS ;
-    - _30001_ sg13g2_nand2_1 + PLACED ( 700800 1016820 ) N ;
-    - _30002_ sg13g2_nand2_1 + PLACED ( 700800 1020600 ) FS ;
-    - u_core_reset_sync.first_stage$_DFF_PN0__522 sg13g2_tiehi + PLACED ( 700800 1024380 ) N ;
-    - u_capture.u_fifo.read_data\[22\]$_DFFE_PP0P_ sg13g2_sdfrbpq_1 + PLACED ( 700800 1028160 ) FS ;
-    - u_capture.u_fifo.read_gray\[0\]$_DFFE_PP0P_ sg13g2_sdfrbpq_1 + PLACED ( 700800 1031940 ) N ;
-    - u_capture.u_fifo.read_data\[23\]$_DFFE_PP0P_ sg13g2_sdfrbpq_1 + PLACED ( 700800 1035720 ) FS ;
-    - u_fft.u_butterfly.rotated_imag\[21\]$_DFF_PP0_ sg13g2_sdfrbpq_1 + PLACED ( 700800 1039500 ) N ;
-    - u_fft.u_butterfly.rotated_imag\[20\]$_DFF_PP0_ sg13g2_sdfrbpq_1 + PLACED ( 700800 1043280 ) FS ;
-    - u_fft.sampled\[29\]$_DFF_PP0_ sg13g2_sdfrbpq_1 + PLACED ( 700800 1047060 ) N ;
-    - u_mbist.done$_DFFE_PP0P_ sg13g2_sdfrbpq_1 + PLACED ( 700800 1050840 ) FS ;
-    - u_fft.issue\[29\]$_DFFE_PP0P_ sg13g2_sdfrbpq_1 + PLACED ( 700800 1054620 ) N ;
-    - u_fft.u_peak.peak_power\[0\]$_DFFE_PP0P_ sg13g2_sdfrbpq_1 + PLACED ( 700800 1058400 ) FS ;
-    - u_core_reset_sync.first_stage$_DFF_PN0_ sg13g2_sdfrbpq_1 + PLACED ( 700800 1062180 ) N ;
-    - u_core_reset_sync.second_stage$_DFF_PN0_ sg13g2_sdfrbpq_1 + PLACED ( 700800 1065960 ) FS ;
-    - u_servo.integrator\[30\]$_DFFE_PP0P_ sg13g2_sdfrbpq_1 + PLACED ( 700800 1069740 ) N ;
-    - u_capture.input_i\[0\]$_DFF_P_ sg13g2_sdfrbpq_1 + PLACED ( 700800 1073520 ) FS ;
-    - u_capture.delayed_sample\[0\]$_DFF_P_ sg13g2_sdfrbpq_1 + PLACED ( 700800 1077300 ) N ;
-    - u_capture.u_fifo.u_read_pointer_sync.first_stage\[0\]$_DFF_PP0_ sg13g2_sdfrbpq_1 + PLACED ( 700800 1081080 ) FS ;
-    - u_capture.u_fifo.u_read_pointer_sync.q\[0\]$_DFF_PP0_ sg13g2_sdfrbpq_1 + PLACED ( 700800 1084860 ) N ;
-    - u_mbist.u_tap.state\[0\]$_DFF_PP0_ sg13g2_sdfrbpq_1 + PLACED ( 700800 1088640 ) FS ;
-    - u_mbist.u_status_sync.first_stage\[0\]$_DFF_PP0_ sg13g2_sdfrbpq_1 + PLACED ( 700800 1092420 ) N ;
-    - u_mbist.u_status_sync.q\[0\]$_DFF_PP0_ sg13g2_sdfrbpq_1 + PLACED ( 700800 1096200 ) FS ;
-    - u_mbist.u_tap.data_shift\[10\]$_DFFE_PP0P_ sg13g2_sdfrbpq_1 + PLACED ( 700800 1099980 ) N ;
-    - scan_in_buffer_0_0 sg13g2_buf_2 + PLACED ( 700800 1103760 ) FS ;
-    - load_slew_top_0_0 sg13g2_buf_2 + PLACED ( 700800 1107540 ) N ;
-    - scan_out_buffer_0 sg13g2_buf_2 + PLACED ( 700800 1111320 ) FS ;
-    - scan_in_buffer_1_0 sg13g2_dlygate4sd3_1 + PLACED ( 700800 1115100 ) N ;
-    - scan_in_buffer_1_1 sg13g2_buf_2 + PLACED ( 700800 1118880 ) FS ;
-    - scan_out_buffer_1 sg13g2_buf_2 + PLACED ( 700800 1122660 ) N ;
-    - scan_out_buffer_2 sg13g2_buf_2 + PLACED ( 700800 1126440 ) FS ;
-    - scan_in_buffer_3_0 sg13g2_buf_2 + PLACED ( 700800 1130220 ) N ;
-    - scan_out_buffer_3 sg13g2_buf_2 + PLACED ( 700800 1134000 ) FS ;
-    - scan_out_buffer_4 sg13g2_buf_2 + PLACED ( 700800 1137780 ) N ;
-    - scan_out_buffer_5 sg13g2_buf_2 + PLACED ( 700800 1141560 ) FS ;
+    - u_capture.u_buffer0.u_sram RM_IHPSG13_1P_512x32_c2_bm_bist + FIXED ( 159840 1098540 ) N ;
+    - u_capture.u_buffer1.u_sram RM_IHPSG13_1P_512x32_c2_bm_bist + FIXED ( 159840 822700 ) FS ;
+    - u_fft.u_bank0.u_sram RM_IHPSG13_2P_512x32_c2_bm_bist + FIXED ( 903360 1020105 ) N ;
+    - u_fft.u_bank1.u_sram RM_IHPSG13_2P_512x32_c2_bm_bist + FIXED ( 1748640 872700 ) FS ;
+    - clkbuf_core_0 sg13g2_buf_8 + PLACED ( 700800 979020 ) N ;
+    - u_peak_gate.u_cell sg13g2_slgcp_1 + PLACED ( 700800 982800 ) FS ;
+    - clkbuf_tck_0 sg13g2_buf_4 + PLACED ( 700800 986580 ) N ;
+    - scan_en_buffer sg13g2_buf_8 + PLACED ( 700800 990360 ) FS ;
+    - _30001_ sg13g2_nand2_1 + PLACED ( 700800 994140 ) N ;
+    - _30002_ sg13g2_nand2_1 + PLACED ( 700800 997920 ) FS ;
+    - u_core_reset_sync.first_stage$_DFF_PN0__522 sg13g2_tiehi + PLACED ( 700800 1001700 ) N ;
+    - u_capture.u_fifo.read_data\[22\]$_DFFE_PP0P_ sg13g2_sdfrbpq_1 + PLACED ( 700800 1005480 ) FS ;
+    - u_capture.u_fifo.read_gray\[0\]$_DFFE_PP0P_ sg13g2_sdfrbpq_1 + PLACED ( 700800 1009260 ) N ;
+    - u_capture.u_fifo.read_data\[23\]$_DFFE_PP0P_ sg13g2_sdfrbpq_1 + PLACED ( 700800 1013040 ) FS ;
+    - u_fft.u_butterfly.rotated_imag\[21\]$_DFF_PP0_ sg13g2_sdfrbpq_1 + PLACED ( 700800 1016820 ) N ;
+    - u_fft.u_butterfly.rotated_imag\[20\]$_DFF_PP0_ sg13g2_sdfrbpq_1 + PLACED ( 700800 1020600 ) FS ;
+    - u_fft.sampled\[29\]$_DFF_PP0_ sg13g2_sdfrbpq_1 + PLACED ( 700800 1024380 ) N ;
+    - u_mbist.done$_DFFE_PP0P_ sg13g2_sdfrbpq_1 + PLACED ( 700800 1028160 ) FS ;
+    - u_fft.issue\[29\]$_DFFE_PP0P_ sg13g2_sdfrbpq_1 + PLACED ( 700800 1031940 ) N ;
+    - u_fft.u_peak.peak_power\[0\]$_DFFE_PP0P_ sg13g2_sdfrbpq_1 + PLACED ( 700800 1035720 ) FS ;
+    - u_core_reset_sync.first_stage$_DFF_PN0_ sg13g2_sdfrbpq_1 + PLACED ( 700800 1039500 ) N ;
+    - u_core_reset_sync.second_stage$_DFF_PN0_ sg13g2_sdfrbpq_1 + PLACED ( 700800 1043280 ) FS ;
+    - u_servo.integrator\[30\]$_DFFE_PP0P_ sg13g2_sdfrbpq_1 + PLACED ( 700800 1047060 ) N ;
+    - u_capture.input_i\[0\]$_DFF_P_ sg13g2_sdfrbpq_1 + PLACED ( 700800 1050840 ) FS ;
+    - u_capture.delayed_sample\[0\]$_DFF_P_ sg13g2_sdfrbpq_1 + PLACED ( 700800 1054620 ) N ;
+    - u_capture.u_fifo.u_read_pointer_sync.first_stage\[0\]$_DFF_PP0_ sg13g2_sdfrbpq_1 + PLACED ( 700800 1058400 ) FS ;
+    - u_capture.u_fifo.u_read_pointer_sync.q\[0\]$_DFF_PP0_ sg13g2_sdfrbpq_1 + PLACED ( 700800 1062180 ) N ;
+    - u_mbist.u_tap.state\[0\]$_DFF_PP0_ sg13g2_sdfrbpq_1 + PLACED ( 700800 1065960 ) FS ;
+    - u_mbist.u_status_sync.first_stage\[0\]$_DFF_PP0_ sg13g2_sdfrbpq_1 + PLACED ( 700800 1069740 ) N ;
+    - u_mbist.u_status_sync.q\[0\]$_DFF_PP0_ sg13g2_sdfrbpq_1 + PLACED ( 700800 1073520 ) FS ;
+    - u_mbist.u_tap.data_shift\[10\]$_DFFE_PP0P_ sg13g2_sdfrbpq_1 + PLACED ( 700800 1077300 ) N ;
+    - scan_in_buffer_0_0 sg13g2_buf_2 + PLACED ( 700800 1081080 ) FS ;
+    - load_slew_top_0_0 sg13g2_buf_2 + PLACED ( 700800 1084860 ) N ;
+    - scan_out_buffer_0 sg13g2_buf_2 + PLACED ( 700800 1088640 ) FS ;
+    - scan_in_buffer_1_0 sg13g2_dlygate4sd3_1 + PLACED ( 700800 1092420 ) N ;
+    - scan_in_buffer_1_1 sg13g2_buf_2 + PLACED ( 700800 1096200 ) FS ;
+    - scan_out_buffer_1 sg13g2_buf_2 + PLACED ( 700800 1099980 ) N ;
+    - scan_out_buffer_2 sg13g2_buf_2 + PLACED ( 700800 1103760 ) FS ;
+    - scan_in_buffer_3_0 sg13g2_buf_2 + PLACED ( 700800 1107540 ) N ;
+    - scan_out_buffer_3 sg13g2_buf_2 + PLACED ( 700800 1111320 ) FS ;
+    - scan_out_buffer_4 sg13g2_buf_2 + PLACED ( 700800 1115100 ) N ;
+    - scan_out_buffer_5 sg13g2_buf_2 + PLACED ( 700800 1118880 ) FS ;
 END COMPONENTS
 PINS 45 ;
     - sample_clk + NET sample_clk + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -360 -100 ) ( 360 100 )
-        + PLACED ( 360 900000 ) N ;
+        + PLACED ( 360 840000 ) N ;
     - sample_rst_n + NET sample_rst_n + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -360 -100 ) ( 360 100 )
-        + PLACED ( 360 920160 ) N ;
+        + PLACED ( 360 856380 ) N ;
     - smp_valid + NET smp_valid + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -360 -100 ) ( 360 100 )
-        + PLACED ( 360 940320 ) N ;
+        + PLACED ( 360 872760 ) N ;
     - smp_i[0] + NET smp_i[0] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -360 -100 ) ( 360 100 )
-        + PLACED ( 360 960480 ) N ;
+        + PLACED ( 360 889140 ) N ;
     - smp_i[1] + NET smp_i[1] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -360 -100 ) ( 360 100 )
-        + PLACED ( 360 980640 ) N ;
+        + PLACED ( 360 905520 ) N ;
     - smp_q[0] + NET smp_q[0] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -360 -100 ) ( 360 100 )
-        + PLACED ( 360 1000800 ) N ;
+        + PLACED ( 360 921900 ) N ;
     - smp_q[1] + NET smp_q[1] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -360 -100 ) ( 360 100 )
-        + PLACED ( 360 1020960 ) N ;
+        + PLACED ( 360 938280 ) N ;
     - tap_tck + NET tap_tck + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -360 -100 ) ( 360 100 )
-        + PLACED ( 360 1041120 ) N ;
+        + PLACED ( 360 954660 ) N ;
     - tap_tdi + NET tap_tdi + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -360 -100 ) ( 360 100 )
-        + PLACED ( 360 1061280 ) N ;
+        + PLACED ( 360 971040 ) N ;
     - tap_tdo + NET tap_tdo + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -360 -100 ) ( 360 100 )
-        + PLACED ( 360 1081440 ) N ;
+        + PLACED ( 360 987420 ) N ;
     - tap_tms + NET tap_tms + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -360 -100 ) ( 360 100 )
-        + PLACED ( 360 1101600 ) N ;
+        + PLACED ( 360 1003800 ) N ;
     - tap_trst_n + NET tap_trst_n + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -360 -100 ) ( 360 100 )
-        + PLACED ( 360 1121760 ) N ;
+        + PLACED ( 360 1020180 ) N ;
     - scan_en + NET scan_en + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -360 -100 ) ( 360 100 )
-        + PLACED ( 360 1141920 ) N ;
+        + PLACED ( 360 1036560 ) N ;
     - test_mode + NET test_mode + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -360 -100 ) ( 360 100 )
-        + PLACED ( 360 1162080 ) N ;
+        + PLACED ( 360 1052940 ) N ;
     - scan_in[0] + NET scan_in[0] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -360 -100 ) ( 360 100 )
-        + PLACED ( 360 1182240 ) N ;
+        + PLACED ( 360 1069320 ) N ;
     - scan_in[1] + NET scan_in[1] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -360 -100 ) ( 360 100 )
-        + PLACED ( 360 1202400 ) N ;
+        + PLACED ( 360 1085700 ) N ;
     - scan_in[2] + NET scan_in[2] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -360 -100 ) ( 360 100 )
-        + PLACED ( 360 1222560 ) N ;
+        + PLACED ( 360 1102080 ) N ;
     - scan_in[3] + NET scan_in[3] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -360 -100 ) ( 360 100 )
-        + PLACED ( 360 1242720 ) N ;
+        + PLACED ( 360 1118460 ) N ;
     - scan_in[4] + NET scan_in[4] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -360 -100 ) ( 360 100 )
-        + PLACED ( 360 1262880 ) N ;
+        + PLACED ( 360 1134840 ) N ;
     - scan_in[5] + NET scan_in[5] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -360 -100 ) ( 360 100 )
-        + PLACED ( 360 1283040 ) N ;
+        + PLACED ( 360 1151220 ) N ;
     - scan_out[0] + NET scan_out[0] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -360 -100 ) ( 360 100 )
-        + PLACED ( 360 1303200 ) N ;
+        + PLACED ( 360 1167600 ) N ;
     - scan_out[1] + NET scan_out[1] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -360 -100 ) ( 360 100 )
-        + PLACED ( 360 1323360 ) N ;
+        + PLACED ( 360 1183980 ) N ;
     - scan_out[2] + NET scan_out[2] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -360 -100 ) ( 360 100 )
-        + PLACED ( 360 1343520 ) N ;
+        + PLACED ( 360 1200360 ) N ;
     - scan_out[3] + NET scan_out[3] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -360 -100 ) ( 360 100 )
-        + PLACED ( 360 1363680 ) N ;
+        + PLACED ( 360 1216740 ) N ;
     - scan_out[4] + NET scan_out[4] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -360 -100 ) ( 360 100 )
-        + PLACED ( 360 1383840 ) N ;
+        + PLACED ( 360 1233120 ) N ;
     - scan_out[5] + NET scan_out[5] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -360 -100 ) ( 360 100 )
-        + PLACED ( 360 1404000 ) N ;
+        + PLACED ( 360 1249500 ) N ;
     - core_clk + NET core_clk + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -100 -360 ) ( 100 360 )
@@ -237,111 +237,139 @@ PINS 45 ;
         + PLACED ( 3337080 916860 ) N ;
     - VDD + NET VDD + SPECIAL + DIRECTION INOUT + USE POWER
       + PORT
-        + LAYER TopMetal2 ( -25000 -25000 ) ( 25000 25000 )
-        + FIXED ( 30000 30780 ) N
+        + LAYER TopMetal2 ( -25000 -11000 ) ( 25000 11000 )
+        + FIXED ( 30000 16780 ) N
       + PORT
-        + LAYER TopMetal2 ( -25000 -25000 ) ( 25000 25000 )
-        + FIXED ( 1668480 30780 ) N
+        + LAYER TopMetal2 ( -25000 -11000 ) ( 25000 11000 )
+        + FIXED ( 1668480 16780 ) N
       + PORT
-        + LAYER TopMetal2 ( -25000 -25000 ) ( 25000 25000 )
-        + FIXED ( 3307200 30780 ) N
+        + LAYER TopMetal2 ( -25000 -11000 ) ( 25000 11000 )
+        + FIXED ( 3307200 16780 ) N
       + PORT
-        + LAYER TopMetal2 ( -25000 -25000 ) ( 25000 25000 )
-        + FIXED ( 856800 2189780 ) N
+        + LAYER TopMetal2 ( -25000 -11000 ) ( 25000 11000 )
+        + FIXED ( 856800 1987880 ) N
       + PORT
-        + LAYER TopMetal2 ( -25000 -25000 ) ( 25000 25000 )
-        + FIXED ( 2480160 2189780 ) N ;
+        + LAYER TopMetal2 ( -25000 -11000 ) ( 25000 11000 )
+        + FIXED ( 2480160 1987880 ) N ;
     - VSS + NET VSS + SPECIAL + DIRECTION INOUT + USE GROUND
       + PORT
-        + LAYER TopMetal2 ( -25000 -25000 ) ( 25000 25000 )
-        + FIXED ( 30000 2297730 ) N
+        + LAYER TopMetal2 ( -25000 -11000 ) ( 25000 11000 )
+        + FIXED ( 30000 2095830 ) N
       + PORT
-        + LAYER TopMetal2 ( -25000 -25000 ) ( 25000 25000 )
-        + FIXED ( 1668480 2297730 ) N
+        + LAYER TopMetal2 ( -25000 -11000 ) ( 25000 11000 )
+        + FIXED ( 1668480 2095830 ) N
       + PORT
-        + LAYER TopMetal2 ( -25000 -25000 ) ( 25000 25000 )
-        + FIXED ( 3307200 2297730 ) N
+        + LAYER TopMetal2 ( -25000 -11000 ) ( 25000 11000 )
+        + FIXED ( 3307200 2095830 ) N
       + PORT
-        + LAYER TopMetal2 ( -25000 -25000 ) ( 25000 25000 )
-        + FIXED ( 856800 138730 ) N
+        + LAYER TopMetal2 ( -25000 -11000 ) ( 25000 11000 )
+        + FIXED ( 856800 124730 ) N
       + PORT
-        + LAYER TopMetal2 ( -25000 -25000 ) ( 25000 25000 )
-        + FIXED ( 2480160 138730 ) N ;
+        + LAYER TopMetal2 ( -25000 -11000 ) ( 25000 11000 )
+        + FIXED ( 2480160 124730 ) N ;
 END PINS
 BLOCKAGES 1 ;
     - PLACEMENT RECT ( 58000 1780 ) ( 1655600 814700 ) ;
 END BLOCKAGES
 SPECIALNETS 2 ;
     - VDD ( PIN VDD ) ( * VDD ) + USE POWER
-      + ROUTED TopMetal2 50000 + SHAPE STRIPE ( 0 30780 ) ( 3337440 * )
-      NEW TopMetal2 50000 + SHAPE STRIPE ( 0 246680 ) ( 3337440 * )
-      NEW TopMetal2 50000 + SHAPE STRIPE ( 0 462580 ) ( 3337440 * )
-      NEW TopMetal2 50000 + SHAPE STRIPE ( 0 678480 ) ( 3337440 * )
-      NEW TopMetal2 50000 + SHAPE STRIPE ( 0 894380 ) ( 3337440 * )
-      NEW TopMetal2 50000 + SHAPE STRIPE ( 0 1110280 ) ( 3337440 * )
-      NEW TopMetal2 50000 + SHAPE STRIPE ( 0 1326180 ) ( 3337440 * )
-      NEW TopMetal2 50000 + SHAPE STRIPE ( 0 1542080 ) ( 3337440 * )
-      NEW TopMetal2 50000 + SHAPE STRIPE ( 0 1757980 ) ( 3337440 * )
-      NEW TopMetal2 50000 + SHAPE STRIPE ( 0 1973880 ) ( 3337440 * )
-      NEW TopMetal2 50000 + SHAPE STRIPE ( 0 2189780 ) ( 3337440 * )
-      NEW TopMetal1 20000 + SHAPE STRIPE ( 23000 5780 ) ( * 2214780 )
-      NEW TopMetal1 9000 + SHAPE STRIPE ( 1662100 5780 ) ( * 2214780 )
-      NEW TopMetal1 20000 + SHAPE STRIPE ( 3290960 5780 ) ( * 2214780 )
-      NEW TopMetal1 10000 + SHAPE STRIPE ( 91800 815850 ) ( * 1512630 )
-      NEW TopMetal1 10000 + SHAPE STRIPE ( 331800 815850 ) ( * 1512630 )
-      NEW TopMetal1 10000 + SHAPE STRIPE ( 571800 815850 ) ( * 1512630 )
-      NEW TopMetal1 10000 + SHAPE STRIPE ( 811800 815850 ) ( * 1512630 )
-      NEW TopMetal1 10000 + SHAPE STRIPE ( 1051800 815850 ) ( * 1512630 )
-      NEW TopMetal1 10000 + SHAPE STRIPE ( 1291800 815850 ) ( * 1512630 )
-      NEW TopMetal1 10000 + SHAPE STRIPE ( 1531800 815850 ) ( * 1512630 )
-      NEW TopMetal1 10000 + SHAPE STRIPE ( 1771800 815850 ) ( * 1512630 )
-      NEW TopMetal1 10000 + SHAPE STRIPE ( 2011800 815850 ) ( * 1512630 )
-      NEW TopMetal1 10000 + SHAPE STRIPE ( 2251800 815850 ) ( * 1512630 )
-      NEW TopMetal1 10000 + SHAPE STRIPE ( 2491800 815850 ) ( * 1512630 )
-      NEW TopMetal1 10000 + SHAPE STRIPE ( 2731800 815850 ) ( * 1512630 )
-      NEW TopMetal1 10000 + SHAPE STRIPE ( 2971800 815850 ) ( * 1512630 )
-      NEW TopMetal1 10000 + SHAPE STRIPE ( 3211800 815850 ) ( * 1512630 )
-      NEW Metal5 3000 + SHAPE STRIPE ( 1331905 887700 ) ( 2020160 * )
-      NEW Metal5 3000 + SHAPE STRIPE ( 1331905 927700 ) ( 2020160 * )
-      NEW Metal5 3000 + SHAPE STRIPE ( 1331905 967700 ) ( 2020160 * )
-      NEW Metal5 3000 + SHAPE STRIPE ( 1331905 1007700 ) ( 2020160 * )
-      NEW Metal5 3000 + SHAPE STRIPE ( 1331905 1047700 ) ( 2020160 * )
-      NEW TopMetal1 0 + SHAPE STRIPE ( 91800 30780 ) top_via_10000 ;
+      + ROUTED TopMetal2 22000 + SHAPE STRIPE ( 0 16780 ) ( 3337440 * )
+      NEW TopMetal2 22000 + SHAPE STRIPE ( 0 44780 ) ( 3337440 * )
+      NEW TopMetal2 22000 + SHAPE STRIPE ( 0 232680 ) ( 3337440 * )
+      NEW TopMetal2 22000 + SHAPE STRIPE ( 0 260680 ) ( 3337440 * )
+      NEW TopMetal2 22000 + SHAPE STRIPE ( 0 448580 ) ( 3337440 * )
+      NEW TopMetal2 22000 + SHAPE STRIPE ( 0 476580 ) ( 3337440 * )
+      NEW TopMetal2 22000 + SHAPE STRIPE ( 0 664480 ) ( 3337440 * )
+      NEW TopMetal2 22000 + SHAPE STRIPE ( 0 692480 ) ( 3337440 * )
+      NEW TopMetal2 22000 + SHAPE STRIPE ( 0 880380 ) ( 3337440 * )
+      NEW TopMetal2 22000 + SHAPE STRIPE ( 0 908380 ) ( 3337440 * )
+      NEW TopMetal2 22000 + SHAPE STRIPE ( 0 1096280 ) ( 3337440 * )
+      NEW TopMetal2 22000 + SHAPE STRIPE ( 0 1124280 ) ( 3337440 * )
+      NEW TopMetal2 22000 + SHAPE STRIPE ( 0 1312180 ) ( 3337440 * )
+      NEW TopMetal2 22000 + SHAPE STRIPE ( 0 1340180 ) ( 3337440 * )
+      NEW TopMetal2 22000 + SHAPE STRIPE ( 0 1528080 ) ( 3337440 * )
+      NEW TopMetal2 22000 + SHAPE STRIPE ( 0 1556080 ) ( 3337440 * )
+      NEW TopMetal2 22000 + SHAPE STRIPE ( 0 1743980 ) ( 3337440 * )
+      NEW TopMetal2 22000 + SHAPE STRIPE ( 0 1771980 ) ( 3337440 * )
+      NEW TopMetal2 22000 + SHAPE STRIPE ( 0 1959880 ) ( 3337440 * )
+      NEW TopMetal2 22000 + SHAPE STRIPE ( 0 1987880 ) ( 3337440 * )
+      NEW TopMetal1 20000 + SHAPE STRIPE ( 23000 5780 ) ( * 1998880 )
+      NEW TopMetal1 9000 + SHAPE STRIPE ( 1662100 5780 ) ( * 1998880 )
+      NEW TopMetal1 20000 + SHAPE STRIPE ( 3290960 5780 ) ( * 1998880 )
+      NEW TopMetal1 10000 + SHAPE STRIPE ( 91800 815850 ) ( * 1296730 )
+      NEW TopMetal1 10000 + SHAPE STRIPE ( 331800 815850 ) ( * 1296730 )
+      NEW TopMetal1 10000 + SHAPE STRIPE ( 571800 815850 ) ( * 1296730 )
+      NEW TopMetal1 10000 + SHAPE STRIPE ( 811800 815850 ) ( * 1296730 )
+      NEW TopMetal1 10000 + SHAPE STRIPE ( 1051800 815850 ) ( * 1296730 )
+      NEW TopMetal1 10000 + SHAPE STRIPE ( 1291800 815850 ) ( * 1296730 )
+      NEW TopMetal1 10000 + SHAPE STRIPE ( 1531800 815850 ) ( * 1296730 )
+      NEW TopMetal1 10000 + SHAPE STRIPE ( 1771800 815850 ) ( * 1296730 )
+      NEW TopMetal1 10000 + SHAPE STRIPE ( 2011800 815850 ) ( * 1296730 )
+      NEW TopMetal1 10000 + SHAPE STRIPE ( 2251800 815850 ) ( * 1296730 )
+      NEW TopMetal1 10000 + SHAPE STRIPE ( 2491800 815850 ) ( * 1296730 )
+      NEW TopMetal1 10000 + SHAPE STRIPE ( 2731800 815850 ) ( * 1296730 )
+      NEW TopMetal1 10000 + SHAPE STRIPE ( 2971800 815850 ) ( * 1296730 )
+      NEW TopMetal1 10000 + SHAPE STRIPE ( 3211800 815850 ) ( * 1296730 )
+      NEW Metal5 3000 + SHAPE STRIPE ( 909505 1035105 ) ( 1596800 * )
+      NEW Metal5 3000 + SHAPE STRIPE ( 909505 1075105 ) ( 1596800 * )
+      NEW Metal5 3000 + SHAPE STRIPE ( 909505 1115105 ) ( 1596800 * )
+      NEW Metal5 3000 + SHAPE STRIPE ( 909505 1155105 ) ( 1596800 * )
+      NEW Metal5 3000 + SHAPE STRIPE ( 909505 1195105 ) ( 1596800 * )
+      NEW Metal5 3000 + SHAPE STRIPE ( 1754785 887700 ) ( 2440160 * )
+      NEW Metal5 3000 + SHAPE STRIPE ( 1754785 927700 ) ( 2440160 * )
+      NEW Metal5 3000 + SHAPE STRIPE ( 1754785 967700 ) ( 2440160 * )
+      NEW Metal5 3000 + SHAPE STRIPE ( 1754785 1007700 ) ( 2440160 * )
+      NEW Metal5 3000 + SHAPE STRIPE ( 1754785 1047700 ) ( 2440160 * )
+      NEW TopMetal1 0 + SHAPE STRIPE ( 91800 16780 ) top_via_10000 ;
     - VSS ( PIN VSS ) ( * VSS ) + USE GROUND
-      + ROUTED TopMetal2 50000 + SHAPE STRIPE ( 0 138730 ) ( 3337440 * )
-      NEW TopMetal2 50000 + SHAPE STRIPE ( 0 354630 ) ( 3337440 * )
-      NEW TopMetal2 50000 + SHAPE STRIPE ( 0 570530 ) ( 3337440 * )
-      NEW TopMetal2 50000 + SHAPE STRIPE ( 0 786430 ) ( 3337440 * )
-      NEW TopMetal2 50000 + SHAPE STRIPE ( 0 1002330 ) ( 3337440 * )
-      NEW TopMetal2 50000 + SHAPE STRIPE ( 0 1218230 ) ( 3337440 * )
-      NEW TopMetal2 50000 + SHAPE STRIPE ( 0 1434130 ) ( 3337440 * )
-      NEW TopMetal2 50000 + SHAPE STRIPE ( 0 1650030 ) ( 3337440 * )
-      NEW TopMetal2 50000 + SHAPE STRIPE ( 0 1865930 ) ( 3337440 * )
-      NEW TopMetal2 50000 + SHAPE STRIPE ( 0 2081830 ) ( 3337440 * )
-      NEW TopMetal2 50000 + SHAPE STRIPE ( 0 2297730 ) ( 3337440 * )
-      NEW TopMetal1 20000 + SHAPE STRIPE ( 46000 113730 ) ( * 2322730 )
-      NEW TopMetal1 9000 + SHAPE STRIPE ( 1674860 113730 ) ( * 2322730 )
-      NEW TopMetal1 20000 + SHAPE STRIPE ( 3313960 113730 ) ( * 2322730 )
-      NEW TopMetal1 10000 + SHAPE STRIPE ( 121800 819630 ) ( * 1508850 )
-      NEW TopMetal1 10000 + SHAPE STRIPE ( 361800 819630 ) ( * 1508850 )
-      NEW TopMetal1 10000 + SHAPE STRIPE ( 601800 819630 ) ( * 1508850 )
-      NEW TopMetal1 10000 + SHAPE STRIPE ( 841800 819630 ) ( * 1508850 )
-      NEW TopMetal1 10000 + SHAPE STRIPE ( 1081800 819630 ) ( * 1508850 )
-      NEW TopMetal1 10000 + SHAPE STRIPE ( 1321800 819630 ) ( * 1508850 )
-      NEW TopMetal1 10000 + SHAPE STRIPE ( 1561800 819630 ) ( * 1508850 )
-      NEW TopMetal1 10000 + SHAPE STRIPE ( 1801800 819630 ) ( * 1508850 )
-      NEW TopMetal1 10000 + SHAPE STRIPE ( 2041800 819630 ) ( * 1508850 )
-      NEW TopMetal1 10000 + SHAPE STRIPE ( 2281800 819630 ) ( * 1508850 )
-      NEW TopMetal1 10000 + SHAPE STRIPE ( 2521800 819630 ) ( * 1508850 )
-      NEW TopMetal1 10000 + SHAPE STRIPE ( 2761800 819630 ) ( * 1508850 )
-      NEW TopMetal1 10000 + SHAPE STRIPE ( 3001800 819630 ) ( * 1508850 )
-      NEW TopMetal1 10000 + SHAPE STRIPE ( 3241800 819630 ) ( * 1508850 )
-      NEW Metal5 3000 + SHAPE STRIPE ( 1331905 907700 ) ( 2020160 * )
-      NEW Metal5 3000 + SHAPE STRIPE ( 1331905 947700 ) ( 2020160 * )
-      NEW Metal5 3000 + SHAPE STRIPE ( 1331905 987700 ) ( 2020160 * )
-      NEW Metal5 3000 + SHAPE STRIPE ( 1331905 1027700 ) ( 2020160 * )
-      NEW Metal5 3000 + SHAPE STRIPE ( 1331905 1067700 ) ( 2020160 * )
-      NEW TopMetal1 0 + SHAPE STRIPE ( 121800 138730 ) top_via_10000 ;
+      + ROUTED TopMetal2 22000 + SHAPE STRIPE ( 0 124730 ) ( 3337440 * )
+      NEW TopMetal2 22000 + SHAPE STRIPE ( 0 152730 ) ( 3337440 * )
+      NEW TopMetal2 22000 + SHAPE STRIPE ( 0 340630 ) ( 3337440 * )
+      NEW TopMetal2 22000 + SHAPE STRIPE ( 0 368630 ) ( 3337440 * )
+      NEW TopMetal2 22000 + SHAPE STRIPE ( 0 556530 ) ( 3337440 * )
+      NEW TopMetal2 22000 + SHAPE STRIPE ( 0 584530 ) ( 3337440 * )
+      NEW TopMetal2 22000 + SHAPE STRIPE ( 0 772430 ) ( 3337440 * )
+      NEW TopMetal2 22000 + SHAPE STRIPE ( 0 800430 ) ( 3337440 * )
+      NEW TopMetal2 22000 + SHAPE STRIPE ( 0 988330 ) ( 3337440 * )
+      NEW TopMetal2 22000 + SHAPE STRIPE ( 0 1016330 ) ( 3337440 * )
+      NEW TopMetal2 22000 + SHAPE STRIPE ( 0 1204230 ) ( 3337440 * )
+      NEW TopMetal2 22000 + SHAPE STRIPE ( 0 1232230 ) ( 3337440 * )
+      NEW TopMetal2 22000 + SHAPE STRIPE ( 0 1420130 ) ( 3337440 * )
+      NEW TopMetal2 22000 + SHAPE STRIPE ( 0 1448130 ) ( 3337440 * )
+      NEW TopMetal2 22000 + SHAPE STRIPE ( 0 1636030 ) ( 3337440 * )
+      NEW TopMetal2 22000 + SHAPE STRIPE ( 0 1664030 ) ( 3337440 * )
+      NEW TopMetal2 22000 + SHAPE STRIPE ( 0 1851930 ) ( 3337440 * )
+      NEW TopMetal2 22000 + SHAPE STRIPE ( 0 1879930 ) ( 3337440 * )
+      NEW TopMetal2 22000 + SHAPE STRIPE ( 0 2067830 ) ( 3337440 * )
+      NEW TopMetal2 22000 + SHAPE STRIPE ( 0 2095830 ) ( 3337440 * )
+      NEW TopMetal1 20000 + SHAPE STRIPE ( 46000 113730 ) ( * 2106830 )
+      NEW TopMetal1 9000 + SHAPE STRIPE ( 1674860 113730 ) ( * 2106830 )
+      NEW TopMetal1 20000 + SHAPE STRIPE ( 3313960 113730 ) ( * 2106830 )
+      NEW TopMetal1 10000 + SHAPE STRIPE ( 121800 819630 ) ( * 1292950 )
+      NEW TopMetal1 10000 + SHAPE STRIPE ( 361800 819630 ) ( * 1292950 )
+      NEW TopMetal1 10000 + SHAPE STRIPE ( 601800 819630 ) ( * 1292950 )
+      NEW TopMetal1 10000 + SHAPE STRIPE ( 841800 819630 ) ( * 1292950 )
+      NEW TopMetal1 10000 + SHAPE STRIPE ( 1081800 819630 ) ( * 1292950 )
+      NEW TopMetal1 10000 + SHAPE STRIPE ( 1321800 819630 ) ( * 1292950 )
+      NEW TopMetal1 10000 + SHAPE STRIPE ( 1561800 819630 ) ( * 1292950 )
+      NEW TopMetal1 10000 + SHAPE STRIPE ( 1801800 819630 ) ( * 1292950 )
+      NEW TopMetal1 10000 + SHAPE STRIPE ( 2041800 819630 ) ( * 1292950 )
+      NEW TopMetal1 10000 + SHAPE STRIPE ( 2281800 819630 ) ( * 1292950 )
+      NEW TopMetal1 10000 + SHAPE STRIPE ( 2521800 819630 ) ( * 1292950 )
+      NEW TopMetal1 10000 + SHAPE STRIPE ( 2761800 819630 ) ( * 1292950 )
+      NEW TopMetal1 10000 + SHAPE STRIPE ( 3001800 819630 ) ( * 1292950 )
+      NEW TopMetal1 10000 + SHAPE STRIPE ( 3241800 819630 ) ( * 1292950 )
+      NEW Metal5 3000 + SHAPE STRIPE ( 909505 1055105 ) ( 1596800 * )
+      NEW Metal5 3000 + SHAPE STRIPE ( 909505 1095105 ) ( 1596800 * )
+      NEW Metal5 3000 + SHAPE STRIPE ( 909505 1135105 ) ( 1596800 * )
+      NEW Metal5 3000 + SHAPE STRIPE ( 909505 1175105 ) ( 1596800 * )
+      NEW Metal5 3000 + SHAPE STRIPE ( 909505 1215105 ) ( 1596800 * )
+      NEW Metal5 3000 + SHAPE STRIPE ( 1754785 907700 ) ( 2440160 * )
+      NEW Metal5 3000 + SHAPE STRIPE ( 1754785 947700 ) ( 2440160 * )
+      NEW Metal5 3000 + SHAPE STRIPE ( 1754785 987700 ) ( 2440160 * )
+      NEW Metal5 3000 + SHAPE STRIPE ( 1754785 1027700 ) ( 2440160 * )
+      NEW Metal5 3000 + SHAPE STRIPE ( 1754785 1067700 ) ( 2440160 * )
+      NEW TopMetal1 0 + SHAPE STRIPE ( 121800 124730 ) top_via_10000 ;
 END SPECIALNETS
 NETS 91 ;
     - core_clk ( PIN core_clk ) ( clkbuf_core_0 A ) ( u_peak_gate.u_cell CLK ) ( u_part0 core_clk ) ( u_part1 core_clk ) ( u_part2 core_clk ) ( u_part3 core_clk ) + USE SIGNAL ;
