@@ -547,7 +547,13 @@ margins are at least 60 um. The spine runs east to west between the two rows.
 From west to east it holds the capture unit and its two SRAMs, the FFT banks
 at the centre with the broadcast and readback registers beside the
 partitions' ports, and the peak, servo and synthesizer output registers at
-the east end. The sample input and test ports are on the west edge, the
+the east end. One macro row sets its height: the two FFT banks stand side by
+side across the centre line, staggered, bank 0 against the north row and
+bank 1 against the south row, each with its pins facing the open spine and a
+60 um strip behind it for the partitions' ports. The spine is 487.18 um, so
+that the TopMetal2 supply straps cross both partition rows at the 107.95 um
+pitch that the partition's fill keeps free, and the die is 3,337.44 by
+2,113.02 um (7,052,077 um2, against the goal of at most 7,150,000 um2). The sample input and test ports are on the west edge, the
 packet ports and ``core_clk`` on the south edge at the central channel, and
 the synthesizer outputs on the east edge. Signals route up to TopMetal1, and
 TopMetal2 carries power.

@@ -349,6 +349,56 @@ area after the stage, without macros.
      - 0
      - 501,197 (top), 210,367 (partition)
      - README, section "Status"; release_1_1_r6/
+   * - T16 to T29
+     - corr_top
+     - floorplan trials of the outline recovery through global route (T19, T24, T26, T27 and T29 also routed), spine 460 to 514 um
+     - see record
+     - n/a
+     - n/a
+     - 73 to 253
+     - 0 where routed
+     - n/a
+     - top_t16_outline.rst
+   * - T30
+     - corr_top
+     - 487.18 um spine, routed repair with output hold, sign-off slack, electrical and ir checks
+     - +0.176
+     - 0
+     - +0.076
+     - 165
+     - 0
+     - 500,718
+     - top_t16_outline.rst
+   * - R7
+     - both
+     - whole ``make signoff NUM_CORES=4 JOBS=10 CHECK_CORES=4`` of 65521b3 with the record (SIGNOFF PASS at both, every own check and the power table passing); repeats T30 and P07
+     - +0.176 (top), +1.018 (partition)
+     - 0
+     - +0.076 (top), +0.051 (partition)
+     - 165 (top)
+     - 0
+     - 500,718 (top), 210,367 (partition)
+     - top_t16_outline.rst; README, section "Release 1.2"
+   * - X5
+     - corr_top
+     - kit's extra rules, main rules and density on R7's GDS (``make top-drc-extra DECK_CORES=3``)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 counted markers, all six extra parts, 1,919 s
+     - n/a
+     - decks_1_2/
+   * - F2
+     - corr_top
+     - fill's timing estimate on R7's layout (``make top-fill-timing``)
+     - +0.055 with fill, own extraction (-0.013 at most on the 20 worst)
+     - 0
+     - improves (fast corner)
+     - n/a
+     - n/a
+     - as R7
+     - README, section "Release 1.2"
 
 2 P01, the planned outline
 ==========================

@@ -38,16 +38,16 @@ corr_top,bench_one_start_ns,145889
 corr_top,bench_result_spacing_cycles,34502
 corr_top,bench_window_end_ns,850410
 corr_top,bench_window_start_ns,845889
-corr_top,cell_area_um2,501197
-corr_top,core_area_um2,2.34649e+06
-corr_top,die_area_um2,7.77116e+06
+corr_top,cell_area_um2,500718
+corr_top,core_area_um2,4.32712e+06
+corr_top,die_area_um2,7.05208e+06
 corr_top,excepted_endpoints,370
 corr_top,exceptions,20
-corr_top,hold_slack_ns,0.004092
+corr_top,hold_slack_ns,0.076333
 corr_top,max_delays_ns,8.695
 corr_top,period_ns,8.695
-corr_top,power_mw,173.393
-corr_top,setup_slack_ns,0.085682
+corr_top,power_mw,173.415
+corr_top,setup_slack_ns,0.175929
 corr_top,synth_cells,25816
 corr_top,timed_endpoints,32695
-corr_top,wire_length_um,2.15799e+06
+corr_top,wire_length_um,2.23862e+06

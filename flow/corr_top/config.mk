@@ -54,7 +54,7 @@ export LIB_FILES      = $(SLOW_LIB_FILES)
 # The TopMetal2 pairs keep the 107.95 um pitch of the channels that the
 # partition's fill leaves free, so the north row must stand a whole number of
 # pitches above the south row. That allows a spine of 487.18 um (12 pitches)
-# or 595.13 um (13). The die is then 3,337.44 x 2,113.02 um (7,052,066 um2,
+# or 595.13 um (13). The die is then 3,337.44 x 2,113.02 um (7,052,077 um2,
 # goal 7,150,000 um2). The next step down, 379.23 um, is below the 460 um
 # spine that already missed setup after the clock tree.
 TOP_MARGIN        = 60
