@@ -17,14 +17,15 @@ corner. Its function, ports and registers are given in the specification
 (*Carnarvon-CORR specification*) and the interface specification
 (*Carnarvon-CORR interface*).
 
-Figures taken from a layout or a report name their run. Run T15 is the
-routed top, whose last stage is the routed repair, and P07 the routed
-partition. Both passed their whole sign-off runs. ``make integration-figures``
-prints the tables of sections 2, 3, 4.3, 6.1 and 7 from the two sign-off
-runs, which are ``build/signoff/corr_top`` and ``build/signoff/corr_part``
-unless ``VIEW_TOP_RUN`` and ``VIEW_PART_RUN`` name others. The open items of
-section 8 name their source. Figures with no run are the specification's or
-the constraints'.
+Figures taken from a layout or a report name their run. Run R7 is the
+routed top of release 1.2, whose last stage is the routed repair, and P07 the
+routed partition, which release 1.2 keeps from release 1.1. Both passed
+their whole sign-off runs, and the release run R8 repeats R7's layout.
+``make integration-figures`` prints the tables of sections 2, 3, 4.3, 6.1
+and 7 from the two sign-off runs, which are ``build/signoff/corr_top`` and
+``build/signoff/corr_part`` unless ``VIEW_TOP_RUN`` and ``VIEW_PART_RUN``
+name others. The open items of section 8 name their source. Figures with no
+run are the specification's or the constraints'.
 
 1.1 Views
 ---------
@@ -81,11 +82,11 @@ routed netlist at each corner and fails on any warning or error of the read.
 2.1 Outline
 -----------
 
-The outlines of both levels are listed below (T15 and P07). The abstract
+The outlines of both levels are listed below (R7 and P07). The abstract
 blocks every layer from Metal1 to TopMetal2 over the whole die, so no wire of
 the chip may cross the block.
 
-.. list-table:: Outline (T15 and P07)
+.. list-table:: Outline (R7 and P07)
    :header-rows: 1
 
    * - Level
@@ -93,7 +94,7 @@ the chip may cross the block.
      - Height (um)
    * - ``corr_top``
      - 3,337.44
-     - 2,328.48
+     - 2,113.02
    * - ``corr_part``
      - 1,593.60
      - 808.92
@@ -105,8 +106,8 @@ Metal5 and 1.5 um inside it on the top metals. The chip's fill must not
 enter the block's outline, and must keep at least 0.3 um (Activ, Metal1 to
 Metal5) and 1.5 um (TopMetal1, TopMetal2) from it, so that fill on both
 sides of the edge keeps the kit's fill spacing. The block then meets the
-kit's density rules on its own; its global densities are listed below, from
-the kit's density deck.
+kit's density rules on its own. Its global densities from the kit's
+density deck are listed below.
 
 .. list-table:: Global density before and after fill (%)
    :header-rows: 1
@@ -114,80 +115,81 @@ the kit's density deck.
    * - Layer
      - Minimum
      - corr_part before
-     - corr_part after
-     - corr_top before
-     - corr_top after
+     - corr_part after (R4)
+     - corr_top after (X5)
    * - Activ
      - 35
      - 30.41
      - 38.77
-     - 30.09
-     - 37.39
+     - 38.28
+   * - GatPoly
+     - 15
+     - 21.68
+     - 21.68
+     - 21.22
    * - Metal1
      - 35
      - 23.95
      - 44.51
-     - 22.82
-     - 44.20
+     - 43.90
    * - Metal2
      - 35
      - 17.10
      - 39.22
-     - 14.96
-     - 40.74
+     - 38.28
    * - Metal3
      - 35
      - 19.48
      - 44.01
-     - 17.60
-     - 43.10
+     - 41.87
    * - Metal4
      - 35
      - 19.17
      - 45.17
-     - 17.04
-     - 43.88
+     - 43.13
    * - Metal5
      - 35
      - 9.53
      - 53.30
-     - 10.32
-     - 49.09
+     - 48.44
    * - TopMetal1
      - 25
      - 5.64
      - 43.93
-     - 16.89
-     - 46.77
+     - 45.47
    * - TopMetal2
      - 25
      - 0.00
      - 26.50
-     - 41.6
-     - 59.15
+     - 61.01
 
-Before: the partition's layout without fill (the kit's deck run on its own)
-and the top's release 1.0 layout (the kit's deck in its extra-rule run;
-TopMetal2 from the project's own count). After: the sign-off's density
-check of the release 1.1 run R3 (record "Release 1.1: filled GDS at both
-levels, run R4"). The fill's
-effect on timing is estimated in the specification's margin section: at
-most 0.044 ns of setup at the top, none on hold.
+The figures before fill are those of the partition's layout without fill,
+with the kit's deck run on its own, and GatPoly takes no fill. The
+partition's figures after fill come from the sign-off density check of
+release 1.1 (*Release 1.1: filled GDS at both levels, run R4*, section 3),
+whose partition release 1.2 keeps. The top's come from the kit's density
+deck in the extra-rule run X5 on R7's GDS. No density of R7's top without
+fill was measured, so the top is listed after fill only. The fill's effect
+on timing is estimated in section 8.
 
-The partitions are placed inside the top as listed below (T15). The spine
-between the two rows holds the logic and SRAMs of the top.
+The partitions are placed inside the top as listed below (R7). The spine
+between the two rows, 487.18 um high from y = 812.70 to 1,299.88 um, holds
+the logic and SRAMs of the top. Its two FFT banks stand side by side across
+the centre line, bank 0 to the west against the north row and bank 1 to the
+east against the south row, and the capture SRAMs are stacked at its west
+end.
 
-.. list-table:: Partition placement (T15)
+.. list-table:: Partition placement (R7)
    :header-rows: 1
 
    * - Instance
      - Lower left (um)
      - Orientation
    * - ``u_part0``
-     - (60.00, 1,515.78)
+     - (60.00, 1,299.88)
      - R0
    * - ``u_part1``
-     - (1,683.36, 1,515.78)
+     - (1,683.36, 1,299.88)
      - MY
    * - ``u_part2``
      - (60.00, 3.78)
@@ -199,13 +201,13 @@ between the two rows holds the logic and SRAMs of the top.
 2.2 Signal pins
 ---------------
 
-The signal pins are listed below by group (T15). Positions are pin centres
+The signal pins are listed below by group (R7). Positions are pin centres
 in the block's frame, x on the south edge and y on the west and east edges.
 The pins on the south edge alternate between Metal2 and Metal4, and pins on
 the two layers may share a position. All others are on Metal3. The abstract
 gives the pin shapes.
 
-.. list-table:: Signal pins (T15)
+.. list-table:: Signal pins (R7)
    :header-rows: 1
 
    * - Ports
@@ -217,138 +219,149 @@ gives the pin shapes.
      - 1
      - south
      - Metal4
-     - x 1,656.00
+     - 1,656.00
    * - ``core_rst_n``
      - 1
      - south
      - Metal2
-     - x 1,656.00
+     - 1,656.00
    * - ``pkt_in_*``
      - 19
      - south
      - Metal2, Metal4
-     - x 1,676.64 to 1,680.96
+     - 1,672.32 to 1,677.12
    * - ``pkt_out_*``
      - 19
      - south
      - Metal2, Metal4
-     - x 1,670.88 to 1,676.64
+     - 1,676.16 to 1,680.96
    * - ``sample_clk``
      - 1
      - west
      - Metal3
-     - y 1,166.76
+     - 1,067.22
    * - ``sample_rst_n``
      - 1
      - west
      - Metal3
-     - y 1,103.34
+     - 1,053.78
    * - ``smp_*``
      - 25
      - west
      - Metal3
-     - y 1,156.68 to 1,245.30
+     - 902.58 to 1,184.40
    * - ``synth_*``
      - 49
      - east
      - Metal3
-     - y 832.86 to 943.74
+     - 1,059.66 to 1,222.20
    * - ``tap_tck``
      - 1
      - west
      - Metal3
-     - y 1,433.04
+     - 1,248.24
    * - ``tap_trst_n``
      - 1
      - west
      - Metal3
-     - y 1,465.80
+     - 1,215.06
    * - ``tap_tms``, ``tap_tdi``, ``tap_tdo``
      - 3
      - west
      - Metal3
-     - y 1,452.36 to 1,472.94
+     - 1,250.34 to 1,269.24
    * - ``scan_en``, ``test_mode``
      - 2
      - west
      - Metal3
-     - y 1,102.50 to 1,148.28
+     - 1,048.32 to 1,075.62
    * - ``scan_in``, ``scan_out``
      - 12
      - west
      - Metal3
-     - y 832.86 to 1,495.62
+     - 832.86 to 1,279.74
 
 2.3 Supply taps
 ---------------
 
-TopMetal2 carries only the supply, in 22 rail straps across the die. Each
-rail strap is a pair of 22 um straps 6 um apart over the 50 um that one
-strap took before, because the kit's extra rules want a slit in any
-TopMetal2 wider than 30 um. Supply enters through five taps a rail on the
-outermost north and south straps. Each tap is a TopMetal2 pin of 50 by 22 um
-on the outer strap of its pair.
+TopMetal2 carries only the supply, in 20 rail straps across the die at a
+pitch of 107.95 um from the core's south edge. Each rail strap is a pair of
+22 um straps 6 um apart over the 50 um that one strap took before, because
+the kit's extra rules want a slit in any TopMetal2 wider than 30 um. Supply
+enters through five taps a rail on the outermost north and south straps.
+Each tap is a TopMetal2 pin on the outer strap of its pair.
 
-The taps and the current that the static drop analysis of T15 feeds in at
-each of them are listed below. The analysis places its source at the
-centre of each pin, on a square of 22 by 22 um, and the current is the sum
-over the grid's resistors that leave that square. It carries the block's
+The taps, their size and the current that the static drop analysis of R7
+feeds in at each of them are listed below. The analysis places its source at
+the centre of each pin, on a square of 22 by 22 um, and the current is the
+sum over the grid's resistors that leave that square. It carries the block's
 whole power in the four-product window (173.4 mW), in which each partition
 copy counts at the 35.8 mW of P07.
 
-.. list-table:: Supply taps (T15)
+.. list-table:: Supply taps (R7)
    :header-rows: 1
 
    * - Rail
      - Layer
      - Centre (um)
+     - Size (um)
      - Current (mA)
    * - VDD
      - TopMetal2
      - (30.00, 16.78)
-     - 21.6
+     - 50 x 22
+     - 21.2
    * - VDD
      - TopMetal2
      - (1,668.48, 16.78)
-     - 26.8
+     - 50 x 22
+     - 26.1
    * - VDD
      - TopMetal2
      - (3,307.20, 16.78)
-     - 21.4
+     - 50 x 22
+     - 20.9
    * - VDD
      - TopMetal2
-     - (856.80, 2,203.78)
-     - 37.4
+     - (856.80, 1,987.88)
+     - 50 x 22
+     - 38.2
    * - VDD
      - TopMetal2
-     - (2,480.16, 2,203.78)
-     - 37.3
+     - (2,480.16, 1,987.88)
+     - 50 x 22
+     - 38.1
    * - VSS
      - TopMetal2
-     - (30.00, 2,311.73)
-     - 23.9
+     - (30.00, 2,095.83)
+     - 50 x 22
+     - 24.3
    * - VSS
      - TopMetal2
-     - (1,668.48, 2,311.73)
-     - 27.2
+     - (1,668.48, 2,095.83)
+     - 50 x 22
+     - 27.3
    * - VSS
      - TopMetal2
-     - (3,307.20, 2,311.73)
-     - 23.7
+     - (3,307.20, 2,095.83)
+     - 50 x 22
+     - 24.1
    * - VSS
      - TopMetal2
      - (856.80, 124.73)
-     - 35.1
+     - 50 x 22
+     - 34.6
    * - VSS
      - TopMetal2
      - (2,480.16, 124.73)
-     - 34.7
+     - 50 x 22
+     - 34.3
 
 The current of each rail in the four-product window is split below by
-load (T15 and P07). The partitions' share is their window power over 1.2 V,
+load (R7 and P07). The partitions' share is their window power over 1.2 V,
 and the top's own share is the rest of the block's 173.4 mW.
 
-.. list-table:: Rail current in the four-product window (T15 and P07)
+.. list-table:: Rail current in the four-product window (R7 and P07)
    :header-rows: 1
 
    * - Rail
@@ -356,11 +369,11 @@ and the top's own share is the rest of the block's 173.4 mW.
      - Four partitions (mA)
      - Block, through the taps (mA)
    * - VDD
-     - 25.1
+     - 25.2
      - 119.4
      - 144.5
    * - VSS
-     - 25.1
+     - 25.2
      - 119.4
      - 144.5
 
@@ -371,10 +384,10 @@ and the top's own share is the rest of the block's 173.4 mW.
 --------------
 
 The clock pins and the mean clock arrival at each clock's registers are
-listed below (T15). The arrival is the mean of early and late arrival with
+listed below (R7). The arrival is the mean of early and late arrival with
 the 5% derates, over the registers of the top, as sign-off measures it.
 
-.. list-table:: Clocks (T15)
+.. list-table:: Clocks (R7)
    :header-rows: 1
 
    * - Clock
@@ -386,21 +399,21 @@ the 5% derates, over the registers of the top, as sign-off measures it.
    * - ``core_clk``
      - 8.695
      - south, Metal4
-     - 3.251
-     - 2.018
-     - 1.333
+     - 3.374
+     - 2.090
+     - 1.378
    * - ``sample_clk``
      - 32.552
      - west, Metal3
-     - 3.354
-     - 2.104
-     - 1.428
+     - 3.409
+     - 2.143
+     - 1.462
    * - ``tap_tck``
      - 40.0
      - west, Metal3
-     - 1.094
-     - 0.700
-     - 0.489
+     - 0.772
+     - 0.498
+     - 0.347
 
 ``sample_clk`` and ``tap_tck`` are asynchronous to ``core_clk`` and to each
 other. In scan shift the tester drives all three at 25 MHz in step.
@@ -414,17 +427,17 @@ and synthesizer port paths are clocked late towards that figure. The layout
 flow clocks them at a target of 4.65 ns, in late arrival at the slow corner
 on its own parasitics. Timed flat at the slow corner with sign-off's parasitics of both
 levels, none of them may be reached later than 4.95 ns (*Carnarvon-CORR
-specification*, section 7). The latest is reached at 4.669 ns
-(``u_servo.synth_phase[11]``), 0.431 ns below the 5.1 ns cap (T15 and P07,
+specification*, section 7). The latest is reached at 4.785 ns
+(``u_servo.synth_phase[10]``), 0.315 ns below the 5.1 ns cap (R7 and P07,
 ``make own-insertion_delay``).
 
-The insertion delay of these registers at each corner is listed below (T15,
+The insertion delay of these registers at each corner is listed below (R7,
 with sign-off's parasitics). It is the mean of early and late arrival, as in
 section 3.1, which lies 5% below the late arrival that the target and the
 flat limit refer to. A register that serves an input and an output counts in
 both rows.
 
-.. list-table:: Port register insertion delay (T15)
+.. list-table:: Port register insertion delay (R7)
    :header-rows: 1
 
    * - Ports
@@ -434,23 +447,23 @@ both rows.
      - Fast (ns)
    * - packet inputs
      - 48
-     - 4.371 to 4.442
-     - 2.733 to 2.772
-     - 1.844 to 1.860
+     - 4.412 to 4.507
+     - 2.770 to 2.826
+     - 1.878 to 1.918
    * - packet outputs
      - 19
-     - 4.288 to 4.442
-     - 2.695 to 2.772
-     - 1.830 to 1.860
+     - 4.415 to 4.462
+     - 2.773 to 2.801
+     - 1.882 to 1.902
    * - synthesizer outputs
      - 49
-     - 4.399 to 4.447
-     - 2.762 to 2.791
-     - 1.867 to 1.886
+     - 4.509 to 4.557
+     - 2.803 to 2.830
+     - 1.871 to 1.885
 
 The constraints take the neighbours' latency at the typical and fast corners
 as 5.1 ns scaled by the ratio of the mean ``core_clk`` arrival of the top to
-its slow-corner value, as listed below. T15 gives ratios of 0.621 and 0.410.
+its slow-corner value, as listed below. R7 gives ratios of 0.619 and 0.408.
 A neighbour whose tree scales differently changes the hold budget of these
 ports (section 8).
 
@@ -550,11 +563,11 @@ The budgets assume the drivers and loads listed below.
 4.3 Sign-off slack
 ------------------
 
-The worst slack of the block in each mode and corner is listed below (T15).
+The worst slack of the block in each mode and corner is listed below (R7).
 It covers the paths of the top and its paths into the timing models of the
 partitions, with each port at its budget.
 
-.. list-table:: Worst slack of corr_top (T15)
+.. list-table:: Worst slack of corr_top (R7)
    :header-rows: 1
 
    * - Mode
@@ -563,47 +576,48 @@ partitions, with each port at its budget.
      - Hold (ns)
    * - func
      - slow
-     - +0.086
-     - +0.013
+     - +0.176
+     - +0.115
    * - func
      - typical
-     - +2.135
-     - +0.004
+     - +1.953
+     - +0.113
    * - func
      - fast
-     - +2.839
-     - +0.014
+     - +2.891
+     - +0.076
    * - shift
      - slow
-     - +6.634
-     - +0.272
+     - +6.740
+     - +0.115
    * - shift
      - typical
-     - +7.477
-     - +0.164
+     - +7.557
+     - +0.113
    * - shift
      - fast
-     - +7.946
-     - +0.079
+     - +8.004
+     - +0.076
    * - bist
      - slow
-     - +0.086
-     - +0.013
+     - +0.176
+     - +0.115
    * - bist
      - typical
-     - +2.135
-     - +0.004
+     - +1.953
+     - +0.113
    * - bist
      - fast
-     - +2.839
-     - +0.014
+     - +2.891
+     - +0.076
 
 Timed flat, with the netlists and sign-off parasitics of both levels at the
 slow and fast corners, every mode meets setup and hold, and the worst
-slacks lie within 0.1 ns of those above. The worst are +0.084 ns of setup
-and +0.013 ns of hold in ``func`` and ``bist`` at the slow corner (T15 and
-P07, ``make own-flat_timing``). The worst hold in the functional modes is
-output hold against the neighbours' clock (section 8).
+slacks lie within 0.1 ns of those above. The worst are +0.176 ns of setup
+and +0.051 ns of hold (R7 and P07, ``make own-flat_timing``). The block's
+worst hold is that of an input at the fast corner (section 8). Output hold
+against the neighbours' clock of section 3.2 is +0.138 ns at the fast corner
+and +0.205 ns at the typical corner (R7).
 
 5 Resets
 ========
@@ -650,9 +664,9 @@ has a lockup latch. Chains 0 to 3 pass through the chain of the same number
 in ``u_part0``, ``u_part1``, ``u_part2`` and ``u_part3`` in turn and end on
 a segment of the top's own flops. Chains 4 and 5 hold flops of the top only.
 The six chains are listed below, with the flop counts traced in the final
-netlists of T15 and P07.
+netlists of R7 and P07.
 
-.. list-table:: Scan chains (T15 and P07)
+.. list-table:: Scan chains (R7 and P07)
    :header-rows: 1
 
    * - Chain
@@ -743,15 +757,15 @@ The power of both levels by load is given below.
 .. include:: generated/power_table.rst
 
 The four-product window of the bench's workload run lies from 845,888.7 to
-850,410.1 ns at both levels (T15 and P07). The static IR drop of each level
+850,410.1 ns at both levels (R7 and P07). The static IR drop of each level
 is judged at the power of that window, which is 173.4 mW for the block, with
 each partition copy at 35.8 mW, and 35.8 mW for the partition. The drop of
-each level is listed below (T15 and P07). The specification's share of each
-level applies at 1.25 times the window's power, and the top's VDD drop comes
-within 0.02% of its share there. The two levels sum to 1.154% at 1.25 times
-the power, against 2.0% (T15 and P07, ``make own-ir_sum``).
+each level is listed below (R7 and P07). Each level's share in the
+specification applies at the window's power, and the sum of both levels at
+1.25 times that power, which comes to 1.255% against 2.0% (R7 and P07,
+``make own-ir_sum``).
 
-.. list-table:: Static IR drop in the four-product window (T15 and P07)
+.. list-table:: Static IR drop in the four-product window (R7 and P07)
    :header-rows: 1
 
    * - Level
@@ -759,18 +773,18 @@ the power, against 2.0% (T15 and P07, ``make own-ir_sum``).
      - Drop (%)
      - Drop (mV)
      - At 1.25 times the power (%)
-     - Limit (%)
+     - Limit at the window's power (%)
    * - ``corr_top``
      - VDD
-     - 0.784
-     - 9.41
-     - 0.980
+     - 0.865
+     - 10.4
+     - 1.082
      - 1.0
    * - ``corr_top``
      - VSS
-     - 0.708
-     - 8.49
-     - 0.884
+     - 0.794
+     - 9.53
+     - 0.992
      - 1.0
    * - ``corr_part``
      - VDD
@@ -788,9 +802,9 @@ the power, against 2.0% (T15 and P07, ``make own-ir_sum``).
 8 Open items and estimates
 ==========================
 
-The items below are open at release 1.1 (run R3, same layouts as T15 and
-P07), each with its figure. Every check of both sign-off runs passed, so the
-items come from what the runs left out or met with almost no margin.
+The items below are open at release 1.2 (R7 and P07), each with its figure.
+Every check of both sign-off runs passed, so the items come from what the
+runs left out or met with little margin.
 
 .. list-table:: Open items
    :header-rows: 1
@@ -799,26 +813,43 @@ items come from what the runs left out or met with almost no margin.
      - Figure
      - State
    * - Markers inside the partitions in the top's DRC report
-     - 4 of M2.a and M2.b in R3's report (32 in R2's), uncounted by the
+     - 4 of M2.a and M2.b in R7's report and in X5's, uncounted by the
        sign-off, which judges the partitions as black boxes
      - Its copy of the layout holds some partition wires without the vias
-       that join them; the own check ``macro_edge_width`` finds every place
+       that join them. The own check ``macro_edge_width`` finds every place
        clean on the whole geometry, and the partition's own deck passes it.
-   * - Output hold against the neighbours' clock
-     - +0.004 ns at the typical corner (``u_formatter.pkt_out_data[11]`` to
-       ``pkt_out_data[11]``), +0.013 ns at the slow corner
-       (``u_servo.synth_fcw[19]`` to ``synth_fcw[19]``) and +0.014 ns at the
-       fast corner, in ``func`` and ``bist`` (T15 sign-off report,
-       ``output_hold`` items)
-     - Met, with a margin of a few picoseconds. A neighbour whose clock
-       arrives later than the latency of section 3.2 by more than that
-       misses hold at these ports.
+   * - Fill's effect on timing
+     - At most 0.013 ns of setup on the 20 worst endpoints of the top
+       (F2, on R7's layout, against +0.176 ns) and 0.032 ns of the
+       partition (F1)
+     - An estimate only, since sign-off extracts without fill. It takes
+       every metal fill tile as a grounded conductor, which bounds the added
+       capacitance from above, and hold improves at the fast corner.
+   * - Static IR drop of the top
+     - 0.865% of 1.0% on VDD in the four-product window (R7)
+     - Met. The smaller spine raised it from release 1.1's 0.784%; the sum
+       of both levels at 1.25 times the power is 1.255% of 2.0%.
+   * - Hold of the inputs at the fast corner
+     - +0.076 ns (``pkt_in_valid`` to ``u_parser.port_valid``) in every
+       mode, the block's worst hold (R7)
+     - Met. The routed repair delays outputs only, so the inputs rest on
+       the flow's hold repair after the clock tree, on estimated wires.
    * - Equivalence of the netlists to the RTL
-     - 266 of 11,823 compare points of the top and 408 of 4,298 of the
-       partition rest on 64 random runs of 20,000 cycles with no difference
-       (T15 and P07 sign-off reports, RTL check)
-     - Both RTL checks pass, and every other compare point is proved.
-       These points are checked by simulation only.
+     - 263 of 3,456 register next states of the top and 408 of 1,110 of the
+       partition rest on 20,000 random cycles with no difference (R7
+       sign-off reports, RTL check)
+     - Both RTL checks pass, and every other next state is proved. The
+       butterfly's and the lanes' products are checked by simulation only.
+   * - Mutants that survive each level's own bench
+     - The own benches kill 29 of 30 mutants and 17 of 20 control mutants
+       of the partition, and 27 of 30 and 17 of 20 of the top
+     - The bars are met. With the partition's directed bench and the top's
+       capture-mode run, which a release does not count, every survivor of
+       the partition is killed and four of the top's remain (R7).
+   * - ``BINS_PER_CYCLE`` = 1
+     - Simulated only, with every bench run passing
+     - The block is built and signed off at 2, the planned value. At 1 it
+       is not synthesized, laid out or signed off.
 
 The figures below are estimates, each with what it rests on.
 
@@ -841,8 +872,8 @@ The figures below are estimates, each with what it rests on.
    * - Port budgets of the constraint views at all corners
      - One reference register for each clock, chosen with all three corners
        loaded, where sign-off picks one for each corner. Its arrival was
-       within 11.5 ps of the mean at each corner on T15 (``pins_MODE.tsv`` of
-       ``make views``).
+       within 11.5 ps of the mean at each corner on T15, release 1.1's top
+       (``pins_MODE.tsv`` of ``make views``).
    * - Top's timing models
      - The writer leaves out exceptions that name a ``-to`` or
        ``-through`` point. In the routed constraints these are the

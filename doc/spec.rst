@@ -635,8 +635,9 @@ typical energies it draws about 112 mW of SRAM power alone, against about
 19 mW averaged over the epoch (the routed netlists give 79.6 mW and 9.4 mW,
 section 8.1), and it lasts far longer than any decap can carry. Static IR drop is therefore judged over that window at both levels.
 Supply enters through five TopMetal2 taps per rail, on the north and south
-edges. The drop is shared between the levels: at 1.25 times the window's
-power the top may drop 1.0% and the partition 0.6%, which sums to 2.0%.
+edges. The drop is shared between the levels: at the window's power the
+top may drop 1.0% and the partition 0.6%, so that at 1.25 times that power
+the two sum to at most 2.0%.
 
 8.1 Figures of the routed netlists
 ----------------------------------
@@ -743,3 +744,29 @@ output ports with the thinnest hold margin among them (+0.007 to +0.038 ns).
 The router's timer models the top's output ports without the sign-off's
 neighbour clock, so its hold figures there are lower than sign-off's; the
 change is what the estimate gives.
+
+Release 1.2's top was estimated again in the same way (run F2, ``make
+top-fill-timing`` on the layout of run R7, the top's layout in release 1.2),
+as listed below. The partition is unchanged, so F1 stands for it.
+
+.. list-table:: Fill's effect on timing at the top of release 1.2 (F2, grounded fill)
+   :header-rows: 1
+
+   * - Check
+     - Worst slack without fill (ns)
+     - With fill (ns)
+     - Largest change among the 20 worst endpoints (ns)
+     - Sign-off slack (R7, ns)
+   * - setup and recovery, slow
+     - +0.061
+     - +0.055
+     - -0.013
+     - +0.176
+   * - hold, fast
+     - +0.047
+     - +0.059
+     - none worse
+     - +0.076 (``pkt_in_valid`` to ``u_parser.port_valid``, the same endpoint)
+
+At most 0.013 ns of the top's +0.176 ns of setup is taken, and hold improves
+at every listed endpoint.
