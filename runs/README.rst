@@ -399,6 +399,16 @@ area after the stage, without macros.
      - n/a
      - as R7
      - README, section "Release 1.2"
+   * - R8
+     - both
+     - release 1.2: ``make signoff NUM_CORES=4 JOBS=10 CHECK_CORES=4 SIGNOFF_FLAGS=--release`` of 2a9dd09 in a clean clone beside the locked files (SIGNOFF PASS at both, lock compared, goal met, record 28 of 28 equal to R7, every own check and the power table passing, GDS equal to R7)
+     - +0.176 (top), +1.018 (partition)
+     - 0
+     - +0.076 (top), +0.051 (partition)
+     - 165 (top)
+     - 0
+     - 500,718 (top), 210,367 (partition)
+     - release_1_2/, own_checks_1_2/; README, section "Release 1.2"
 
 2 P01, the planned outline
 ==========================
