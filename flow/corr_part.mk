@@ -56,7 +56,8 @@ PART_FLOORPLAN_INPUTS := $(PART_NETLIST) $(PART_SDC) $(wildcard constraints/corr
     $(PART_FLOW)/pins.tcl $(PART_FLOW)/macro_place.tcl $(PART_FLOW)/rows.tcl \
     $(PART_FLOW)/pdn.tcl flow/common/tracks.tcl flow/common/layers.tcl \
     flow/common/scan_swap.tcl
-PART_GPL_INPUTS   := $(PART_DIR)/floorplan.odb $(PART_FLOW)/config.mk flow/common/scan_stitch.tcl
+PART_GPL_INPUTS   := $(PART_DIR)/floorplan.odb $(PART_FLOW)/config.mk flow/common/scan_stitch.tcl \
+    $(PART_FLOW)/post_gpl.tcl flow/common/spares.tcl
 PART_PLACE_INPUTS := $(PART_DIR)/gpl.odb $(PART_FLOW)/config.mk
 
 # $(call part_export,STAGE,ORFS_ODB,ORFS_SDC) keeps a stage's database, its
@@ -145,7 +146,7 @@ $(PART_DIR)/gpl.def $(PART_DIR)/gpl.v: $(PART_DIR)/gpl.odb
 PART_SDC_FILES    := $(sort $(PART_SDC) $(wildcard constraints/corr_part/*.sdc))
 PART_CTS_INPUTS   := $(PART_DIR)/place.odb $(PART_FLOW)/config.mk $(PART_FLOW)/post_cts.tcl $(PART_SDC_FILES)
 PART_GRT_INPUTS   := $(PART_DIR)/cts.odb $(PART_FLOW)/config.mk $(PART_FLOW)/port_diodes.tcl flow/common/layers.tcl
-PART_ROUTE_INPUTS := $(PART_DIR)/grt.odb $(PART_FLOW)/config.mk
+PART_ROUTE_INPUTS := $(PART_DIR)/grt.odb $(PART_FLOW)/config.mk flow/common/decap.tcl
 PART_GDS          := $(PART_DIR)/corr_part.gds
 PART_ROUTE_CHECKS := constraints macros supply scan timing area placement clock routing
 

@@ -49,11 +49,21 @@ export MAX_ROUTING_LAYER      = Metal5
 # Scan
 # ----------------------------------------------------------------------------
 export POST_FLOORPLAN_TCL     = $(FLOW_COMMON)/scan_swap.tcl
-export POST_GLOBAL_PLACE_TCL  = $(FLOW_COMMON)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL  = $(PART_FLOW_DIR)/post_gpl.tcl
+export SCAN_STITCH_TCL        = $(FLOW_COMMON)/scan_stitch.tcl
 export SCAN_ENABLE_PORT       = scan_en
 export SCAN_IN_PORT           = scan_in
 export SCAN_OUT_PORT          = scan_out
 export SCAN_CHAIN_CLOCKS      = core_clk core_clk core_clk core_clk
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Groups of twelve cells on a 200 um grid, so that every logic cell has a
+# group within 150 um (the grid's half diagonal is 140 um).
+export SPARES_TCL             = $(FLOW_COMMON)/spares.tcl
+export SPARE_PITCH            = 200 196.56
+export SPARE_REACH            = 150
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -101,6 +111,9 @@ export PRE_GLOBAL_ROUTE_TCL         = $(PART_FLOW_DIR)/port_diodes.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
-# Decap cells break rule M1.b of the kit's deck, so only plain fill is used.
+# Decap fills the rows before detailed routing. Gaps of one to three sites
+# take plain fill at the same time, since no decap is that narrow.
+export PRE_DETAIL_ROUTE_TCL   = $(FLOW_COMMON)/decap.tcl
+export DECAP_CELLS            = sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1
 export FILL_CELLS             = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export USE_FILL               = 0

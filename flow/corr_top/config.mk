@@ -74,6 +74,8 @@ TOP_CORE_HEIGHT := $(shell awk 'BEGIN { h = 2 * $(PART_HEIGHT) + $(TOP_SPINE); \
                       n = int(h / 3.78); if (n * 3.78 < h - 1e-6) n++; printf "%.2f", n * 3.78 }')
 TOP_DIE_HEIGHT := $(shell awk 'BEGIN { printf "%.2f", $(TOP_CORE_HEIGHT) + 2 * $(TOP_EDGE) }')
 TOP_CORE_TOP   := $(shell awk 'BEGIN { printf "%.2f", $(TOP_CORE_HEIGHT) + $(TOP_EDGE) }')
+TOP_SPINE_SOUTH := $(shell awk 'BEGIN { printf "%.2f", $(TOP_EDGE) + $(PART_HEIGHT) }')
+TOP_SPINE_NORTH := $(shell awk 'BEGIN { printf "%.2f", $(TOP_EDGE) + $(PART_HEIGHT) + $(TOP_SPINE) }')
 
 export DIE_AREA  = 0 0 $(TOP_CORE_WIDTH) $(TOP_DIE_HEIGHT)
 export CORE_AREA = 0 $(TOP_EDGE) $(TOP_CORE_WIDTH) $(TOP_CORE_TOP)
@@ -96,12 +98,24 @@ export MACRO_PLACE_HALO     = 0 0
 # Chains 0 to 3 take core flops and go on into u_part0, chain 4 takes the
 # sample domain and chain 5 the test clock domain.
 export POST_FLOORPLAN_TCL    = $(FLOW_COMMON)/scan_swap.tcl
-export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/post_gpl.tcl
+export TOP_SCAN_TCL          = $(TOP_FLOW_DIR)/scan.tcl
 export SCAN_STITCH_TCL       = $(FLOW_COMMON)/scan_stitch.tcl
 export SCAN_ENABLE_PORT      = scan_en
 export SCAN_IN_PORT          = scan_in
 export SCAN_OUT_PORT         = scan_out
 export SCAN_CHAIN_CLOCKS     = core_clk core_clk core_clk core_clk sample_clk tap_tck
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Two rows of groups along the spine, 185.41 um apart, which keeps every
+# spine cell within 150 um of a group. Cells beyond that, at the spine's
+# ends and in the margins, get groups of their own.
+export SPARES_TCL  = $(FLOW_COMMON)/spares.tcl
+export SPARE_PITCH = 185.41 243.59
+export SPARE_AREA  = 0 $(TOP_SPINE_SOUTH) $(TOP_CORE_WIDTH) $(TOP_SPINE_NORTH)
+export SPARE_REACH = 150
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -184,6 +198,9 @@ export PRE_GLOBAL_ROUTE_TCL         = $(TOP_FLOW_DIR)/diodes.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 
-# Decap cells break rule M1.b of the kit's deck, so only plain fill is used.
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+# Decap fills the rows before detailed routing. Gaps of one to three sites
+# take plain fill at the same time, since no decap is that narrow.
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_COMMON)/decap.tcl
+export DECAP_CELLS = sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1
+export FILL_CELLS  = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export USE_FILL   = 0

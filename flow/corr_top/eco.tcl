@@ -89,6 +89,19 @@ foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# Fill and decap as routed. The legalizer needs them out of the rows, and
+# afterwards each goes back unless a new or resized cell now covers it.
+set spacers {}
+set boxes [dict create]
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] isFiller]} {
+        lappend spacers [list [$inst getName] [[$inst getMaster] getName] [$box xMin] [$box yMin] \
+            [$inst getOrient] [$inst getPlacementStatus]]
+    } else {
+        dict set boxes [$inst getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
 remove_fillers
 global_route -start_incremental
 set index 0
@@ -211,6 +224,58 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 
+# The legalizer also shifts a few locked neighbours by a site, so every
+# cell that is new or not where it was takes its sites, and its nets are
+# routed again with the changed cells' nets.
+set taken [dict create]
+set shifted 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isFiller]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set now [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set name [$inst getName]
+    if {[dict exists $boxes $name] && [dict get $boxes $name] eq $now} {
+        continue
+    }
+    if {[dict exists $boxes $name] && $inst ni $changed} {
+        lappend changed $inst
+        incr shifted
+    }
+    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+}
+puts "eco: $shifted unchanged cells shifted by the legalizer"
+
+set restored 0
+set dropped 0
+set db [ord::get_db]
+foreach spacer $spacers {
+    lassign $spacer name master_name x y orient status
+    set master [$db findMaster $master_name]
+    set right [expr {$x + [$master getWidth]}]
+    set free 1
+    if {[dict exists $taken $y]} {
+        foreach span [dict get $taken $y] {
+            lassign $span left_edge right_edge
+            if {$x < $right_edge && $right > $left_edge} {
+                set free 0
+                break
+            }
+        }
+    }
+    if {!$free} {
+        incr dropped
+        continue
+    }
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus $status
+    incr restored
+}
+puts "eco: $restored fill and decap cells kept, $dropped taken by new, resized or shifted cells"
+
 set touched {}
 foreach inst $changed {
     foreach iterm [$inst getITerms] {
@@ -235,6 +300,14 @@ detailed_route -droute_end_iter 64 -verbose 1 -output_drc $::env(ECO_OUT)_drc.rp
 filler_placement $::env(ECO_FILL_CELLS)
 global_connect
 check_placement
+
+set decap_count 0
+foreach inst [$block getInsts] {
+    if {[string match sg13g2_decap_* [[$inst getMaster] getName]]} {
+        incr decap_count
+    }
+}
+puts "eco: $decap_count decap cells in the routed database"
 
 eco_extract after
 set remaining [eco_violations]
