@@ -204,6 +204,52 @@ def window_power(args, work, name, saif, corner="typ"):
     return share, table, results, log
 
 
+def physical_leakage(args, corner="typ"):
+    """Leakage of the cells that the netlists leave out (decap), by level, in
+    watts: counted in each level's final DEF and priced from the corner's
+    Liberty. Each partition copy takes the partition's figure."""
+    leakage = {}
+    unit = None
+    for entry in args.lib:
+        name, _, path = entry.partition("=")
+        if name != corner:
+            continue
+        text = Path(path).read_text(errors="replace")
+        found = re.search(r'leakage_power_unit\s*:\s*"?1?\s*([munpf]?W)"?', text)
+        for cell, body in re.findall(r'\bcell\s*\(\s*"?([\w]+)"?\s*\)\s*\{(.*?)\n\s*\}', text, re.S):
+            if "is_decap_cell : true" in body:
+                value = re.search(r"cell_leakage_power\s*:\s*([-0-9.eE+]+)", body)
+                if not value or not found:
+                    raise CannotRun(f"decap cell {cell} of {path} has no leakage or unit")
+                unit = {"W": 1, "mW": 1e-3, "uW": 1e-6, "nW": 1e-9, "pW": 1e-12, "fW": 1e-15}[found.group(1)]
+                leakage[cell] = float(value.group(1)) * unit
+    if not leakage:
+        raise CannotRun(f"no decap cell in the {corner} Liberty files")
+    levels = {}
+    for level, run in (("top", args.top_run), ("part", args.part_run)):
+        path = need_file(Path(run) / "layout" / "final.def", "final DEF")
+        text = path.read_text(errors="replace")
+        section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M)
+        if not section:
+            raise CannotRun(f"{path} has no COMPONENTS section")
+        masters = re.findall(r"^\s*-\s+\S+\s+(\S+)", section.group(1), re.M)
+        levels[level] = (sum(leakage.get(master, 0.0) for master in masters),
+                         sum(1 for master in masters if master in leakage))
+    return levels
+
+
+def add_physical_leakage(table, physical):
+    """Add the decap leakage to each level's cells in a power table."""
+    for level, kind in list(table):
+        if kind != "cells":
+            continue
+        if level == "top":
+            table[(level, kind)] += physical["top"][0]
+        elif level.startswith("u_part"):
+            table[(level, kind)] += physical["part"][0]
+    return table
+
+
 def total(table, level=None, kind=None):
     return sum(value for (where, what), value in table.items() if level in (None, where) and kind in (None, what))
 
@@ -250,10 +296,14 @@ def main():
         if len(busy) != 1:
             raise CannotRun(f"the one_candidate run masks {len(busy)} candidates, not one")
 
-        # Power at the typical corner
+        # Power at the typical corner, with the decap's leakage
+        physical = physical_leakage(args)
+        print(f"decap: top {physical['top'][1]} cells {1e6 * physical['top'][0]:.2f} uW, "
+              f"partition {physical['part'][1]} cells {1e6 * physical['part'][0]:.2f} uW a copy")
         power = {}
         for name, saif in activity.items():
             share, power[name], _, _ = window_power(args, work, name, saif)
+            add_physical_leakage(power[name], physical)
             print(f"{name:<5} window {windows[name][0]:.1f} to {windows[name][1]:.1f} ns, "
                   f"{100 * share:.1f}% of pins annotated")
 

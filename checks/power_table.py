@@ -17,8 +17,8 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from check_support import CORNERS, CannotRun, need_file, partition_instances, run_folder_files, run_main, split_pairs
-from power_ratios import (GATED_LIMIT, IDLE_LIMIT, RUNS, WINDOW_RUNS, add_power_arguments, given_activity, ratios,
-                          simulated_activity, total, window_power)
+from power_ratios import (GATED_LIMIT, IDLE_LIMIT, RUNS, WINDOW_RUNS, add_physical_leakage, add_power_arguments,
+                          given_activity, physical_leakage, ratios, simulated_activity, total, window_power)
 
 WINDOWS = ("idle", "one", "full", "peak")
 TITLES = {"idle": "Idle", "one": "One candidate", "full": "Full load", "peak": "Four-product window"}
@@ -230,6 +230,11 @@ def write_table(args, data):
     lines += list_table("Power windows", ["Window", "Run", "From (ns)", "To (ns)", "Core cycles"], rows)
 
     # Power by level and kind
+    physical = data["physical"]
+    lines += paragraph(f"The cells' figures include the leakage of the decap cells, which the netlists leave out: "
+                       f"{physical['top'][1]:,} cells at the top ({1e3 * physical['top'][0]:.4f} mW) and "
+                       f"{physical['part'][1]:,} in each partition copy ({1e3 * physical['part'][0]:.4f} mW), "
+                       f"counted in the final DEF of each level and priced from the corner's Liberty.")
     lines += paragraph("The power of each window by level and kind is given below in mW.")
     rows = []
     for name in WINDOWS:
@@ -415,8 +420,10 @@ def main():
 
         with ThreadPoolExecutor(args.power_jobs) as pool:
             computed = dict(pool.map(compute, WINDOWS))
+        physical = physical_leakage(args, args.corner)
         power, memories, annotated = {}, {}, 1.0
         for name, (share, table, results, log) in computed.items():
+            add_physical_leakage(table, physical)
             missing = [level for level in levels if total(table, level) <= 0]
             if missing:
                 raise CannotRun(f"no power for {', '.join(missing)} in the {name} window; see {log}")
@@ -450,7 +457,7 @@ def main():
         data = {"power": power, "windows": windows, "period": period, "levels": levels, "estimate": estimate,
                 "ratios": ratios(power, busy), "signoff": signoff, "sram_corners": sram_corners,
                 "split": computed["peak"][2]["split"],
-                "annotated": 100 * annotated, "corner_name": CORNERS[args.corner],
+                "annotated": 100 * annotated, "corner_name": CORNERS[args.corner], "physical": physical,
                 "voltage": voltage, "temperature": temperature, "netlists": netlists}
         text = write_table(args, data)
 
