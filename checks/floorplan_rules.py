@@ -447,6 +447,12 @@ PART_GRID_LAYERS = {"Metal1", "Metal5", "TopMetal1"}
 PART_SUPPLY_PIN_LAYER = "TopMetal1"
 SCAN_FLOP = re.compile(r"^sg13g2_sdf")
 FIRST_STAGE_NAME = re.compile(r"first_stage|_meta\b|sync\w*\\?\[0\\?\]")
+SPARE_PREFIX = re.compile(r"^spare_\d+_")
+SPARE_GROUP = {"sg13g2_sdfrbpq_1": 1, "sg13g2_inv_1": 2, "sg13g2_nand2_1": 1, "sg13g2_nor2_1": 1,
+               "sg13g2_a21oi_1": 1, "sg13g2_o21ai_1": 1, "sg13g2_mux2_1": 1, "sg13g2_buf_1": 1,
+               "sg13g2_tiehi": 1, "sg13g2_tielo": 2}
+SPARE_FLOP_TIES = {"D": "sg13g2_tielo", "SCD": "sg13g2_tielo", "SCE": "sg13g2_tielo", "RESET_B": "sg13g2_tiehi"}
+NOT_LOGIC = re.compile(r"^sg13g2_(fill|decap|tie|antenna)")
 
 
 def rule_core(block, results):
@@ -624,11 +630,27 @@ def may_be_first_stage(block, flop):
     return block.design.components[instance].master.startswith("sg13g2_tie")
 
 
+def driver_master(block, instance, pin):
+    net = block.pin_net.get((instance, pin))
+    driver = block.driver_of(net) if net else None
+    if driver is None or driver[0] == "PIN":
+        return None
+    return block.design.components[driver[0]].master
+
+
+def spare_flops(block):
+    """Scan flops whose scan enable comes from a tie cell, which only the
+    spare groups have."""
+    return {c.name for c in block.design.components.values()
+            if SCAN_FLOP.match(c.master) and (driver_master(block, c.name, "SCE") or "").startswith("sg13g2_tie")}
+
+
 def rule_scan(block, results):
     settings = block.settings
     clocks = settings.get("SCAN_CHAIN_CLOCKS", "").split()
     scan_in, scan_out = settings.get("SCAN_IN_PORT"), settings.get("SCAN_OUT_PORT")
-    flops = [c.name for c in block.design.components.values() if SCAN_FLOP.match(c.master)]
+    spares = spare_flops(block)
+    flops = [c.name for c in block.design.components.values() if SCAN_FLOP.match(c.master) and c.name not in spares]
     plain = [c.name for c in block.design.components.values()
              if re.match(r"^sg13g2_dfr|^sg13g2_dll|^sg13g2_dlh", c.master)]
     if len(clocks) != PART_SCAN_CHAINS or not scan_in or not scan_out:
@@ -689,7 +711,7 @@ def rule_scan(block, results):
 def rule_scan_enable(block, results):
     """scan_en reaches every scan flop through a tree whose nets respect the fanout limit."""
     port = block.settings.get("SCAN_ENABLE_PORT", "")
-    flops = {c.name for c in block.design.components.values() if SCAN_FLOP.match(c.master)}
+    flops = {c.name for c in block.design.components.values() if SCAN_FLOP.match(c.master)} - spare_flops(block)
     frontier, reached, buffers, widest, depth = [port], set(), 0, 0, 0
     while frontier and depth < 64:
         following = []
@@ -710,9 +732,59 @@ def rule_scan_enable(block, results):
                 f"widest net {widest} (limit {PART_MAX_FANOUT})")
 
 
+def rule_spares(block, results):
+    """Spare groups of the planned make-up, tied and open, and one within
+    SPARE_REACH of every logic cell."""
+    reach = numbers_of(block.settings, "SPARE_REACH", 1)[0] * block.scale
+    flops = sorted(spare_flops(block))
+    if not flops:
+        results.add("spare groups", False, "no spare flop")
+        return
+    faults = []
+    centres = []
+    members = {}
+    for component in block.design.components.values():
+        match = SPARE_PREFIX.match(component.name)
+        if match:
+            members.setdefault(match.group(0), []).append(component.master)
+    for flop in flops:
+        match = SPARE_PREFIX.match(flop)
+        if not match:
+            faults.append(f"{flop} is tied as a spare but not named as one")
+            continue
+        found = {master: members[match.group(0)].count(master) for master in set(members[match.group(0)])}
+        if found != SPARE_GROUP:
+            faults.append(f"group {match.group(0)} holds {sorted(found.items())}")
+        wrong = [pin for pin, tie in SPARE_FLOP_TIES.items() if driver_master(block, flop, pin) != tie]
+        if wrong:
+            faults.append(f"{flop} has {', '.join(wrong)} not tied as planned")
+        if block.loads.get(block.pin_net.get((flop, "Q")), []):
+            faults.append(f"{flop} drives a load")
+        if block.clock_root(flop) is None:
+            faults.append(f"{flop} has no clock")
+        box = block.box(block.design.components[flop])
+        centres.append(((box[0] + box[2]) / 2, (box[1] + box[3]) / 2))
+    farthest, where = 0.0, None
+    for component in block.design.components.values():
+        if SPARE_PREFIX.match(component.name) or NOT_LOGIC.match(component.master):
+            continue
+        if block.library.macros[component.master].cell_class != "CORE":
+            continue
+        box = block.box(component)
+        x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+        distance = min(((x - cx) ** 2 + (y - cy) ** 2) ** 0.5 for cx, cy in centres) if centres else float("inf")
+        if distance > farthest:
+            farthest, where = distance, component.name
+    if farthest > reach:
+        faults.append(f"{where} lies {block.um(farthest):.1f} um from the nearest group (reach {block.um(reach):g} um)")
+    results.add("spare groups", not faults,
+                f"{len(flops)} groups, every logic cell within {block.um(farthest):.1f} um of one"
+                if not faults else "; ".join(faults[:3]))
+
+
 LEVELS = {
     "corr_part": [rule_core, rule_utilization, rule_macros, rule_pins, rule_layers, rule_scan,
-                  rule_scan_enable],
+                  rule_scan_enable, rule_spares],
 }
 
 

@@ -222,6 +222,14 @@ def transform(component, size, x, y):
     return component["x"] + x, component["y"] + y
 
 
+SPARE_PREFIX = re.compile(r"^spare_\d+_")
+SPARE_GROUP = {"sg13g2_sdfrbpq_1": 1, "sg13g2_inv_1": 2, "sg13g2_nand2_1": 1, "sg13g2_nor2_1": 1,
+               "sg13g2_a21oi_1": 1, "sg13g2_o21ai_1": 1, "sg13g2_mux2_1": 1, "sg13g2_buf_1": 1,
+               "sg13g2_tiehi": 1, "sg13g2_tielo": 2}
+SPARE_FLOP_TIES = {"D": "sg13g2_tielo", "SCD": "sg13g2_tielo", "SCE": "sg13g2_tielo", "RESET_B": "sg13g2_tiehi"}
+NOT_LOGIC = re.compile(r"^sg13g2_(fill|decap|tie|antenna)")
+
+
 def box_of(component, size):
     return (component["x"], component["y"], component["x"] + size[0], component["y"] + size[1])
 
@@ -453,7 +461,8 @@ class Rules:
                 net = pins_of.get((source[0], entry))
             return None
 
-        flops = {name for name, comp in self.design["components"].items() if comp["master"].startswith("sg13g2_sdf")}
+        flops = {name for name, comp in self.design["components"].items()
+                 if comp["master"].startswith("sg13g2_sdf")} - self.spare_flops(pins_of, driver)
         if not flops:
             self.result("scan", False, "no scan flop: not swapped")
             return
@@ -536,6 +545,76 @@ class Rules:
                     "every scan flop on a chain" if not missing else f"{len(missing)} scan flops on no chain")
 
 
+    def spare_flops(self, pins_of, driver):
+        """Flops of the spare groups: named as such, with a tied scan enable."""
+        found = set()
+        for name, comp in self.design["components"].items():
+            if not (SPARE_PREFIX.match(name) and comp["master"].startswith("sg13g2_sdf")):
+                continue
+            source = driver(pins_of.get((name, "SCE")))
+            if source and source[0] != "PIN" and self.design["components"][source[0]]["master"].startswith("sg13g2_tie"):
+                found.add(name)
+        return found
+
+    def spares(self):
+        pins_of = {}
+        for net, members in self.design["nets"].items():
+            for inst, pin in members:
+                pins_of[(inst, pin)] = net
+        loads = self.design["nets"]
+        components = self.design["components"]
+
+        def driver(net):
+            for inst, pin in loads.get(net, []):
+                if inst == "PIN":
+                    continue
+                lef_pin = self.macros.get(components[inst]["master"], {}).get("pins", {}).get(pin)
+                if lef_pin and lef_pin["direction"] == "OUTPUT":
+                    return (inst, pin)
+            return None
+
+        reach = float(self.config["SPARE_REACH"])
+        flops = sorted(self.spare_flops(pins_of, driver))
+        if not flops:
+            self.result("spares", False, "no spare group")
+            return
+        members = {}
+        for name, comp in components.items():
+            match = SPARE_PREFIX.match(name)
+            if match:
+                members.setdefault(match.group(0), []).append(comp["master"])
+        faults, centres = [], []
+        for flop in flops:
+            prefix = SPARE_PREFIX.match(flop).group(0)
+            found = {master: members[prefix].count(master) for master in set(members[prefix])}
+            if found != SPARE_GROUP:
+                faults.append(f"group {prefix} holds {sorted(found.items())}")
+            for pin, tie in SPARE_FLOP_TIES.items():
+                source = driver(pins_of.get((flop, pin)))
+                if source is None or components[source[0]]["master"] != tie:
+                    faults.append(f"{flop}/{pin} is not tied by {tie}")
+            if len(loads.get(pins_of.get((flop, "Q")), [])) > 1:
+                faults.append(f"{flop} drives a load")
+            if pins_of.get((flop, "CLK")) is None:
+                faults.append(f"{flop} has no clock")
+            box = box_of(components[flop], self.size(components[flop]["master"]))
+            centres.append(((box[0] + box[2]) / 2, (box[1] + box[3]) / 2))
+        farthest, where = 0.0, None
+        for name, comp in components.items():
+            if SPARE_PREFIX.match(name) or NOT_LOGIC.match(comp["master"]) or not comp["master"].startswith("sg13g2_"):
+                continue
+            box = box_of(comp, self.size(comp["master"]))
+            x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+            distance = min(((x - cx) ** 2 + (y - cy) ** 2) ** 0.5 for cx, cy in centres)
+            if distance > farthest:
+                farthest, where = distance, name
+        if farthest > reach:
+            faults.append(f"{where} lies {farthest:.1f} um from the nearest group")
+        self.result("spares", not faults,
+                    f"{len(flops)} groups, every logic cell within {farthest:.1f} um of one"
+                    if not faults else "; ".join(faults[:3]))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", required=True)
@@ -554,6 +633,7 @@ def main():
             rules.grid()
             rules.taps()
             rules.scan()
+            rules.spares()
         except RuleStop as stop:
             print(f"floorplan_rules_top: {stop}, later checks not run")
     except RuleError as error:

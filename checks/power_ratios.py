@@ -194,7 +194,8 @@ def window_power(args, work, name, saif, corner="typ"):
     if share < MIN_ANNOTATED:
         raise CannotRun(f"only {100 * share:.1f}% of pins have activity in the {name} window")
     table = {(words[1], words[2]): float(words[3]) for words in pins if words[0] == "power"}
-    results = {words[0]: words[1:] for words in pins if words[0] not in ("power", "pins", "memory", "split")}
+    results = {words[0]: words[1:] for words in pins if words[0] not in ("power", "pins", "memory", "split", "spares")}
+    results["spares"] = {words[1]: float(words[2]) for words in pins if words[0] == "spares"}
     results["split"] = {(words[1], words[2]): [float(value) for value in words[3:6]]
                         for words in pins if words[0] == "split"}
     if not {"unmodelled", "unannotated"} <= results.keys():
@@ -301,9 +302,11 @@ def main():
         print(f"decap: top {physical['top'][1]} cells {1e6 * physical['top'][0]:.2f} uW, "
               f"partition {physical['part'][1]} cells {1e6 * physical['part'][0]:.2f} uW a copy")
         power = {}
+        spares = {}
         for name, saif in activity.items():
-            share, power[name], _, _ = window_power(args, work, name, saif)
+            share, power[name], results, _ = window_power(args, work, name, saif)
             add_physical_leakage(power[name], physical)
+            spares[name] = results["spares"]
             print(f"{name:<5} window {windows[name][0]:.1f} to {windows[name][1]:.1f} ns, "
                   f"{100 * share:.1f}% of pins annotated")
 
@@ -315,6 +318,9 @@ def main():
                 print(f"{name:<6} {level:<8} {1e3 * table.get((level, 'cells'), 0):>10.3f} "
                       f"{1e3 * table.get((level, 'sram'), 0):>10.3f}")
 
+        for name, levels_power in spares.items():
+            print(f"spare cells in the {name} window: " + ", ".join(
+                f"{level} {1e3 * value:.4f} mW" for level, value in sorted(levels_power.items())))
         check.figure("full_load_mw", 1e3 * total(power["full"]), "mW")
         check.figure("idle_mw", 1e3 * total(power["idle"]), "mW")
         found = ratios(power, busy)

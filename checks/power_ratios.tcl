@@ -41,6 +41,12 @@ foreach cell [get_cells -hierarchical *] {
     }
     set kind [expr {[get_property $cell is_memory] ? "sram" : "cells"}]
     lassign [sta::instance_power $cell $scene] internal switching leakage total
+    if {[string match spare_* [get_name $cell]]} {
+        if {![info exists spares($level)]} {
+            set spares($level) 0.0
+        }
+        set spares($level) [expr {$spares($level) + $total}]
+    }
     if {![info exists power($level,$kind)]} {
         set power($level,$kind) 0.0
         set parts($level,$kind) {0.0 0.0 0.0}
@@ -58,5 +64,8 @@ foreach key [lsort [array names power]] {
     lassign [split $key ,] level kind
     puts "RESULT power $level $kind $power($key)"
     puts "RESULT split $level $kind [join $parts($key)]"
+}
+foreach level [lsort [array names spares]] {
+    puts "RESULT spares $level $spares($level)"
 }
 puts "CHECK SCRIPT DONE"

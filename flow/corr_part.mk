@@ -56,9 +56,8 @@ PART_FLOORPLAN_INPUTS := $(PART_NETLIST) $(PART_SDC) $(wildcard constraints/corr
     $(PART_FLOW)/pins.tcl $(PART_FLOW)/macro_place.tcl $(PART_FLOW)/rows.tcl \
     $(PART_FLOW)/pdn.tcl flow/common/tracks.tcl flow/common/layers.tcl \
     flow/common/scan_swap.tcl
-PART_GPL_INPUTS   := $(PART_DIR)/floorplan.odb $(PART_FLOW)/config.mk flow/common/scan_stitch.tcl \
-    $(PART_FLOW)/post_gpl.tcl flow/common/spares.tcl
-PART_PLACE_INPUTS := $(PART_DIR)/gpl.odb $(PART_FLOW)/config.mk
+PART_GPL_INPUTS   := $(PART_DIR)/floorplan.odb $(PART_FLOW)/config.mk flow/common/scan_stitch.tcl
+PART_PLACE_INPUTS := $(PART_DIR)/gpl.odb $(PART_FLOW)/config.mk flow/common/spares.tcl
 
 # $(call part_export,STAGE,ORFS_ODB,ORFS_SDC) keeps a stage's database, its
 # constraints, a DEF and a netlist under $(PART_DIR).

@@ -86,8 +86,9 @@ TOP_FLOORPLAN_INPUTS  := flow/corr_top.mk $(TOP_NETLIST) $(TOP_SDC_FILES) $(TOP_
     $(TOP_FLOW)/post_pdn.tcl $(TOP_FLOW)/grid_vias.tcl \
     $(TOP_FLOW)/layers.tcl flow/common/tracks.tcl flow/common/scan_swap.tcl
 TOP_GPL_INPUTS        := $(TOP_DIR)/floorplan.odb $(TOP_SDC_FILES) $(TOP_FLOW)/config.mk $(TOP_FLOW)/pins.tcl \
-    $(TOP_FLOW)/scan.tcl flow/common/scan_stitch.tcl $(TOP_FLOW)/post_gpl.tcl flow/common/spares.tcl
-TOP_PLACE_INPUTS      := $(TOP_DIR)/gpl.odb $(TOP_SDC_FILES) $(TOP_FLOW)/config.mk $(TOP_FLOW)/repair.tcl
+    $(TOP_FLOW)/scan.tcl flow/common/scan_stitch.tcl
+TOP_PLACE_INPUTS      := $(TOP_DIR)/gpl.odb $(TOP_SDC_FILES) $(TOP_FLOW)/config.mk $(TOP_FLOW)/repair.tcl \
+    flow/common/spares.tcl
 TOP_CTS_INPUTS        := $(TOP_DIR)/place.odb $(TOP_SDC_FILES) $(TOP_VIEW_INPUTS) $(TOP_FLOW)/config.mk \
     $(TOP_FLOW)/trunk.tcl $(TOP_FLOW)/post_cts.tcl $(TOP_FLOW)/clock_report.tcl $(TOP_FLOW)/view_latency.tcl
 TOP_GRT_INPUTS        := $(TOP_DIR)/cts.odb $(TOP_SDC_FILES) $(TOP_FLOW)/config.mk $(TOP_FLOW)/diodes.tcl \

@@ -84,6 +84,9 @@ def tiny_runs(folder, part_clock_pf=0.005):
         (run / "layout").mkdir(parents=True, exist_ok=True)
         (run / "parasitics").mkdir(parents=True, exist_ok=True)
         (run / "layout" / "final.v").write_text((CASES / "flat_tiny" / f"{module}.v").read_text())
+        decap = [f"    - decap_{index} sg13g2_decap_8 + PLACED ( {index * 3360} 0 ) N ;" for index in range(3)]
+        (run / "layout" / "final.def").write_text(
+            "VERSION 5.8 ;\nDESIGN %s ;\nCOMPONENTS 3 ;\n%s\nEND COMPONENTS\nEND DESIGN\n" % (module, "\n".join(decap)))
         for corner in CORNER_FILES.values():
             (run / "parasitics" / f"{corner}.spef").write_text(spef(module, ports, nets))
         runs[level] = run

@@ -46,6 +46,7 @@ def test_good_floorplan_passes():
     ("pin_west.def", "signal pins"),
     ("first_stage_last.def", "scan chains"),
     ("unstitched.def", "scan chains"),
+    ("spare_far.def", "spare groups"),
 ])
 def test_faulty_floorplan_fails(case, rule):
     result = run_rules(case)

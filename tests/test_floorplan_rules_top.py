@@ -79,6 +79,7 @@ def test_good_floorplan_passes():
     ("part_outside_die.def", {"partitions_inside", "spine"}),
     ("part_bypassed.def", {"scan_links"}),
     ("banks_swapped.def", {"fft_banks"}),
+    ("spare_far.def", {"spares"}),
 ])
 def test_faulty_floorplan_fails(case, rules):
     result = run_rules(case)

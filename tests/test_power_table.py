@@ -159,7 +159,8 @@ def test_typical_only_sram_is_an_estimate(tmp_path):
             "estimate": {"top": True}, "ratios": power_table.ratios(power, [0]),
             "signoff": {"top": signoff, "part": part}, "sram_corners": corners,
             "annotated": 100.0, "corner_name": "typ_1p20V_25C", "voltage": 1.2, "temperature": 25.0,
-            "netlists": "test", "split": {(level, "cells"): [6e-4, 4e-4, 0.0] for level in data_levels}}
+            "netlists": "test", "split": {(level, "cells"): [6e-4, 4e-4, 0.0] for level in data_levels},
+            "physical": {"top": (2e-6, 3), "part": (1e-6, 2)}}
     text = power_table.write_table(Namespace(label="a test", top="tiny_top", part="tiny_part"), data)
     assert "have power tables at the typical corner only" in text
     assert "     - 2 (e)\n" in text

@@ -15,7 +15,9 @@ set spare_block [ord::get_db_block]
 set spare_db    [ord::get_db]
 set spare_dbu   [expr {double([$spare_block getDefUnits])}]
 lassign $::env(SPARE_PITCH) spare_pitch_x spare_pitch_y
-set spare_reach [expr {$::env(SPARE_REACH) * $spare_dbu}]
+# Groups are placed to cover a little less than the reach, since the
+# legalizer still moves the cells around them.
+set spare_reach [expr {($::env(SPARE_REACH) - $::env(SPARE_MARGIN)) * $spare_dbu}]
 
 # Group: kind, master, and the tie net of each input
 set spare_group {
@@ -67,7 +69,21 @@ foreach blockage [$spare_block getBlockages] {
     lappend spare_obstructions [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
-# Logic cells and flops as placed
+# ----------------------------------------------------------------------------
+# Obstruction test
+# ----------------------------------------------------------------------------
+proc spare_free {x0 y0 x1 y1} {
+    foreach box $::spare_obstructions {
+        lassign $box bx0 by0 bx1 by1
+        if {$x0 < $bx1 && $x1 > $bx0 && $y0 < $by1 && $y1 > $by0} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# Logic cells and flops as placed. Cells that the repair left on a macro
+# are not yet in a row, so they count only once legalized.
 set spare_logic {}
 set spare_flops {}
 foreach inst [$spare_block getInsts] {
@@ -81,6 +97,9 @@ foreach inst [$spare_block getInsts] {
     }
     set box [$inst getBBox]
     set center [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    if {![spare_free {*}$center {*}$center]} {
+        continue
+    }
     lappend spare_logic $center
     if {[string match sg13g2_sdf* $name] && [$inst findITerm CLK] ne "NULL"} {
         lappend spare_flops [list {*}$center $inst]
@@ -93,16 +112,6 @@ if {[llength $spare_logic] == 0 || [llength $spare_flops] == 0} {
 # ----------------------------------------------------------------------------
 # Procedures
 # ----------------------------------------------------------------------------
-proc spare_free {x0 y0 x1 y1} {
-    foreach box $::spare_obstructions {
-        lassign $box bx0 by0 bx1 by1
-        if {$x0 < $bx1 && $x1 > $bx0 && $y0 < $by1 && $y1 > $by0} {
-            return 0
-        }
-    }
-    return 1
-}
-
 # Nearest free place in a row for a group centred on (x, y)
 proc spare_site {x y} {
     set best ""
@@ -248,8 +257,9 @@ for {set round 0} {$round < 50} {incr round} {
         break
     }
     set first [lindex [lsort -integer -index 0 [lsort -integer -index 1 $uncovered]] 0]
-    if {[spare_place $spare_count {*}$first] eq ""} {
-        error "spares.tcl: no group can be placed near an uncovered cell"
+    if {[spare_place $spare_count {*}$first $spare_reach] eq ""} {
+        error [format "spares.tcl: no group can be placed within reach of the cell at %.1f %.1f" \
+            [expr {[lindex $first 0] / $spare_dbu}] [expr {[lindex $first 1] / $spare_dbu}]]
     }
     incr spare_count
 }

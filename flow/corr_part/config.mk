@@ -49,8 +49,7 @@ export MAX_ROUTING_LAYER      = Metal5
 # Scan
 # ----------------------------------------------------------------------------
 export POST_FLOORPLAN_TCL     = $(FLOW_COMMON)/scan_swap.tcl
-export POST_GLOBAL_PLACE_TCL  = $(PART_FLOW_DIR)/post_gpl.tcl
-export SCAN_STITCH_TCL        = $(FLOW_COMMON)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_COMMON)/scan_stitch.tcl
 export SCAN_ENABLE_PORT       = scan_en
 export SCAN_IN_PORT           = scan_in
 export SCAN_OUT_PORT          = scan_out
@@ -60,10 +59,13 @@ export SCAN_CHAIN_CLOCKS      = core_clk core_clk core_clk core_clk
 # Spare cells
 # ----------------------------------------------------------------------------
 # Groups of twelve cells on a 200 um grid, so that every logic cell has a
-# group within 150 um (the grid's half diagonal is 140 um).
-export SPARES_TCL             = $(FLOW_COMMON)/spares.tcl
+# group within 150 um (the grid's half diagonal is 140 um). They go in after
+# the placement's repair, whose buffers they must reach too, and cover 10 um
+# less than the reach, which legalization takes up.
+export PRE_DETAIL_PLACE_TCL   = $(FLOW_COMMON)/spares.tcl
 export SPARE_PITCH            = 200 196.56
 export SPARE_REACH            = 150
+export SPARE_MARGIN           = 10
 
 # ----------------------------------------------------------------------------
 # Placement

@@ -98,8 +98,7 @@ export MACRO_PLACE_HALO     = 0 0
 # Chains 0 to 3 take core flops and go on into u_part0, chain 4 takes the
 # sample domain and chain 5 the test clock domain.
 export POST_FLOORPLAN_TCL    = $(FLOW_COMMON)/scan_swap.tcl
-export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/post_gpl.tcl
-export TOP_SCAN_TCL          = $(TOP_FLOW_DIR)/scan.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan.tcl
 export SCAN_STITCH_TCL       = $(FLOW_COMMON)/scan_stitch.tcl
 export SCAN_ENABLE_PORT      = scan_en
 export SCAN_IN_PORT          = scan_in
@@ -109,13 +108,17 @@ export SCAN_CHAIN_CLOCKS     = core_clk core_clk core_clk core_clk sample_clk ta
 # ----------------------------------------------------------------------------
 # Spare cells
 # ----------------------------------------------------------------------------
-# Two rows of groups along the spine, 185.41 um apart, which keeps every
-# spine cell within 150 um of a group. Cells beyond that, at the spine's
-# ends and in the margins, get groups of their own.
-export SPARES_TCL  = $(FLOW_COMMON)/spares.tcl
-export SPARE_PITCH = 185.41 243.59
+# Three rows of groups along the spine, 222.50 um apart, which keeps every
+# spine cell within 140 um of a group (the rows stand 81 um from the spine's
+# edges). Cells beyond that, at the spine's ends and in the margins, get
+# groups of their own. They go in after the
+# placement's repair, whose buffers they must reach too, and cover 10 um
+# less than the reach, which legalization takes up.
+export PRE_DETAIL_PLACE_TCL = $(FLOW_COMMON)/spares.tcl
+export SPARE_PITCH = 222.50 162.39
 export SPARE_AREA  = 0 $(TOP_SPINE_SOUTH) $(TOP_CORE_WIDTH) $(TOP_SPINE_NORTH)
 export SPARE_REACH = 150
+export SPARE_MARGIN = 10
 
 # ----------------------------------------------------------------------------
 # Placement

@@ -174,6 +174,28 @@ dict for {net pins} $leaf_pins {
     }
     incr index
 }
+# ----------------------------------------------------------------------------
+# Scan chain ends
+# ----------------------------------------------------------------------------
+# The last flop of a core chain drives its scan output, which the functional
+# mode times as a port against the registers' mean arrival. A last flop on an
+# early branch, beside an SRAM for example, is delayed to the branch target.
+set index 0
+foreach cell [get_fanin -to [get_ports scan_out*] -startpoints_only -only_cells] {
+    if {![get_property $cell is_sequential]} {
+        continue
+    }
+    set pin [get_pins [get_full_name $cell]/CLK]
+    if {[catch {top_clock_arrival $pin} arrival]} {
+        continue
+    }
+    if {$target - $arrival > 0.2} {
+        lassign [top_delay_pins $pin [expr {$target - $arrival}] clk_chain_end_$index] stages added
+        puts [format "chain end %-40s %.3f ns, %2d stages, +%.3f ns" [get_full_name $cell] $arrival $stages $added]
+    }
+    incr index
+}
+
 set_dont_touch [get_cells $::top_chain_cells]
 detailed_placement
 

@@ -4,7 +4,7 @@ BUSBITCHARS "[]" ;
 DESIGN corr_part ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 1593600 808920 ) ;
-COMPONENTS 19 ;
+COMPONENTS 55 ;
     - u_reference.u_sram RM_IHPSG13_1P_512x64_c2_bm_bist + FIXED ( 10080 11340 ) FS ;
     - u_bank0.u_sram RM_IHPSG13_2P_512x32_c2_bm_bist + FIXED ( 10080 574560 ) N ;
     - u_bank1.u_sram RM_IHPSG13_2P_512x32_c2_bm_bist + FIXED ( 897600 574560 ) N ;
@@ -24,6 +24,42 @@ COMPONENTS 19 ;
     - g_lane\[1\].u_lane.sum\[2\]$_DFF_PP0_ sg13g2_sdfrbpq_1 + PLACED ( 1180160 400680 ) N ;
     - g_lane\[1\].u_lane.sum\[3\]$_DFF_PP0_ sg13g2_sdfrbpq_1 + PLACED ( 1180160 404460 ) N ;
     - scan_out_buffer_3 sg13g2_buf_2 + PLACED ( 1180160 408240 ) N ;
+    - spare_00_flop sg13g2_sdfrbpq_1 + PLACED ( 300000 423360 ) N ;
+    - spare_00_inv0 sg13g2_inv_1 + PLACED ( 316800 423360 ) N ;
+    - spare_00_inv1 sg13g2_inv_1 + PLACED ( 318240 423360 ) N ;
+    - spare_00_nand2 sg13g2_nand2_1 + PLACED ( 319680 423360 ) N ;
+    - spare_00_nor2 sg13g2_nor2_1 + PLACED ( 321600 423360 ) N ;
+    - spare_00_aoi21 sg13g2_a21oi_1 + PLACED ( 323520 423360 ) N ;
+    - spare_00_oai21 sg13g2_o21ai_1 + PLACED ( 325920 423360 ) N ;
+    - spare_00_mux2 sg13g2_mux2_1 + PLACED ( 328320 423360 ) N ;
+    - spare_00_buf sg13g2_buf_1 + PLACED ( 333120 423360 ) N ;
+    - spare_00_tiehi sg13g2_tiehi + PLACED ( 335040 423360 ) N ;
+    - spare_00_tielo0 sg13g2_tielo + PLACED ( 336960 423360 ) N ;
+    - spare_00_tielo1 sg13g2_tielo + PLACED ( 338880 423360 ) N ;
+    - spare_01_flop sg13g2_sdfrbpq_1 + PLACED ( 1160160 423360 ) N ;
+    - spare_01_inv0 sg13g2_inv_1 + PLACED ( 1176960 423360 ) N ;
+    - spare_01_inv1 sg13g2_inv_1 + PLACED ( 1178400 423360 ) N ;
+    - spare_01_nand2 sg13g2_nand2_1 + PLACED ( 1179840 423360 ) N ;
+    - spare_01_nor2 sg13g2_nor2_1 + PLACED ( 1181760 423360 ) N ;
+    - spare_01_aoi21 sg13g2_a21oi_1 + PLACED ( 1183680 423360 ) N ;
+    - spare_01_oai21 sg13g2_o21ai_1 + PLACED ( 1186080 423360 ) N ;
+    - spare_01_mux2 sg13g2_mux2_1 + PLACED ( 1188480 423360 ) N ;
+    - spare_01_buf sg13g2_buf_1 + PLACED ( 1193280 423360 ) N ;
+    - spare_01_tiehi sg13g2_tiehi + PLACED ( 1195200 423360 ) N ;
+    - spare_01_tielo0 sg13g2_tielo + PLACED ( 1197120 423360 ) N ;
+    - spare_01_tielo1 sg13g2_tielo + PLACED ( 1199040 423360 ) N ;
+    - spare_02_flop sg13g2_sdfrbpq_1 + PLACED ( 1300320 60480 ) N ;
+    - spare_02_inv0 sg13g2_inv_1 + PLACED ( 1317120 60480 ) N ;
+    - spare_02_inv1 sg13g2_inv_1 + PLACED ( 1318560 60480 ) N ;
+    - spare_02_nand2 sg13g2_nand2_1 + PLACED ( 1320000 60480 ) N ;
+    - spare_02_nor2 sg13g2_nor2_1 + PLACED ( 1321920 60480 ) N ;
+    - spare_02_aoi21 sg13g2_a21oi_1 + PLACED ( 1323840 60480 ) N ;
+    - spare_02_oai21 sg13g2_o21ai_1 + PLACED ( 1326240 60480 ) N ;
+    - spare_02_mux2 sg13g2_mux2_1 + PLACED ( 1328640 60480 ) N ;
+    - spare_02_buf sg13g2_buf_1 + PLACED ( 1333440 60480 ) N ;
+    - spare_02_tiehi sg13g2_tiehi + PLACED ( 1335360 60480 ) N ;
+    - spare_02_tielo0 sg13g2_tielo + PLACED ( 1337280 60480 ) N ;
+    - spare_02_tielo1 sg13g2_tielo + PLACED ( 1339200 60480 ) N ;
 END COMPONENTS
 PINS 189 ;
     - bc_valid + NET bc_valid + DIRECTION INPUT + USE SIGNAL
@@ -795,9 +831,9 @@ SPECIALNETS 2 ;
       NEW TopMetal1 2200 + SHAPE STRIPE ( 61480 11120 ) ( 61480 797800 )
       + USE GROUND ;
 END SPECIALNETS
-NETS 199 ;
+NETS 208 ;
     - core_clk ( PIN core_clk ) ( u_root_gate.u_cell CLK ) ( u_reset_sync.first_stage CLK ) + USE SIGNAL ;
-    - gated_clk ( u_root_gate.u_cell GCLK ) ( g_lane\[0\].u_lane.sum\[0\]$_DFF_PP0_ CLK ) ( g_lane\[0\].u_lane.sum\[1\]$_DFF_PP0_ CLK ) ( g_lane\[0\].u_lane.sum\[2\]$_DFF_PP0_ CLK ) ( g_lane\[0\].u_lane.sum\[3\]$_DFF_PP0_ CLK ) ( g_lane\[1\].u_lane.sum\[0\]$_DFF_PP0_ CLK ) ( g_lane\[1\].u_lane.sum\[1\]$_DFF_PP0_ CLK ) ( g_lane\[1\].u_lane.sum\[2\]$_DFF_PP0_ CLK ) ( g_lane\[1\].u_lane.sum\[3\]$_DFF_PP0_ CLK ) + USE SIGNAL ;
+    - gated_clk ( u_root_gate.u_cell GCLK ) ( g_lane\[0\].u_lane.sum\[0\]$_DFF_PP0_ CLK ) ( g_lane\[0\].u_lane.sum\[1\]$_DFF_PP0_ CLK ) ( g_lane\[0\].u_lane.sum\[2\]$_DFF_PP0_ CLK ) ( g_lane\[0\].u_lane.sum\[3\]$_DFF_PP0_ CLK ) ( g_lane\[1\].u_lane.sum\[0\]$_DFF_PP0_ CLK ) ( g_lane\[1\].u_lane.sum\[1\]$_DFF_PP0_ CLK ) ( g_lane\[1\].u_lane.sum\[2\]$_DFF_PP0_ CLK ) ( g_lane\[1\].u_lane.sum\[3\]$_DFF_PP0_ CLK ) ( spare_00_flop CLK ) ( spare_01_flop CLK ) ( spare_02_flop CLK ) + USE SIGNAL ;
     - scan_en ( PIN scan_en ) ( u_reset_sync.first_stage SCE ) ( scan_en_buffer A ) + USE SIGNAL ;
     - scan_en_branch ( scan_en_buffer X ) ( g_lane\[0\].u_lane.sum\[0\]$_DFF_PP0_ SCE ) ( g_lane\[0\].u_lane.sum\[1\]$_DFF_PP0_ SCE ) ( g_lane\[0\].u_lane.sum\[2\]$_DFF_PP0_ SCE ) ( g_lane\[0\].u_lane.sum\[3\]$_DFF_PP0_ SCE ) ( g_lane\[1\].u_lane.sum\[0\]$_DFF_PP0_ SCE ) ( g_lane\[1\].u_lane.sum\[1\]$_DFF_PP0_ SCE ) ( g_lane\[1\].u_lane.sum\[2\]$_DFF_PP0_ SCE ) ( g_lane\[1\].u_lane.sum\[3\]$_DFF_PP0_ SCE ) + USE SIGNAL ;
     - tie_one ( tie_high L_HI ) ( u_reset_sync.first_stage D ) + USE SIGNAL ;
@@ -818,6 +854,15 @@ NETS 199 ;
     - chain3_q1 ( g_lane\[1\].u_lane.sum\[2\]$_DFF_PP0_ Q ) ( g_lane\[1\].u_lane.sum\[3\]$_DFF_PP0_ SCD ) + USE SIGNAL ;
     - chain3_q2 ( g_lane\[1\].u_lane.sum\[3\]$_DFF_PP0_ Q ) ( scan_out_buffer_3 A ) + USE SIGNAL ;
     - scan_out[3] ( scan_out_buffer_3 X ) ( PIN scan_out[3] ) + USE SIGNAL ;
+    - spare_00_low0 ( spare_00_flop D ) ( spare_00_flop SCD ) ( spare_00_flop SCE ) ( spare_00_inv0 A ) ( spare_00_inv1 A ) ( spare_00_nor2 A ) ( spare_00_nor2 B ) ( spare_00_buf A ) ( spare_00_tielo0 L_LO ) + USE SIGNAL ;
+    - spare_00_high ( spare_00_flop RESET_B ) ( spare_00_nand2 A ) ( spare_00_nand2 B ) ( spare_00_mux2 S ) ( spare_00_tiehi L_HI ) + USE SIGNAL ;
+    - spare_00_low1 ( spare_00_aoi21 A1 ) ( spare_00_aoi21 A2 ) ( spare_00_aoi21 B1 ) ( spare_00_oai21 A1 ) ( spare_00_oai21 A2 ) ( spare_00_oai21 B1 ) ( spare_00_mux2 A0 ) ( spare_00_mux2 A1 ) ( spare_00_tielo1 L_LO ) + USE SIGNAL ;
+    - spare_01_low0 ( spare_01_flop D ) ( spare_01_flop SCD ) ( spare_01_flop SCE ) ( spare_01_inv0 A ) ( spare_01_inv1 A ) ( spare_01_nor2 A ) ( spare_01_nor2 B ) ( spare_01_buf A ) ( spare_01_tielo0 L_LO ) + USE SIGNAL ;
+    - spare_01_high ( spare_01_flop RESET_B ) ( spare_01_nand2 A ) ( spare_01_nand2 B ) ( spare_01_mux2 S ) ( spare_01_tiehi L_HI ) + USE SIGNAL ;
+    - spare_01_low1 ( spare_01_aoi21 A1 ) ( spare_01_aoi21 A2 ) ( spare_01_aoi21 B1 ) ( spare_01_oai21 A1 ) ( spare_01_oai21 A2 ) ( spare_01_oai21 B1 ) ( spare_01_mux2 A0 ) ( spare_01_mux2 A1 ) ( spare_01_tielo1 L_LO ) + USE SIGNAL ;
+    - spare_02_low0 ( spare_02_flop D ) ( spare_02_flop SCD ) ( spare_02_flop SCE ) ( spare_02_inv0 A ) ( spare_02_inv1 A ) ( spare_02_nor2 A ) ( spare_02_nor2 B ) ( spare_02_buf A ) ( spare_02_tielo0 L_LO ) + USE SIGNAL ;
+    - spare_02_high ( spare_02_flop RESET_B ) ( spare_02_nand2 A ) ( spare_02_nand2 B ) ( spare_02_mux2 S ) ( spare_02_tiehi L_HI ) + USE SIGNAL ;
+    - spare_02_low1 ( spare_02_aoi21 A1 ) ( spare_02_aoi21 A2 ) ( spare_02_aoi21 B1 ) ( spare_02_oai21 A1 ) ( spare_02_oai21 A2 ) ( spare_02_oai21 B1 ) ( spare_02_mux2 A0 ) ( spare_02_mux2 A1 ) ( spare_02_tielo1 L_LO ) + USE SIGNAL ;
     - bc_valid ( PIN bc_valid ) + USE SIGNAL ;
     - bc_addr[0] ( PIN bc_addr[0] ) + USE SIGNAL ;
     - bc_addr[1] ( PIN bc_addr[1] ) + USE SIGNAL ;

@@ -32,7 +32,35 @@ def port_bits():
         yield bits
 
 
-def case(first_stage_last=False):
+SPARE_CELLS = [("flop", "sg13g2_sdfrbpq_1", {"D": "low0", "SCD": "low0", "SCE": "low0", "RESET_B": "high"}),
+               ("inv0", "sg13g2_inv_1", {"A": "low0"}), ("inv1", "sg13g2_inv_1", {"A": "low0"}),
+               ("nand2", "sg13g2_nand2_1", {"A": "high", "B": "high"}),
+               ("nor2", "sg13g2_nor2_1", {"A": "low0", "B": "low0"}),
+               ("aoi21", "sg13g2_a21oi_1", {"A1": "low1", "A2": "low1", "B1": "low1"}),
+               ("oai21", "sg13g2_o21ai_1", {"A1": "low1", "A2": "low1", "B1": "low1"}),
+               ("mux2", "sg13g2_mux2_1", {"A0": "low1", "A1": "low1", "S": "high"}),
+               ("buf", "sg13g2_buf_1", {"A": "low0"}),
+               ("tiehi", "sg13g2_tiehi", {"L_HI": "high"}),
+               ("tielo0", "sg13g2_tielo", {"L_LO": "low0"}), ("tielo1", "sg13g2_tielo", {"L_LO": "low1"})]
+SPARE_WIDTHS = {"sg13g2_sdfrbpq_1": 16800, "sg13g2_inv_1": 1440, "sg13g2_nand2_1": 1920, "sg13g2_nor2_1": 1920,
+                "sg13g2_a21oi_1": 2400, "sg13g2_o21ai_1": 2400, "sg13g2_mux2_1": 4800, "sg13g2_buf_1": 1920,
+                "sg13g2_tiehi": 1920, "sg13g2_tielo": 1920}
+# Beside lane 0, lane 1 and the control cells
+SPARE_PLACES = [(300000, 423360), (1160160, 423360), (1300320, 60480)]
+
+
+def spare_group(index, x, y, components, nets):
+    prefix = f"spare_{index:02d}"
+    for kind, master, pins in SPARE_CELLS:
+        name = f"{prefix}_{kind}"
+        components.append(f"    - {name} {master} + PLACED ( {x} {y} ) N ;")
+        x += SPARE_WIDTHS[master]
+        for pin, tie in pins.items():
+            nets.setdefault(f"{prefix}_{tie}", []).append(f"( {name} {pin} )")
+    nets["gated_clk"].append(f"( {prefix}_flop CLK )")
+
+
+def case(first_stage_last=False, spares=SPARE_PLACES):
     components = [
         "    - u_reference.u_sram RM_IHPSG13_1P_512x64_c2_bm_bist + FIXED ( 10080 11340 ) FS ;",
         "    - u_bank0.u_sram RM_IHPSG13_2P_512x32_c2_bm_bist + FIXED ( 10080 574560 ) N ;",
@@ -74,6 +102,9 @@ def case(first_stage_last=False):
         components.append(f"    - {buffer} sg13g2_buf_2 + PLACED ( {x} {408240} ) N ;")
         nets[previous].append(f"( {buffer} A )")
         nets[f"scan_out[{chain}]"] = [f"( {buffer} X )", f"( PIN scan_out[{chain}] )"]
+
+    for index, (x, y) in enumerate(spares):
+        spare_group(index, x, y, components, nets)
 
     pins = []
     x = 816960
@@ -136,6 +167,8 @@ def main():
     (HERE / "pin_west.def").write_text(west)
 
     (HERE / "unstitched.def").write_text(re.sub(r" \( \S+ SCD \)", "", text))
+
+    (HERE / "spare_far.def").write_text(case(spares=SPARE_PLACES[:2]))
 
     broken = text.replace("END COMPONENTS\n", "END COMPONENTS\nSHAPES 1 ;\n", 1)
     (HERE / "unparsed.def").write_text(broken)

@@ -189,12 +189,40 @@ class Layout:
             self.column += 40 * SITE
         return name
 
+    def place_at(self, name, master, x, y):
+        self.components.append(f"    - {name} {master} + PLACED ( {x} {y} ) N ;")
+
+
+# One spare group, its kind, master and tie net of each pin
+SPARE_CELLS = [("flop", "sg13g2_sdfrbpq_1", 16800, {"D": "low0", "SCD": "low0", "SCE": "low0", "RESET_B": "high"}),
+               ("inv0", "sg13g2_inv_1", 1440, {"A": "low0"}), ("inv1", "sg13g2_inv_1", 1440, {"A": "low0"}),
+               ("nand2", "sg13g2_nand2_1", 1920, {"A": "high", "B": "high"}),
+               ("nor2", "sg13g2_nor2_1", 1920, {"A": "low0", "B": "low0"}),
+               ("aoi21", "sg13g2_a21oi_1", 2400, {"A1": "low1", "A2": "low1", "B1": "low1"}),
+               ("oai21", "sg13g2_o21ai_1", 2400, {"A1": "low1", "A2": "low1", "B1": "low1"}),
+               ("mux2", "sg13g2_mux2_1", 4800, {"A0": "low1", "A1": "low1", "S": "high"}),
+               ("buf", "sg13g2_buf_1", 1920, {"A": "low0"}),
+               ("tiehi", "sg13g2_tiehi", 1920, {"L_HI": "high"}),
+               ("tielo0", "sg13g2_tielo", 1920, {"L_LO": "low0"}), ("tielo1", "sg13g2_tielo", 1920, {"L_LO": "low1"})]
+# West of the standard cells, in the middle of their rows
+SPARE_PLACE = ((CELL_SITE - 100) * SITE, ROW_HEIGHT * (CELL_ROW + 21))
+
+
+def spare_group(layout, x, y):
+    for kind, master, width, pins in SPARE_CELLS:
+        name = f"spare_00_{kind}"
+        layout.place_at(name, master, x, y)
+        x += width
+        for pin, tie in pins.items():
+            layout.connect(f"spare_00_{tie}", name, pin)
+    layout.connect("clk_core_0", "spare_00_flop", "CLK")
+
 
 # ----------------------------------------------------------------------------
 # Case
 # ----------------------------------------------------------------------------
 def case(moved=None, orients=None, renamed=None, entry_into=None, bypassed=None, chains=None,
-         top_starts=None, unstitched=None, tied=None, srams_at=None):
+         top_starts=None, unstitched=None, tied=None, srams_at=None, spare_at=SPARE_PLACE):
     """A corr_top layout. Each argument breaks one rule of the good case."""
     layout = Layout()
     orients = orients or {}
@@ -308,6 +336,7 @@ def case(moved=None, orients=None, renamed=None, entry_into=None, bypassed=None,
         layout.connect(net, "PIN", net)
         stitch(layout, chains[index], net, index, unstitched, tied)
 
+    spare_group(layout, *spare_at)
     return write(layout)
 
 
@@ -443,6 +472,7 @@ def faulty_cases(good):
         "tied_off.def": case(tied=GRAY),
         "banks_swapped.def": case(srams_at={"u_fft.u_bank0.u_sram": (1748640, 1020105),
                                             "u_fft.u_bank1.u_sram": (903360, 872700)}),
+        "spare_far.def": case(spare_at=(SPARE_PLACE[0] + 1000 * SITE, SPARE_PLACE[1])),
     }
 
     # Faults of the file, not of the layout

@@ -14,7 +14,7 @@ END VIAS
 REGIONS 1 ;
     - read_band_u_fft_u_bank0_u_sram ( 903360 999985 ) ( 1588850 1015105 ) ;
 END REGIONS
-COMPONENTS 46 ;
+COMPONENTS 58 ;
     - u_part0 corr_part + FIXED ( 60000 1299880 ) N ;
     - u_part1 corr_part + FIXED ( 1683360 1299880 ) FN ;
     - u_part2 corr_part + FIXED ( 60000 3780 ) FS ;
@@ -61,6 +61,18 @@ COMPONENTS 46 ;
     - scan_out_buffer_3 sg13g2_buf_2 + PLACED ( 700800 1111320 ) FS ;
     - scan_out_buffer_4 sg13g2_buf_2 + PLACED ( 700800 1115100 ) N ;
     - scan_out_buffer_5 sg13g2_buf_2 + PLACED ( 700800 1118880 ) FS ;
+    - spare_00_flop sg13g2_sdfrbpq_1 + PLACED ( 652800 1054620 ) N ;
+    - spare_00_inv0 sg13g2_inv_1 + PLACED ( 669600 1054620 ) N ;
+    - spare_00_inv1 sg13g2_inv_1 + PLACED ( 671040 1054620 ) N ;
+    - spare_00_nand2 sg13g2_nand2_1 + PLACED ( 672480 1054620 ) N ;
+    - spare_00_nor2 sg13g2_nor2_1 + PLACED ( 674400 1054620 ) N ;
+    - spare_00_aoi21 sg13g2_a21oi_1 + PLACED ( 676320 1054620 ) N ;
+    - spare_00_oai21 sg13g2_o21ai_1 + PLACED ( 678720 1054620 ) N ;
+    - spare_00_mux2 sg13g2_mux2_1 + PLACED ( 681120 1054620 ) N ;
+    - spare_00_buf sg13g2_buf_1 + PLACED ( 685920 1054620 ) N ;
+    - spare_00_tiehi sg13g2_tiehi + PLACED ( 687840 1054620 ) N ;
+    - spare_00_tielo0 sg13g2_tielo + PLACED ( 689760 1054620 ) N ;
+    - spare_00_tielo1 sg13g2_tielo + PLACED ( 691680 1054620 ) N ;
 END COMPONENTS
 PINS 45 ;
     - sample_clk + NET sample_clk + DIRECTION INPUT + USE SIGNAL
@@ -371,9 +383,9 @@ SPECIALNETS 2 ;
       NEW Metal5 3000 + SHAPE STRIPE ( 1754785 1067700 ) ( 2440160 * )
       NEW TopMetal1 0 + SHAPE STRIPE ( 121800 124730 ) top_via_10000 ;
 END SPECIALNETS
-NETS 91 ;
+NETS 94 ;
     - core_clk ( PIN core_clk ) ( clkbuf_core_0 A ) ( u_peak_gate.u_cell CLK ) ( u_part0 core_clk ) ( u_part1 core_clk ) ( u_part2 core_clk ) ( u_part3 core_clk ) + USE SIGNAL ;
-    - clk_core_0 ( clkbuf_core_0 X ) ( u_capture.u_fifo.read_data\[22\]$_DFFE_PP0P_ CLK ) ( u_capture.u_fifo.read_gray\[0\]$_DFFE_PP0P_ CLK ) ( u_capture.u_fifo.read_data\[23\]$_DFFE_PP0P_ CLK ) ( u_fft.u_butterfly.rotated_imag\[21\]$_DFF_PP0_ CLK ) ( u_fft.u_butterfly.rotated_imag\[20\]$_DFF_PP0_ CLK ) ( u_fft.sampled\[29\]$_DFF_PP0_ CLK ) ( u_mbist.done$_DFFE_PP0P_ CLK ) ( u_fft.issue\[29\]$_DFFE_PP0P_ CLK ) ( u_core_reset_sync.first_stage$_DFF_PN0_ CLK ) ( u_core_reset_sync.second_stage$_DFF_PN0_ CLK ) ( u_servo.integrator\[30\]$_DFFE_PP0P_ CLK ) + USE SIGNAL ;
+    - clk_core_0 ( clkbuf_core_0 X ) ( u_capture.u_fifo.read_data\[22\]$_DFFE_PP0P_ CLK ) ( u_capture.u_fifo.read_gray\[0\]$_DFFE_PP0P_ CLK ) ( u_capture.u_fifo.read_data\[23\]$_DFFE_PP0P_ CLK ) ( u_fft.u_butterfly.rotated_imag\[21\]$_DFF_PP0_ CLK ) ( u_fft.u_butterfly.rotated_imag\[20\]$_DFF_PP0_ CLK ) ( u_fft.sampled\[29\]$_DFF_PP0_ CLK ) ( u_mbist.done$_DFFE_PP0P_ CLK ) ( u_fft.issue\[29\]$_DFFE_PP0P_ CLK ) ( u_core_reset_sync.first_stage$_DFF_PN0_ CLK ) ( u_core_reset_sync.second_stage$_DFF_PN0_ CLK ) ( u_servo.integrator\[30\]$_DFFE_PP0P_ CLK ) ( spare_00_flop CLK ) + USE SIGNAL ;
     - u_peak_gate.gated_clk ( u_peak_gate.u_cell GCLK ) ( u_fft.u_peak.peak_power\[0\]$_DFFE_PP0P_ CLK ) + USE SIGNAL ;
     - u_fft.issue\[29\] ( u_peak_gate.u_cell GATE ) ( u_fft.issue\[29\]$_DFFE_PP0P_ Q ) ( scan_out_buffer_2 A ) + USE SIGNAL ;
     - tap_tck ( PIN tap_tck ) ( clkbuf_tck_0 A ) + USE SIGNAL ;
@@ -440,6 +452,9 @@ NETS 91 ;
     - scan_out[4] ( scan_out_buffer_4 X ) ( PIN scan_out[4] ) + USE SIGNAL ;
     - scan_in[5] ( PIN scan_in[5] ) ( u_mbist.u_tap.state\[0\]$_DFF_PP0_ SCD ) + USE SIGNAL ;
     - scan_out[5] ( scan_out_buffer_5 X ) ( PIN scan_out[5] ) + USE SIGNAL ;
+    - spare_00_low0 ( spare_00_flop D ) ( spare_00_flop SCD ) ( spare_00_flop SCE ) ( spare_00_inv0 A ) ( spare_00_inv1 A ) ( spare_00_nor2 A ) ( spare_00_nor2 B ) ( spare_00_buf A ) ( spare_00_tielo0 L_LO ) + USE SIGNAL ;
+    - spare_00_high ( spare_00_flop RESET_B ) ( spare_00_nand2 A ) ( spare_00_nand2 B ) ( spare_00_mux2 S ) ( spare_00_tiehi L_HI ) + USE SIGNAL ;
+    - spare_00_low1 ( spare_00_aoi21 A1 ) ( spare_00_aoi21 A2 ) ( spare_00_aoi21 B1 ) ( spare_00_oai21 A1 ) ( spare_00_oai21 A2 ) ( spare_00_oai21 B1 ) ( spare_00_mux2 A0 ) ( spare_00_mux2 A1 ) ( spare_00_tielo1 L_LO ) + USE SIGNAL ;
     - sample_rst_n ( PIN sample_rst_n ) + USE SIGNAL ;
     - smp_valid ( PIN smp_valid ) + USE SIGNAL ;
     - smp_i[1] ( PIN smp_i[1] ) + USE SIGNAL ;
