@@ -25,6 +25,10 @@ export OPENROAD_EXE := $(shell command -v $(LAYPNR))
 # The router's tree builder takes a bound on skew, which OpenROAD's lacks.
 ROUTER_CTS_SKEW_OPTION = -max_skew
 
+# The router's detailed routing option that cures antennas with metal
+# bridges alone, for changes that may add no cell.
+ROUTER_METAL_ONLY_ARGS = -bridge_antennas
+
 # ----------------------------------------------------------------------------
 # Simulator
 # ----------------------------------------------------------------------------
