@@ -27,6 +27,7 @@ include flow/signoff.mk
 include flow/decks.mk
 include flow/views.mk
 include flow/power.mk
+include flow/metal_eco.mk
 
 $(BUILD):
 	mkdir -p $(BUILD)
