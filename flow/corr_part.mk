@@ -143,7 +143,8 @@ $(PART_DIR)/gpl.def $(PART_DIR)/gpl.v: $(PART_DIR)/gpl.odb
 # Clock tree, routing and GDS
 # ----------------------------------------------------------------------------
 PART_SDC_FILES    := $(sort $(PART_SDC) $(wildcard constraints/corr_part/*.sdc))
-PART_CTS_INPUTS   := $(PART_DIR)/place.odb $(PART_FLOW)/config.mk $(PART_FLOW)/post_cts.tcl $(PART_SDC_FILES)
+PART_CTS_INPUTS   := $(PART_DIR)/place.odb $(PART_FLOW)/config.mk $(PART_FLOW)/pre_cts.tcl $(PART_FLOW)/post_cts.tcl \
+    flow/common/spare_flops.tcl $(PART_SDC_FILES)
 PART_GRT_INPUTS   := $(PART_DIR)/cts.odb $(PART_FLOW)/config.mk $(PART_FLOW)/port_diodes.tcl flow/common/layers.tcl
 PART_ROUTE_INPUTS := $(PART_DIR)/grt.odb $(PART_FLOW)/config.mk flow/common/decap.tcl
 PART_GDS          := $(PART_DIR)/corr_part.gds

@@ -103,7 +103,9 @@ export CTS_MAX_SKEW           = 0.20
 PART_CTS_TREE                 = -sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_buffers $(CTS_BUF_DISTANCE)
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets $(PART_CTS_TREE) $(CTS_SKEW_OPTION) $(CTS_MAX_SKEW)
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(PART_FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL           = $(PART_FLOW_DIR)/post_cts.tcl
+export SPARE_FLOPS_TCL        = $(FLOW_COMMON)/spare_flops.tcl
 export HOLD_SLACK_MARGIN      = 0.1
 
 # ----------------------------------------------------------------------------

@@ -6,6 +6,9 @@
 # only once the tree is built, so the constraints are read again here.
 set ::clock_tree_built 1
 read_sdc $::env(PART_SDC)
+
+set ::env(SPARE_FLOP_STEP) lock
+source $::env(SPARE_FLOPS_TCL)
 set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
