@@ -150,13 +150,21 @@ class Tracer:
         return self.lengths[key]
 
     def scan_flops(self, module_name):
-        count = 0
-        for cell, instance, pins in self.modules[module_name].instances:
+        """Scan flops, and of them the spares, whose scan enable a tie cell
+        holds low, so that no chain takes them."""
+        instances = self.modules[module_name].instances
+        tied = {net for cell, _, pins in instances if cell.startswith("sg13g2_tie")
+                for nets in pins.values() for net in nets}
+        count, spares = 0, 0
+        for cell, instance, pins in instances:
             if "SCD" in pins:
                 count += 1
+                spares += any(net in tied for net in pins.get("SCE", []))
             elif cell in self.modules:
-                count += self.scan_flops(cell)
-        return count
+                inner = self.scan_flops(cell)
+                count += inner[0]
+                spares += inner[1]
+        return count, spares
 
 
 class ChainBroken(Exception):
@@ -268,12 +276,15 @@ def main():
             check.judge("trace", False, str(error))
             return
         chains = {index: (shift_cycles(edges), inverted) for index, (edges, inverted) in traced.items()}
-        flops = tracer.scan_flops(top)
+        flops, spares = tracer.scan_flops(top)
         stitched = sum(len(edges) for edges, _ in traced.values())
         check.figure("scan_chains", count)
         check.figure("scan_flops_stitched", stitched)
         check.figure("scan_flops_total", flops)
-        check.judge("stitched", stitched == flops, f"{stitched} of {flops} scan flops lie on a chain")
+        check.figure("spare_flops", spares)
+        check.judge("stitched", stitched == flops - spares,
+                    f"{stitched} of {flops} scan flops lie on a chain, and {spares} spare flops with their scan "
+                    f"enable tied low lie on none")
 
         work = Path(args.work)
         work.mkdir(parents=True, exist_ok=True)

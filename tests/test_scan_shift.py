@@ -22,6 +22,12 @@ def test_good_chains_pass(tmp_path):
     assert "3 flops, 1 on the falling edge, 2 shift cycles" in result.stdout
 
 
+def test_spare_flop_lies_on_no_chain(tmp_path):
+    result = run(tmp_path, "spare_flop.v")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "FIGURE spare_flops 1" in result.stdout
+
+
 def test_flop_out_of_scan_fails(tmp_path):
     result = run(tmp_path, "scan_enable_tied_low.v")
     assert result.returncode == 1, result.stdout + result.stderr
