@@ -315,12 +315,13 @@ part-views: $(PART_VIEWS)/corr_part.lef
 # ----------------------------------------------------------------------------
 PART_PICTURE := doc/images/corr_part_placed.png
 
-$(PART_PICTURE): $(PART_DIR)/place.def flow/common/picture.tcl
+$(PART_PICTURE): $(PART_DIR)/place.def flow/common/picture.tcl flow/common/mark_picture.py
 	@mkdir -p $(dir $@)
-	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PART_DIR)/place.def PICTURE_PNG=$@ \
+	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PART_DIR)/place.def PICTURE_PNG=$@ PICTURE_DIE=1 \
 	    PICTURE_LEFS="$(KIT_TECH_LEF) $(KIT_CELL_LEF) $(corr_part_MACRO_LEFS)" \
 	    $(OPENROAD) -no_init -no_splash -exit flow/common/picture.tcl > $(PART_DIR)/logs/picture.log 2>&1 \
 	    || { tail -n 20 $(PART_DIR)/logs/picture.log; exit 1; }
+	@$(PYTHON) flow/common/mark_picture.py --png $@ --def $(PART_DIR)/place.def
 	@test $$(stat -c %s $@) -lt 307200 || { echo "$@ is over 300 KB"; rm -f $@; exit 1; }
 
 $(PART_DIR)/place.def: $(PART_DIR)/place.odb

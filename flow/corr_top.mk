@@ -355,12 +355,13 @@ $(TOP_DIR)/cts.def $(TOP_DIR)/cts.v: $(TOP_DIR)/cts.odb
 TOP_PICTURE := doc/images/corr_top_placed.png
 TOP_LEFS     = $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(corr_top_MACRO_LEFS)
 
-$(TOP_PICTURE): $(TOP_DIR)/place.def $(TOP_FLOW)/picture.tcl
+$(TOP_PICTURE): $(TOP_DIR)/place.def $(TOP_FLOW)/picture.tcl flow/common/mark_picture.py
 	@mkdir -p $(dir $@)
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_DIR)/place.def PICTURE_PNG=$@ PICTURE_WIDTH=1000 \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_DIR)/place.def PICTURE_PNG=$@ PICTURE_WIDTH=1000 PICTURE_DIE=1 \
 	    PICTURE_LEFS="$(TOP_LEFS)" \
 	    $(OPENROAD) -no_init -no_splash -exit $(TOP_FLOW)/picture.tcl > $(TOP_DIR)/logs/picture.log 2>&1 \
 	    || { tail -n 20 $(TOP_DIR)/logs/picture.log; exit 1; }
+	$(PYTHON) flow/common/mark_picture.py --png $@ --def $(TOP_DIR)/place.def
 	@test $$(stat -c %s $@) -lt 307200 || { echo "$@ is over 300 KB"; exit 1; }
 
 TOP_ROUTED_PICTURE := doc/images/corr_top_routed.png

@@ -19,5 +19,14 @@ set hidden {}
 foreach control $hidden_controls {
     lappend hidden -display_option [list $control false]
 }
+# The spare groups' outlines are drawn afterwards on a picture of exactly
+# the die (flow/common/mark_picture.py).
+set area {}
+if {[info exists ::env(PICTURE_DIE)] && $::env(PICTURE_DIE)} {
+    set die [[ord::get_db_block] getDieArea]
+    set dbu [[ord::get_db_block] getDefUnits]
+    set area [list -area [list [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}] \
+        [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]]
+}
 set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 2.0}]
-save_image -resolution $resolution {*}$hidden $::env(PICTURE_PNG)
+save_image -resolution $resolution {*}$area {*}$hidden $::env(PICTURE_PNG)

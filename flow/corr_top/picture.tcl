@@ -13,4 +13,13 @@ set options {}
 foreach control {Layers/TopMetal1 Layers/TopMetal2 Layers/TopVia1 Layers/TopVia2 Nets/Power Nets/Ground} {
     lappend options -display_option [list $control false]
 }
-save_image -width $::env(PICTURE_WIDTH) {*}$options $::env(PICTURE_PNG)
+# The spare groups' outlines are drawn afterwards on a picture of exactly
+# the die (flow/common/mark_picture.py).
+set area {}
+if {[info exists ::env(PICTURE_DIE)] && $::env(PICTURE_DIE)} {
+    set die [[ord::get_db_block] getDieArea]
+    set dbu [[ord::get_db_block] getDefUnits]
+    set area [list -area [list [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}] \
+        [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]]
+}
+save_image -width $::env(PICTURE_WIDTH) {*}$area {*}$options $::env(PICTURE_PNG)
