@@ -179,6 +179,73 @@ The findings of the second pass are listed below.
      - ``refload``, with the partition's latency assertion sampling on the
        free clock
 
+The plan of release 1.3, which adds spare cells and decap to both levels'
+base layers, was checked against the cases below. Each names the test or
+run that covers it.
+
+.. list-table:: Release 1.3 findings
+   :header-rows: 1
+   :widths: 6 34 9 30 21
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Cover
+   * - E1
+     - The kit's LEF classes the decap cells as spacers, so the top's routed
+       repair, which lifted every spacer for its legalizer and refilled with
+       plain fill, would have stripped the decap from the signed-off top.
+     - serious
+     - The repair records every fill and decap cell and puts each back
+       unless a new, resized or shifted cell now takes its sites (flow notes
+       of the top, section 5).
+     - Run R9: 46,425 decap cells placed before detailed routing, 46,245 in the final database after the routed repair took the sites of 195 fill and decap cells (its log and the final DEF)
+   * - E2
+     - A droop figure taken over the peak IR window sees the broadcast of the
+       four products, in which the FFT computes no butterflies, and would
+       miss the butterfly's busiest cycle.
+     - moderate
+     - The busiest cycle is taken from gate-level activity over the whole
+       last epoch of the workload (specification, section 8.2).
+     - Droop run D1: the butterfly's busiest cycle lies at 938,064.4 ns, outside the four-product window (845,888.7 to 850,410.1 ns)
+   * - E3
+     - A later metal-only change adds no cell, and its router moves
+       neighbouring wires and the clock trunks, so margins at the limits
+       would leave it nothing.
+     - serious
+     - Release 1.3 keeps setup of at least +0.10 ns after the fill estimate
+       and hold of at least +0.02 ns at every corner at both levels, with
+       the insertion delay at most 4.95 ns.
+     - Runs R9 and F3, own checks flat_timing and insertion_delay: setup +0.250 ns (top) and +1.023 ns (partition) with at most 0.008 and 0.068 ns lost to fill, hold +0.089 and +0.030 ns, insertion 4.784 ns
+   * - E4
+     - A spare flop with a tied clock is an unconstrained endpoint, and a
+       kept flop stops the tree builder.
+     - serious
+     - Each spare flop is clocked by its region's gated clock before the
+       tree and is not kept. In the partition the flops are also freed for
+       the tree builder, which clustered the sinks far worse around locked
+       flops (406 buffers against 288).
+     - Stage checks (no unconstrained endpoint), floorplan rules (spare
+       groups), run R9 clocks check: the tree reaches every clock pin, the spare flops' among them, and the stage checks find no unconstrained endpoint
+   * - E5
+     - The repository holds one design and no demos, while the metal-only
+       stage needs a trial before the release.
+     - moderate
+     - The trial ran on a scratch copy with its patch and configuration kept
+       out of the repository. Only the stage and the run record land.
+     - Run record: ECO trial on release 1.3, which quotes the change list.
+       The repository has no ``eco/`` folder at release 1.3.
+   * - E6
+     - A core scan chain of the top came to end on an SRAM read-data register
+       whose leaf is clocked 0.6 ns early. The functional mode times its
+       path to the scan output as a port path, held to 0.5 ns of the mean.
+     - moderate
+     - The top delays the clock of a chain's last flop that is more than
+       0.2 ns early to the branch target (flow notes of the top, section 6).
+     - A timing run of the layout before R9 failed the clocks check
+       (0.601 ns); run R9 clocks check passed, with no chain end early enough on its layout to need the delay
+
 3 Partition mutants
 ===================
 

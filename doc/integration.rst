@@ -799,7 +799,41 @@ specification applies at the window's power, and the sum of both levels at
      - 0.103
      - 0.6
 
-8 Open items and estimates
+8 Spare cells, decap and metal-only changes
+===========================================
+
+Both levels carry spare groups and decap in their base layers (specification,
+sections 6.3 and 8.2). Each group holds a scan flop, two inverters, a NAND2,
+a NOR2, an AOI21, an OAI21, a 2:1 mux, a buffer and three tie cells, with
+every input tied and every output open. The partition holds 21 groups, so
+the block holds 84 in its partition copies and 43 of its own along the
+spine. Every logic cell has a group within 150 um. The decap fills every free
+site of both levels: 34,907 decap cells (1.138 nF at the slow corner) in each partition copy and 46,245 (1.472 nF) in the top's own rows.
+
+A logic fix after release 1.3 is made in metal alone with these groups. The
+block owner needs the change as RTL, with the test that shows it. The RTL
+and the test change go into ``eco/`` as patches that the build applies to a
+copy, so the frozen design's sources stay as released. The owner then
+
+- synthesizes the patched RTL and picks the spare group nearest the logic
+  that changes,
+- writes a change list of new nets, connections and disconnections on the
+  released database (``make metal-eco ECO_LEVEL=corr_top ECO_CHANGES=LIST``,
+  or ``corr_part``), which routes the touched nets and writes the
+  extraction, netlist and filled GDS again,
+- and signs the result off with a configuration of its own that keeps the
+  base layers, pins and outline of the release 1.3 database frozen, with the
+  same limits.
+
+A change in the partition changes all four copies. The partition's views
+are then written again and the top is checked against them. A used spare
+flop takes its clock from the region's gated clock it already has, and its
+reset from a neighbouring reset net with fewer than eight loads. A change
+that needs more than a group's cells, or a cell kind that the group lacks,
+cannot be made in metal alone. The stage was tried once on a scratch copy
+of the release 1.3 top (run record: ECO trial on release 1.3).
+
+9 Open items and estimates
 ==========================
 
 The items below are open at release 1.2 (R7 and P07), each with its figure.

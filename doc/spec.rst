@@ -558,6 +558,106 @@ packet ports and ``core_clk`` on the south edge at the central channel, and
 the synthesizer outputs on the east edge. Signals route up to TopMetal1, and
 TopMetal2 carries power.
 
+6.3 Spare cells
+---------------
+
+Both levels carry groups of spare cells in their base layers, so that a later
+logic fix can be made by changing metal alone. Every group holds the twelve
+cells listed below. Every input is tied through the group's own tie cells,
+each of which drives at most eight pins, and every output is left open.
+
+.. list-table:: Spare group
+   :header-rows: 1
+
+   * - Instance
+     - Cell
+     - Inputs tied to
+   * - ``spare_NN_flop``
+     - ``sg13g2_sdfrbpq_1``
+     - ``D``, ``SCD`` and ``SCE`` low, ``RESET_B`` high
+   * - ``spare_NN_inv0``, ``spare_NN_inv1``
+     - ``sg13g2_inv_1``
+     - low
+   * - ``spare_NN_nand2``
+     - ``sg13g2_nand2_1``
+     - high
+   * - ``spare_NN_nor2``
+     - ``sg13g2_nor2_1``
+     - low
+   * - ``spare_NN_aoi21``
+     - ``sg13g2_a21oi_1``
+     - low
+   * - ``spare_NN_oai21``
+     - ``sg13g2_o21ai_1``
+     - low
+   * - ``spare_NN_mux2``
+     - ``sg13g2_mux2_1``
+     - ``A0`` and ``A1`` low, ``S`` high
+   * - ``spare_NN_buf``
+     - ``sg13g2_buf_1``
+     - low
+   * - ``spare_NN_tiehi``, ``spare_NN_tielo0``, ``spare_NN_tielo1``
+     - ``sg13g2_tiehi``, ``sg13g2_tielo``
+     - (nets ``spare_NN_high``, ``spare_NN_low0``, ``spare_NN_low1``)
+
+A group is enough for one register bit and three gates. The groups are
+placed after the placement's timing repair and before the clock tree, in one
+row each, and are locked there. The gates and tie cells are kept from every
+later repair, resizing and buffer removal. The flop is not, because the tree
+builder stops on a kept flop. Its clock pin joins the clock net of the
+nearest functional flop, so that the tree reaches it as a sink of that
+region's gated clock. Its data, scan and reset pins are tied, so it is never
+part of a scan chain and never captures anything but zero.
+
+The groups stand on a grid and are dropped where no logic cell lies within
+reach. Logic cells left farther than the reach from every group then get a
+group at their own place. The groups are placed for a reach of 140 um, so that
+the cells that legalization and the clock tree move later stay within
+150 um. The figures of release 1.3 are given below.
+
+.. list-table:: Spare groups of release 1.3
+   :header-rows: 1
+
+   * - Level
+     - Grid
+     - Groups
+     - Cells
+     - Share of the level's cells
+     - Farthest logic cell
+   * - ``corr_part``
+     - 200 x 196.56 um over the core
+     - 21
+     - 252
+     - 1.54% of 16,320
+     - 139.9 um
+   * - ``corr_top``
+     - three rows 162.39 um apart along the spine, 222.50 um pitch
+     - 43
+     - 516
+     - 1.52% of 34,028
+     - 148.8 um
+
+The partition's groups are part of its hardened layout, so the top holds
+four copies of them besides its own 43. The floorplan rules of each level
+check the make-up, ties and open outputs of every group, the flop's clock,
+and the reach from every logic cell.
+
+A spare flop that is put to use takes its reset from the reset tree of its
+neighbours in the same clock domain. The change list moves its ``RESET_B``
+from the group's high tie to a reset net with fewer than eight loads, and its
+``D`` from the low tie to the new logic. The checks treat the spares as
+follows.
+
+- The RTL and synthesis equivalence checks compare outputs and register next
+  states. No spare drives anything, so no compare point depends on a spare,
+  and the spare flops are registers of the layout that no point reaches.
+- Scan chains leave the spare flops out, since their scan enable is tied
+  low. The scan shift check flushes the chains as stitched.
+- Power counts the spare cells with the rest of the netlist. Their own share
+  of each window is reported by the power check (section 8.1).
+- ``synth_cells`` stays the synthesis count. The placed cell counts include
+  the spares.
+
 7 Clock tree
 ============
 
@@ -662,6 +762,124 @@ partition's own sign-off run, so that figure and the top's static drop,
 which is computed at it, are estimates.
 
 .. include:: generated/power_table.rst
+
+8.2 Decoupling and supply droop
+-------------------------------
+
+Every free site of both levels holds a decap cell (``sg13g2_decap_8``, or
+``sg13g2_decap_4`` where the wider one does not fit), placed before detailed
+routing so that the router keeps its wires clear of the cells' Metal1. Gaps
+of one to three sites, which no decap cell fits, take plain fill at the same
+time. No area keeps plain fill by rule. The top's routed repair takes decap
+only from the sites that its new, resized or shifted cells occupy, and plain
+fill closes what its cells leave. The decap cells' leakage is added to the
+power figures of section 8.1, since the netlists leave the cells out.
+
+The decap cells' supply capacitance is derived from the PDK's own data: the
+cells' transistor netlists (CDL) simulated in ngspice with the PDK's PSP
+models, a small-signal AC analysis between VDD and VSS at 1 MHz with the
+supply at the corner's voltage (``scripts/supply_capacitance.py``, table
+``doc/generated/supply_capacitance.csv``). The slow corner uses the models'
+``mos_ss`` section at 1.08 V and 125 C, the typical corner ``mos_tt`` at
+1.20 V and 25 C. A decap_8 gives 33.77 fF at the slow corner (35.48 fF
+typical) and a decap_4 17.07 fF (17.92 fF), about 74% of the oxide limit of
+their gate area. The same analysis gives every placed logic cell's own
+capacitance with its inputs held low and high (the mean is used), 0.42 to
+0.88 fF per um2 of cell area at the slow corner. The decap of each level at
+release 1.3 is given below.
+
+.. list-table:: Decap of release 1.3 (final databases of run R9)
+   :header-rows: 1
+
+   * - Level
+     - decap_8
+     - decap_4
+     - Area (um2)
+     - Capacitance, slow (nF)
+     - Capacitance, typical (nF)
+     - Leakage, typical (uW)
+   * - ``corr_part`` (each copy)
+     - 32,476
+     - 2,431
+     - 430,114
+     - 1.138
+     - 1.196
+     - 26.66
+   * - ``corr_top`` (own rows)
+     - 40,870
+     - 5,375
+     - 558,091
+     - 1.472
+     - 1.546
+     - 34.46
+
+The supply droop is estimated to first order for the densest 100 um square
+of standard logic cells at each level, and for the FFT butterfly's square at
+the top. The charge that the square's own cells draw in their busiest core
+cycle is divided by the decoupling in the square, the decap and the cells'
+own capacitance. The busiest cycle comes from gate-level activity of the
+routed netlists over the last whole epoch of the full-load workload, not
+from the peak IR window, which is the broadcast of the four products and
+holds no butterfly. Each cell's energy over the epoch comes from the timer
+at the slow corner with that window's activity and extracted parasitics. Its
+switching energy is spread over the cycles in which its outputs rise, and
+its internal energy over the changes of its clock pin, or of its outputs for
+a cell without one (``scripts/supply_droop.py``). The estimate takes no
+charge from the grid within the cycle, and leaves out the SRAMs, whose own
+decoupling lies inside the macros and which their views do not give. The
+budget is at most 10% of 1.08 V (108 mV). The squares are listed below.
+
+The figures below come from run D1 (``make supply-droop`` on the databases
+and netlists of run R9), at the slow corner. The full tables are in
+``doc/generated/supply_droop_corr_part.rst``, ``supply_droop_corr_top.rst``
+and ``supply_droop_corr_top_fft.rst``. The butterfly's square is the 100 um
+square that holds most of its registers (46 of 340), since its gates carry
+flat names.
+
+.. list-table:: Supply droop of release 1.3 (D1)
+   :header-rows: 1
+
+   * - Square
+     - Logic and decap area (um2)
+     - Busiest cycle (ns), over mean
+     - Charge (pC)
+     - Decap and own capacitance (pF)
+     - Droop (mV)
+     - Against the whole level (mV)
+   * - ``corr_part``, densest, (850.08, 71.34) um
+     - 7,179 and 2,399
+     - 849,627.6, 58.8
+     - 5.384
+     - 6.25 and 3.89
+     - 531 (49.2%), missed
+     - 4.3
+   * - ``corr_top``, densest, (2,695.00, 892.70) um
+     - 9,691 and 167
+     - 1,049,873.4, 2.85
+     - 2.817
+     - 0.43 and 6.02
+     - 437 (40.5%), missed
+     - 1.6
+   * - ``corr_top``, FFT butterfly, (1,364.72, 890.26) um
+     - 4,346 and 5,459
+     - 938,064.4, 1.53
+     - 4.349
+     - 14.45 and 2.27
+     - 260 (24.1%), missed
+     - 2.5
+
+Every square misses the budget. The partition's densest square holds the
+broadcast receive registers beside its ports, and its busiest cycle, in the
+broadcast of the four products, draws 59 times its mean charge. The top's
+densest square holds the packet formatter and registers at the spine's east
+end, and its busiest cycle is the result packet at the end of the epoch. The
+butterfly's square holds the most decap of the three and still needs 40 pF,
+while a square of decap alone would hold about 27 pF. Local decap cannot meet
+the budget under this first-order method, which draws the whole charge from
+the square. Against the decap and cells of the whole level, which the grid
+shares within a cycle if its resistance and inductance are neglected, the same
+charges give 1.6 to 4.3 mV. The estimate bounds the droop from both sides and
+is not closed.
 
 9 Derived sizes and margins
 ===========================
@@ -770,3 +988,61 @@ as listed below. The partition is unchanged, so F1 stands for it.
 
 At most 0.013 ns of the top's +0.176 ns of setup is taken, and hold improves
 at every listed endpoint.
+
+Release 1.3's layouts, with spare cells and decap, were estimated again in
+the same way (run F3, the fill-timing script on the final databases of run
+R9), as listed below. The decap cells add no signal wiring, so the method
+is unchanged.
+
+.. list-table:: Fill's effect on timing of release 1.3 (F3, grounded fill)
+   :header-rows: 1
+
+   * - Level and check
+     - Worst slack without fill (ns)
+     - With fill (ns)
+     - Largest change among the 20 worst endpoints (ns)
+     - Sign-off slack (R9, ns)
+   * - corr_part setup and recovery, slow
+     - +1.005
+     - +0.974
+     - -0.068
+     - +1.023
+   * - corr_part hold, fast
+     - +0.034
+     - +0.055
+     - none worse
+     - +0.030
+   * - corr_top setup and recovery, slow
+     - +0.101
+     - +0.099
+     - -0.008
+     - +0.250
+   * - corr_top hold, fast
+     - +0.087
+     - +0.089
+     - none worse
+     - +0.089
+
+Sign-off's setup less the largest change leaves +0.955 ns in the partition
+and +0.242 ns at the top, against the +0.10 ns that release 1.3 keeps for a
+later metal-only change.
+
+10 Metal-only changes
+=====================
+
+From release 1.3 a logic fix is made in metal alone on the released base
+layers. The cells, fill and decap stay where they are, and the change uses
+the spare groups of section 6.3 and the released wiring. The RTL and test
+changes go into ``eco/`` as patches that the build applies to a copy of the
+sources, so that the frozen design's scripts and sources stay as released.
+The layout change is a change list of new nets, connections and
+disconnections on the routed database, which ``make metal-eco`` applies,
+routes incrementally with an antenna cure of metal alone, and checks for any
+placed, removed, moved or resized cell before it writes the extraction, the
+netlist and the filled GDS again. The change is signed off by a
+configuration of its own with the same limits and a frozen table that keeps
+the base layers, pins and outline of the release 1.3 database, and with the
+resynthesized RTL as the netlist that the equivalence check compares. The
+stage was tried once on a scratch copy of the release 1.3 top (run record:
+ECO trial on release 1.3).
+
