@@ -17,14 +17,14 @@ corner. Its function, ports and registers are given in the specification
 (*Carnarvon-CORR specification*) and the interface specification
 (*Carnarvon-CORR interface*).
 
-Figures taken from a layout or a report name their run. Run R7 is the
-routed top of release 1.2, whose last stage is the routed repair, and P07 the
-routed partition, which release 1.2 keeps from release 1.1. Both passed
-their whole sign-off runs, and the release run R8 repeats R7's layout.
+Figures taken from a layout or a report name their run. Run R9 is the whole
+sign-off of release 1.3's layouts, the routed partition and the routed top
+whose last stage is the routed repair, and the release run R10 repeats them
+exactly.
 ``make integration-figures`` prints the tables of sections 2, 3, 4.3, 6.1
 and 7 from the two sign-off runs, which are ``build/signoff/corr_top`` and
 ``build/signoff/corr_part`` unless ``VIEW_TOP_RUN`` and ``VIEW_PART_RUN``
-name others. The open items of section 8 name their source. Figures with no
+name others. The open items of section 9 name their source. Figures with no
 run are the specification's or the constraints'.
 
 1.1 Views
@@ -82,11 +82,11 @@ routed netlist at each corner and fails on any warning or error of the read.
 2.1 Outline
 -----------
 
-The outlines of both levels are listed below (R7 and P07). The abstract
+The outlines of both levels are listed below (R9). The abstract
 blocks every layer from Metal1 to TopMetal2 over the whole die, so no wire of
 the chip may cross the block.
 
-.. list-table:: Outline (R7 and P07)
+.. list-table:: Outline (R9)
    :header-rows: 1
 
    * - Level
@@ -109,77 +109,64 @@ sides of the edge keeps the kit's fill spacing. The block then meets the
 kit's density rules on its own. Its global densities from the kit's
 density deck are listed below.
 
-.. list-table:: Global density before and after fill (%)
+.. list-table:: Global density after fill (%)
    :header-rows: 1
 
    * - Layer
      - Minimum
-     - corr_part before
-     - corr_part after (R4)
-     - corr_top after (X5)
+     - corr_part (R9)
+     - corr_top (X6)
    * - Activ
      - 35
-     - 30.41
-     - 38.77
-     - 38.28
+     - 43.25
+     - 42.65
    * - GatPoly
      - 15
-     - 21.68
-     - 21.68
-     - 21.22
+     - 22.98
+     - 22.46
    * - Metal1
      - 35
-     - 23.95
-     - 44.51
-     - 43.90
+     - 44.94
+     - 44.63
    * - Metal2
      - 35
-     - 17.10
-     - 39.22
-     - 38.28
+     - 39.44
+     - 38.33
    * - Metal3
      - 35
-     - 19.48
-     - 44.01
-     - 41.87
+     - 43.68
+     - 41.40
    * - Metal4
      - 35
-     - 19.17
-     - 45.17
-     - 43.13
+     - 44.70
+     - 42.61
    * - Metal5
      - 35
-     - 9.53
-     - 53.30
-     - 48.44
+     - 52.34
+     - 47.70
    * - TopMetal1
      - 25
-     - 5.64
-     - 43.93
-     - 45.47
+     - 43.48
+     - 45.17
    * - TopMetal2
      - 25
-     - 0.00
      - 26.50
      - 61.01
 
-The figures before fill are those of the partition's layout without fill,
-with the kit's deck run on its own, and GatPoly takes no fill. The
-partition's figures after fill come from the sign-off density check of
-release 1.1 (*Release 1.1: filled GDS at both levels, run R4*, section 3),
-whose partition release 1.2 keeps. The top's come from the kit's density
-deck in the extra-rule run X5 on R7's GDS. No density of R7's top without
-fill was measured, so the top is listed after fill only. The fill's effect
-on timing is estimated in section 8.
+The figures come from the kit's density deck, in the partition's own
+sign-off run R9 and in the extra-rule run X6 on R9's top GDS. The decap
+cells add Activ, GatPoly and Metal1 of their own, and the fill then adds
+what the layers still need. The fill's effect on timing is estimated in
+section 9.
 
-The partitions are placed inside the top as listed below (R7). The spine
+The partitions are placed inside the top as listed below (R9). The spine
 between the two rows, 487.18 um high from y = 812.70 to 1,299.88 um, holds
 the logic and SRAMs of the top. Its two FFT banks stand side by side across
 the centre line, bank 0 to the west against the north row and bank 1 to the
 east against the south row, and the capture SRAMs are stacked at its west
 end.
 
-.. list-table:: Partition placement (R7)
+.. list-table:: Partition placement (R9)
    :header-rows: 1
 
    * - Instance
@@ -201,13 +188,13 @@ end.
 2.2 Signal pins
 ---------------
 
-The signal pins are listed below by group (R7). Positions are pin centres
+The signal pins are listed below by group (R9). Positions are pin centres
 in the block's frame, x on the south edge and y on the west and east edges.
 The pins on the south edge alternate between Metal2 and Metal4, and pins on
 the two layers may share a position. All others are on Metal3. The abstract
 gives the pin shapes.
 
-.. list-table:: Signal pins (R7)
+.. list-table:: Signal pins (R9)
    :header-rows: 1
 
    * - Ports
@@ -218,8 +205,8 @@ gives the pin shapes.
    * - ``core_clk``
      - 1
      - south
-     - Metal4
-     - 1,656.00
+     - Metal2
+     - 1,665.12
    * - ``core_rst_n``
      - 1
      - south
@@ -229,53 +216,53 @@ gives the pin shapes.
      - 19
      - south
      - Metal2, Metal4
-     - 1,672.32 to 1,677.12
+     - 1,656.00 to 1,662.72
    * - ``pkt_out_*``
      - 19
      - south
      - Metal2, Metal4
-     - 1,676.16 to 1,680.96
+     - 1,660.32 to 1,678.56
    * - ``sample_clk``
      - 1
      - west
      - Metal3
-     - 1,067.22
+     - 1,045.38
    * - ``sample_rst_n``
      - 1
      - west
      - Metal3
-     - 1,053.78
+     - 1,215.06
    * - ``smp_*``
      - 25
      - west
      - Metal3
-     - 902.58 to 1,184.40
+     - 1,021.86 to 1,202.88
    * - ``synth_*``
      - 49
      - east
      - Metal3
-     - 1,059.66 to 1,222.20
+     - 833.70 to 974.82
    * - ``tap_tck``
      - 1
      - west
      - Metal3
-     - 1,248.24
+     - 875.70
    * - ``tap_trst_n``
      - 1
      - west
      - Metal3
-     - 1,215.06
-   * - ``tap_tms``, ``tap_tdi``, ``tap_tdo``
+     - 842.94
+   * - ``tap_tms, tap_tdi, tap_tdo``
      - 3
      - west
      - Metal3
-     - 1,250.34 to 1,269.24
-   * - ``scan_en``, ``test_mode``
+     - 834.54 to 861.84
+   * - ``scan_en, test_mode``
      - 2
      - west
      - Metal3
-     - 1,048.32 to 1,075.62
-   * - ``scan_in``, ``scan_out``
+     - 1,048.74 to 1,224.30
+   * - ``scan_in, scan_out``
      - 12
      - west
      - Metal3
@@ -291,14 +278,14 @@ the kit's extra rules want a slit in any TopMetal2 wider than 30 um. Supply
 enters through five taps a rail on the outermost north and south straps.
 Each tap is a TopMetal2 pin on the outer strap of its pair.
 
-The taps, their size and the current that the static drop analysis of R7
+The taps, their size and the current that the static drop analysis of R9
 feeds in at each of them are listed below. The analysis places its source at
 the centre of each pin, on a square of 22 by 22 um, and the current is the
 sum over the grid's resistors that leave that square. It carries the block's
-whole power in the four-product window (173.4 mW), in which each partition
-copy counts at the 35.8 mW of P07.
+whole power in the four-product window (174.7 mW), in which each partition
+copy counts at the 36.06 mW of the partition's own run in R9.
 
-.. list-table:: Supply taps (R7)
+.. list-table:: Supply taps (R9)
    :header-rows: 1
 
    * - Rail
@@ -310,58 +297,58 @@ copy counts at the 35.8 mW of P07.
      - TopMetal2
      - (30.00, 16.78)
      - 50 x 22
-     - 21.2
+     - 21.3
    * - VDD
      - TopMetal2
      - (1,668.48, 16.78)
      - 50 x 22
-     - 26.1
+     - 26.3
    * - VDD
      - TopMetal2
      - (3,307.20, 16.78)
      - 50 x 22
-     - 20.9
+     - 21.1
    * - VDD
      - TopMetal2
      - (856.80, 1,987.88)
      - 50 x 22
-     - 38.2
+     - 38.4
    * - VDD
      - TopMetal2
      - (2,480.16, 1,987.88)
      - 50 x 22
-     - 38.1
+     - 38.4
    * - VSS
      - TopMetal2
      - (30.00, 2,095.83)
      - 50 x 22
-     - 24.3
+     - 24.4
    * - VSS
      - TopMetal2
      - (1,668.48, 2,095.83)
      - 50 x 22
-     - 27.3
+     - 27.5
    * - VSS
      - TopMetal2
      - (3,307.20, 2,095.83)
      - 50 x 22
-     - 24.1
+     - 24.3
    * - VSS
      - TopMetal2
      - (856.80, 124.73)
      - 50 x 22
-     - 34.6
+     - 34.9
    * - VSS
      - TopMetal2
      - (2,480.16, 124.73)
      - 50 x 22
-     - 34.3
+     - 34.5
 
 The current of each rail in the four-product window is split below by
-load (R7 and P07). The partitions' share is their window power over 1.2 V,
-and the top's own share is the rest of the block's 173.4 mW.
+load (R9). The partitions' share is their window power over 1.2 V,
+and the top's own share is the rest of the block's 174.7 mW.
 
-.. list-table:: Rail current in the four-product window (R7 and P07)
+.. list-table:: Rail current in the four-product window (R9)
    :header-rows: 1
 
    * - Rail
@@ -369,13 +356,13 @@ and the top's own share is the rest of the block's 173.4 mW.
      - Four partitions (mA)
      - Block, through the taps (mA)
    * - VDD
-     - 25.2
-     - 119.4
-     - 144.5
+     - 25.4
+     - 120.2
+     - 145.6
    * - VSS
-     - 25.2
-     - 119.4
-     - 144.5
+     - 25.4
+     - 120.2
+     - 145.6
 
 3 Clocks
 ========
@@ -384,10 +371,10 @@ and the top's own share is the rest of the block's 173.4 mW.
 --------------
 
 The clock pins and the mean clock arrival at each clock's registers are
-listed below (R7). The arrival is the mean of early and late arrival with
+listed below (R9). The arrival is the mean of early and late arrival with
 the 5% derates, over the registers of the top, as sign-off measures it.
 
-.. list-table:: Clocks (R7)
+.. list-table:: Clocks (R9)
    :header-rows: 1
 
    * - Clock
@@ -399,21 +386,21 @@ the 5% derates, over the registers of the top, as sign-off measures it.
    * - ``core_clk``
      - 8.695
      - south, Metal4
-     - 3.374
-     - 2.090
-     - 1.378
+     - 3.522
+     - 2.191
+     - 1.461
    * - ``sample_clk``
      - 32.552
      - west, Metal3
-     - 3.409
-     - 2.143
-     - 1.462
+     - 3.557
+     - 2.236
+     - 1.527
    * - ``tap_tck``
      - 40.0
      - west, Metal3
-     - 0.772
-     - 0.498
-     - 0.347
+     - 0.696
+     - 0.447
+     - 0.313
 
 ``sample_clk`` and ``tap_tck`` are asynchronous to ``core_clk`` and to each
 other. In scan shift the tester drives all three at 25 MHz in step.
@@ -427,17 +414,17 @@ and synthesizer port paths are clocked late towards that figure. The layout
 flow clocks them at a target of 4.65 ns, in late arrival at the slow corner
 on its own parasitics. Timed flat at the slow corner with sign-off's parasitics of both
 levels, none of them may be reached later than 4.95 ns (*Carnarvon-CORR
-specification*, section 7). The latest is reached at 4.785 ns
-(``u_servo.synth_phase[10]``), 0.315 ns below the 5.1 ns cap (R7 and P07,
+specification*, section 7). The latest is reached at 4.784 ns
+(``u_servo.synth_phase[3]``), 0.316 ns below the 5.1 ns cap (R9,
 ``make own-insertion_delay``).
 
-The insertion delay of these registers at each corner is listed below (R7,
+The insertion delay of these registers at each corner is listed below (R9,
 with sign-off's parasitics). It is the mean of early and late arrival, as in
 section 3.1, which lies 5% below the late arrival that the target and the
 flat limit refer to. A register that serves an input and an output counts in
 both rows.
 
-.. list-table:: Port register insertion delay (R7)
+.. list-table:: Port register insertion delay (R9)
    :header-rows: 1
 
    * - Ports
@@ -445,27 +432,27 @@ both rows.
      - Slow (ns)
      - Typical (ns)
      - Fast (ns)
-   * - packet inputs
+   * - packet_in
      - 48
-     - 4.412 to 4.507
-     - 2.770 to 2.826
-     - 1.878 to 1.918
-   * - packet outputs
+     - 4.399 to 4.523
+     - 2.760 to 2.830
+     - 1.875 to 1.920
+   * - packet_out
      - 19
-     - 4.415 to 4.462
-     - 2.773 to 2.801
-     - 1.882 to 1.902
-   * - synthesizer outputs
+     - 4.399 to 4.488
+     - 2.760 to 2.815
+     - 1.875 to 1.910
+   * - synth_out
      - 49
-     - 4.509 to 4.557
-     - 2.803 to 2.830
-     - 1.871 to 1.885
+     - 4.426 to 4.556
+     - 2.780 to 2.857
+     - 1.885 to 1.937
 
 The constraints take the neighbours' latency at the typical and fast corners
 as 5.1 ns scaled by the ratio of the mean ``core_clk`` arrival of the top to
-its slow-corner value, as listed below. R7 gives ratios of 0.619 and 0.408.
+its slow-corner value, as listed below. R9 gives ratios of 0.622 and 0.415.
 A neighbour whose tree scales differently changes the hold budget of these
-ports (section 8).
+ports (section 9).
 
 .. list-table:: Neighbours' clock latency
    :header-rows: 1
@@ -563,11 +550,11 @@ The budgets assume the drivers and loads listed below.
 4.3 Sign-off slack
 ------------------
 
-The worst slack of the block in each mode and corner is listed below (R7).
+The worst slack of the block in each mode and corner is listed below (R9).
 It covers the paths of the top and its paths into the timing models of the
 partitions, with each port at its budget.
 
-.. list-table:: Worst slack of corr_top (R7)
+.. list-table:: Worst slack of corr_top (R9)
    :header-rows: 1
 
    * - Mode
@@ -576,48 +563,48 @@ partitions, with each port at its budget.
      - Hold (ns)
    * - func
      - slow
-     - +0.176
-     - +0.115
+     - +0.250
+     - +0.179
    * - func
-     - typical
-     - +1.953
-     - +0.113
+     - typ
+     - +2.206
+     - +0.140
    * - func
      - fast
-     - +2.891
-     - +0.076
+     - +3.007
+     - +0.089
    * - shift
      - slow
-     - +6.740
-     - +0.115
+     - +6.599
+     - +0.179
    * - shift
-     - typical
-     - +7.557
-     - +0.113
+     - typ
+     - +7.459
+     - +0.140
    * - shift
      - fast
-     - +8.004
-     - +0.076
+     - +7.937
+     - +0.090
    * - bist
      - slow
-     - +0.176
-     - +0.115
+     - +0.250
+     - +0.179
    * - bist
-     - typical
-     - +1.953
-     - +0.113
+     - typ
+     - +2.206
+     - +0.140
    * - bist
      - fast
-     - +2.891
-     - +0.076
+     - +3.007
+     - +0.089
 
 Timed flat, with the netlists and sign-off parasitics of both levels at the
 slow and fast corners, every mode meets setup and hold, and the worst
-slacks lie within 0.1 ns of those above. The worst are +0.176 ns of setup
-and +0.051 ns of hold (R7 and P07, ``make own-flat_timing``). The block's
-worst hold is that of an input at the fast corner (section 8). Output hold
-against the neighbours' clock of section 3.2 is +0.138 ns at the fast corner
-and +0.205 ns at the typical corner (R7).
+slacks lie within 0.1 ns of those above. The worst are +0.249 ns of setup
+and +0.030 ns of hold (R9, ``make own-flat_timing``), the hold on the
+partition's removal check of section 9. Output hold against the neighbours'
+clock of section 3.2 is +0.169 ns at the fast corner and +0.240 ns at the
+typical corner (R9).
 
 5 Resets
 ========
@@ -664,9 +651,10 @@ has a lockup latch. Chains 0 to 3 pass through the chain of the same number
 in ``u_part0``, ``u_part1``, ``u_part2`` and ``u_part3`` in turn and end on
 a segment of the top's own flops. Chains 4 and 5 hold flops of the top only.
 The six chains are listed below, with the flop counts traced in the final
-netlists of R7 and P07.
+netlists of R9. The spare flops, whose scan enable is tied low, lie on no
+chain.
 
-.. list-table:: Scan chains (R7 and P07)
+.. list-table:: Scan chains (R9)
    :header-rows: 1
 
    * - Chain
@@ -757,15 +745,14 @@ The power of both levels by load is given below.
 .. include:: generated/power_table.rst
 
 The four-product window of the bench's workload run lies from 845,888.7 to
-850,410.1 ns at both levels (R7 and P07). The static IR drop of each level
-is judged at the power of that window, which is 173.4 mW for the block, with
-each partition copy at 35.8 mW, and 35.8 mW for the partition. The drop of
-each level is listed below (R7 and P07). Each level's share in the
-specification applies at the window's power, and the sum of both levels at
-1.25 times that power, which comes to 1.255% against 2.0% (R7 and P07,
-``make own-ir_sum``).
+850,410.1 ns at both levels (R9). The static IR drop of each level is judged
+at the power of that window, which is 174.7 mW for the block and 36.06 mW
+for the partition. The drop of each level is listed below (R9). Each level's
+share in the specification applies at the window's power, and the sum of
+both levels at 1.25 times that power, which comes to 1.406% against 2.0%
+(R9, ``make own-ir_sum``).
 
-.. list-table:: Static IR drop in the four-product window (R7 and P07)
+.. list-table:: Static IR drop in the four-product window (R9)
    :header-rows: 1
 
    * - Level
@@ -776,27 +763,27 @@ specification applies at the window's power, and the sum of both levels at
      - Limit at the window's power (%)
    * - ``corr_top``
      - VDD
-     - 0.865
-     - 10.4
-     - 1.082
+     - 0.920
+     - 11.0
+     - 1.150
      - 1.0
    * - ``corr_top``
      - VSS
-     - 0.794
-     - 9.53
-     - 0.992
+     - 0.781
+     - 9.37
+     - 0.976
      - 1.0
    * - ``corr_part``
      - VDD
-     - 0.139
-     - 1.66
-     - 0.173
+     - 0.204
+     - 2.45
+     - 0.255
      - 0.6
    * - ``corr_part``
      - VSS
-     - 0.083
-     - 0.99
-     - 0.103
+     - 0.085
+     - 1.02
+     - 0.106
      - 0.6
 
 8 Spare cells, decap and metal-only changes
@@ -836,9 +823,9 @@ of the release 1.3 top (run record: ECO trial on release 1.3).
 9 Open items and estimates
 ==========================
 
-The items below are open at release 1.2 (R7 and P07), each with its figure.
-Every check of both sign-off runs passed, so the items come from what the
-runs left out or met with little margin.
+The items below are open at release 1.3 (R9 and R10), each with its
+figure. Every check of both sign-off runs passed, so the items come from
+what the runs left out, estimated or met with little margin.
 
 .. list-table:: Open items
    :header-rows: 1
@@ -846,31 +833,35 @@ runs left out or met with little margin.
    * - Item
      - Figure
      - State
+   * - Supply droop of the densest 100 um squares
+     - 531 mV in the partition, 437 mV at the top and 260 mV in the FFT
+       butterfly's square, against 108 mV (specification, section 8.2, run D1)
+     - Missed. The first-order method draws each busiest cycle's charge from
+       the square alone, and a dense square holds little decap. Against the
+       whole level's decoupling the same charges give 1.6 to 4.3 mV.
    * - Markers inside the partitions in the top's DRC report
-     - 4 of M2.a and M2.b in R7's report and in X5's, uncounted by the
-       sign-off, which judges the partitions as black boxes
+     - 2 of M2.a and M2.b inside ``u_part1`` in R9's and X6's reports,
+       uncounted by the sign-off, which judges the partitions as black boxes
      - Its copy of the layout holds some partition wires without the vias
-       that join them. The own check ``macro_edge_width`` finds every place
+       that join them. The own check ``macro_edge_width`` finds both places
        clean on the whole geometry, and the partition's own deck passes it.
    * - Fill's effect on timing
-     - At most 0.013 ns of setup on the 20 worst endpoints of the top
-       (F2, on R7's layout, against +0.176 ns) and 0.032 ns of the
-       partition (F1)
+     - At most 0.008 ns of setup on the 20 worst endpoints of the top and
+       0.068 ns of the partition (F3, against +0.250 and +1.023 ns)
      - An estimate only, since sign-off extracts without fill. It takes
        every metal fill tile as a grounded conductor, which bounds the added
        capacitance from above, and hold improves at the fast corner.
+   * - Hold of the partition at the fast corner
+     - +0.030 ns, a removal check from the reset synchronizer (R9)
+     - Met, with 0.010 ns beyond the +0.02 ns kept for a later metal-only
+       change.
    * - Static IR drop of the top
-     - 0.865% of 1.0% on VDD in the four-product window (R7)
-     - Met. The smaller spine raised it from release 1.1's 0.784%; the sum
-       of both levels at 1.25 times the power is 1.255% of 2.0%.
-   * - Hold of the inputs at the fast corner
-     - +0.076 ns (``pkt_in_valid`` to ``u_parser.port_valid``) in every
-       mode, the block's worst hold (R7)
-     - Met. The routed repair delays outputs only, so the inputs rest on
-       the flow's hold repair after the clock tree, on estimated wires.
+     - 0.920% of 1.0% on VDD in the four-product window (R9)
+     - Met. The sum of both levels at 1.25 times the power is 1.406% of
+       2.0%.
    * - Equivalence of the netlists to the RTL
-     - 263 of 3,456 register next states of the top and 408 of 1,110 of the
-       partition rest on 20,000 random cycles with no difference (R7
+     - 269 of 3,456 register next states of the top and 408 of 1,110 of the
+       partition rest on 20,000 random cycles with no difference (R9
        sign-off reports, RTL check)
      - Both RTL checks pass, and every other next state is proved. The
        butterfly's and the lanes' products are checked by simulation only.
@@ -879,7 +870,7 @@ runs left out or met with little margin.
        of the partition, and 27 of 30 and 17 of 20 of the top
      - The bars are met. With the partition's directed bench and the top's
        capture-mode run, which a release does not count, every survivor of
-       the partition is killed and four of the top's remain (R7).
+       the partition is killed and four of the top's remain (R9).
    * - ``BINS_PER_CYCLE`` = 1
      - Simulated only, with every bench run passing
      - The block is built and signed off at 2, the planned value. At 1 it
@@ -892,9 +883,9 @@ The figures below are estimates, each with what it rests on.
 
    * - Figure
      - Basis
-   * - Partitions' share of the block's power and drop (35.8 mW a copy,
-       119.4 mA a rail for the four)
-     - Each copy at the window power of the partition's own run P07, with
+   * - Partitions' share of the block's power and drop (36.06 mW a copy,
+       120.2 mA a rail for the four)
+     - Each copy at the window power of the partition's own run in R9, with
        its own activity, in place of the activity of that copy inside the
        block.
    * - Neighbours' latency at typical and fast (3.16 and 2.09 ns)

@@ -409,6 +409,66 @@ area after the stage, without macros.
      - 0
      - 500,718 (top), 210,367 (partition)
      - release_1_2/, own_checks_1_2/; README, section "Release 1.2"
+   * - R9
+     - both
+     - whole ``make signoff NUM_CORES=4 JOBS=10 CHECK_CORES=4`` of 5a0000c with the record, spare cells and decap at both levels (SIGNOFF PASS at both; own check ``scan_shift`` failed on the spare flops, passed on the same netlists once the check counted them apart; every other own check and the power table passing)
+     - +0.250 (top), +1.023 (partition)
+     - 0
+     - +0.089 (top), +0.030 (partition)
+     - n/a
+     - 0
+     - 511,398 (top), 213,827 (partition)
+     - README, section "Release 1.3"
+   * - F3
+     - both
+     - fill's timing estimate on R9's layouts (the fill-timing script of ``make part-fill-timing top-fill-timing``, run on the final databases)
+     - top +0.099 with fill on its own extraction (-0.008 at most on the 20 worst), partition +0.974 (-0.068 at most)
+     - 0
+     - improves at both (fast corner)
+     - n/a
+     - n/a
+     - as R9
+     - README, section "Release 1.3"
+   * - D1
+     - both
+     - first-order droop of the densest 100 um squares and of the FFT butterfly's square (``make supply-droop`` on R9)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - doc/generated/supply_droop_*.rst
+   * - E1
+     - corr_top
+     - metal-only ECO trial on a scratch copy of R9's top (one spare flop and three spare gates; frozen, equivalence and timing groups passed)
+     - +0.250 before and after
+     - 0
+     - +0.089 before and after (fast)
+     - n/a
+     - 0 router markers
+     - unchanged
+     - eco_trial_1_3.rst
+   * - X6
+     - corr_top
+     - kit's extra rules, main rules and density on R9's top GDS (``make top-drc-extra DECK_CORES=3``); the partition's R9 run took its extra rules itself
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 counted markers, all six extra parts and density, 2,078 s (2 uncounted inside ``u_part1``, clean by ``make top-edge-check``)
+     - n/a
+     - decks_1_3/
+   * - R10
+     - both
+     - release 1.3: ``make signoff NUM_CORES=4 JOBS=10 CHECK_CORES=4 SIGNOFF_FLAGS=--release`` of 66e5230 in a clean clone beside the locked files (SIGNOFF PASS at both, lock compared, goal met, record 28 of 28 against R9, every own check and the power table passing, GDS and the top's database equal to R9's, 69 min)
+     - +0.250 (top), +1.023 (partition)
+     - 0
+     - +0.089 (top), +0.030 (partition)
+     - n/a
+     - 0
+     - 511,398 (top), 213,827 (partition)
+     - release_1_3/, own_checks_1_3/; README, section "Release 1.3"
 
 2 P01, the planned outline
 ==========================

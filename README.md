@@ -12,20 +12,117 @@ placed four times as `u_part0` to `u_part3`, and the top `corr_top`.
 
 ![Routed top level: four partitions around the spine](doc/images/corr_top_routed.png)
 
-**Status: signed off, release 1.2 (commit 2a9dd09).** One `make
+**Status: signed off, release 1.3 (commit 66e5230).** One `make
 signoff NUM_CORES=4 JOBS=10 CHECK_CORES=4 SIGNOFF_FLAGS=--release` from a
 clean checkout of that commit, beside the locked files, gave SIGNOFF PASS for
-`corr_part` and `corr_top` (run R8), with the top's die-area goal of at most
-7,150,000 um2 met at 7,052,077 um2. Every own check and the power table
-passed in the same command. The kit's extra DRC rules finished all six parts
-on the same top GDS with no counted marker (X5), and the partition's GDS is
-byte-equal to release 1.1's, whose extra-rule run X3 therefore carries over.
-The open items below are thin margins that pass, checks that rest on
-simulation, and what was not run.
+`corr_part` and `corr_top` (run R10), with the top's die-area goal of at most
+7,150,000 um2 met at 7,052,077 um2, the lock compared and the record check
+passing 28 of 28 figures at each level. Every own check and the power table
+passed in the same command. The kit's extra DRC rules
+finished on both levels' GDS with no counted marker (X6 at the top, R9's own run at the partition). Release 1.3 adds
+spare cells and decap to the base layers of both levels, so that a later
+logic fix can be made in metal alone. The open items below are the supply
+droop estimate, which misses its budget, thin margins that pass, estimates,
+and what was not run.
 
 **RTL freeze: commit e2e9162.** Later RTL changes need a reason from a
 report, a review or a failing test, cited in their commit message. Release
-1.2 changes no RTL and no testbench.
+1.3 changes no RTL and no testbench.
+
+## Release 1.3
+
+Release 1.3 is one revision of both levels' base layers. The RTL, the
+testbench, the partition's outline, its placements in the top and the top's
+outline are those of release 1.2.
+
+**Spare cells.** Both levels carry groups of twelve spare cells (a scan
+flop, two inverters, a NAND2, a NOR2, an AOI21, an OAI21, a 2:1 mux, a
+buffer and three tie cells), with every input tied and every output open.
+They are placed after the placement's repair on a grid, and every logic cell
+has a group within 150 um on the routed layout (floorplan rules of each
+level). The gates and tie cells are kept from every later repair, and the
+flops are clocked by their region's gated clock before the tree
+([specification](doc/spec.rst), section 6.3).
+
+| Level | Groups | Cells | Share of placed cells | Grid | Farthest logic cell |
+|---|---|---|---|---|---|
+| `corr_part` | 21 | 252 | 1.54% of 16,320 | 200 x 196.56 um | 139.9 um |
+| `corr_top` | 43 (and 84 in the partition copies) | 516 | 1.52% of 34,028 | three rows 162.39 um apart, 222.50 um pitch | 148.8 um |
+
+The partition's spare flops are freed for the tree builder, which clustered
+the sinks far worse around locked flops (406 buffers against 288), and locked
+again after it. Its tree has 288 buffers for 1,137 sinks, against 266 for
+1,116 in release 1.2. The spare cells draw 0.019 mW of the block's 3.81 mW
+idle power and 0.080 mW of its 32.17 mW at full load (own check
+`power_ratios`, R9).
+
+**Decap.** Every free site of both levels holds `sg13g2_decap_8` or
+`sg13g2_decap_4`, placed before detailed routing, and the top's routed
+repair now frees only the sites its new cells take (46,425 decap cells
+before it, 46,245 after). The capacitance comes from the kit's transistor
+netlists simulated in ngspice with its PSP models
+(`doc/generated/supply_capacitance.csv`, `make supply-capacitance`).
+
+| Level | decap_8 | decap_4 | Area | Capacitance, slow / typical | Leakage, typical |
+|---|---|---|---|---|---|
+| `corr_part` (each copy) | 32,476 | 2,431 | 430,114 um2 | 1.138 / 1.196 nF | 26.66 uW |
+| `corr_top` (own) | 40,870 | 5,375 | 558,091 um2 | 1.472 / 1.546 nF | 34.46 uW |
+
+The first-order droop of the densest 100 um square of each level misses the
+specification's budget of 108 mV by far (531 mV in the partition, 437 mV at
+the top, 260 mV in the FFT butterfly's square, run D1). It is listed as
+open, with its cause, below.
+
+**Metal-only change stage.** `make metal-eco ECO_LEVEL=... ECO_CHANGES=...`
+takes a level's routed database and a change list, routes the touched nets
+with a metal-only antenna cure, fails on any placed, removed, moved or
+resized cell, and writes the extraction, netlist and filled GDS again. It
+was tried once on a scratch copy of the release 1.3 top with one spare flop
+and three spare gates (record [ECO trial on release 1.3](runs/eco_trial_1_3.rst)):
+11 nets routed again, 0 router markers, 101 s, and the sign-off's frozen,
+equivalence, RTL and timing checks all passed on the result, with the
+trial's patch and configuration kept out of the repository.
+
+**Runs.** R9 is the whole sign-off of 5a0000c with the record, which gave
+SIGNOFF PASS at both levels and rewrote `runs/signoff.csv`. Its own check
+`scan_shift` failed, because it counted the spare flops as scan flops left
+off the chains. The check now counts them apart (commit 36c762a), and run
+again on R9's netlists it passed at both levels. The release run R10 gave:
+
+    SIGNOFF PASS corr_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS corr_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+with the lock compared (0 of 10 locked files changed), the die-area goal met
+and the record check passing 28 of 28 figures at each level against R9
+(excerpts `runs/release_1_3/`). Every own check passed in the same command,
+`scan_shift` among them, and so did the power table, which came out equal
+to R9's (excerpts `runs/own_checks_1_3/`). R10 took 69 minutes on 15 cores,
+and its GDS files and the top's routed database are identical to R9's: the
+top's GDS sha256 is c48d0676...78ba, the partition's 0bfc3091...3866, and the
+top's database ed75d64d...d26d, the start of the ECO trial. `make views` ran
+in the release clone after R10 and wrote every hand-off view, and all 18
+standalone constraint files read back against the routed netlists without a
+warning (top func, slow corner: setup +0.249 ns).
+
+The partition's files of release 1.3 are listed below.
+
+| File | sha256 (R10, equal to R9's) |
+|---|---|
+| `corr_part.gds` | 0bfc3091df16f15c1fff43b5b9cfdbb6117d658b5203d93b3558a43b87773866 |
+| `corr_part.lef` | 2e2ee06f7a7a61dae817fe3855f77ab3a979ceddcf5727d7d8cbeaa5d622c375 |
+| `corr_part_slow.lib` | fc0209d0dc3e43780c594f138aefd92704a5a5c204f69507f80398c56d096383 |
+| `corr_part_typ.lib` | 40d2b6a43601e644ddb54ae957fba027e5e4aad71aa30418a9a5764204d1bcd6 |
+| `corr_part_fast.lib` | 55125db91eeea9ed96b9d0c8a35fe67555f96b32ce7660098fac1d9c2cdcc0ca |
+| routed database `route.odb` | 8a2d781f825ec50b84ad5d1ec9e48312df73d936e804fe791712b4feb4627a29 |
+
+The kit's extra rules ran on both levels' GDS: the partition's own run in R9
+takes them (862 rules and density, 0 markers), and X6 (`make top-drc-extra
+DECK_CORES=3`, 2,078 s, on R9's top GDS, the same as R10's) finished all six
+parts and density with no counted marker. Its back-end part shows 2
+uncounted markers inside `u_part1`'s black box, which `make
+top-edge-check` finds clean (excerpt `runs/decks_1_3/`). The fill estimate F3
+takes at most 0.008 ns from the top's 20 worst setup endpoints and 0.068 ns
+from the partition's, and hold improves at both.
 
 ## Release 1.2
 
@@ -183,68 +280,72 @@ warning, with the sign-off's slack (top func, slow corner: setup +0.084 ns).
 
 ## Targets and results
 
-Every target is listed below with release 1.2's figure beside release
-1.1's. Release 1.2's come from its release run R8 and the own checks and power
-table that the same command ran; R7, the recorded run of the same layouts,
-gave the same figures. Release 1.1's come from its databases, those of the
-release 1.0 run R1 (partition P07, top T15), which its runs R4 and R6 repeated.
-The recorded figures are in [runs/signoff.csv](runs/signoff.csv), the runs are
-listed in [Carnarvon-CORR runs](runs/README.rst), and report excerpts are
-under `runs/release_1_2/`, `runs/own_checks_1_2/` and `runs/decks_1_2/`
-(release 1.2), and `runs/corr_part_signoff/`, `runs/corr_top_signoff/`,
-`runs/own_checks/`, `runs/decks_1_1/` (earlier releases).
+Every target is listed below with release 1.3's figure beside release
+1.2's. Release 1.3's come from its recorded run R9 and the own checks and
+power table that the same command ran, with the release run R10 giving
+the same figures. Release 1.2's come from its release run R8. The recorded figures
+are in [runs/signoff.csv](runs/signoff.csv), the runs are listed in
+[Carnarvon-CORR runs](runs/README.rst), and report excerpts are under
+`runs/release_1_3/`, `runs/own_checks_1_3/` and `runs/decks_1_3/` (release
+1.3), with those of earlier releases beside them. The reserves that release
+1.3 keeps for a later metal-only change, beyond the limits, are marked as
+such.
 
-| Target | Limit | Release 1.2 | Release 1.1 | Run (1.2) |
+| Target | Limit | Release 1.3 | Release 1.2 | Run (1.3) |
 |---|---|---|---|---|
-| Top die area | at most 7,150,000 um2 | 7,052,077 um2 (3,337.44 x 2,113.02 um) | 7,771,200 um2 (3,337.44 x 2,328.48 um) | R8 |
-| Core clock, partition | 8.695 ns | setup +1.018 ns (slow), hold +0.051 ns (fast) | the same | R8 |
-| Core clock, top | 8.695 ns | setup +0.176 ns (slow), hold +0.076 ns (fast) | setup +0.086 ns, hold +0.004 ns | R8 |
-| Output hold to the neighbours | non-negative | +0.138 ns (fast), +0.205 ns (typical) | +0.014 ns (fast), +0.004 ns (typical) | R8 |
-| Setup after the fill estimate | positive | at most 0.013 ns lost of +0.176 ns | at most 0.044 ns lost of +0.086 ns | F2 (F1) |
-| Flat timing across both levels | no negative slack | setup +0.176 ns, hold +0.051 ns | setup +0.084 ns, hold +0.013 ns | own check `flat_timing` |
+| Top die area | at most 7,150,000 um2 | 7,052,077 um2 (3,337.44 x 2,113.02 um) | the same | R9 |
+| Partition outline | 1,593.60 x 808.92 um | the same | the same | R9 |
+| Core clock, partition | 8.695 ns | setup +1.023 ns (slow), hold +0.030 ns (fast) | setup +1.018 ns, hold +0.051 ns | R9 |
+| Core clock, top | 8.695 ns | setup +0.250 ns (slow), hold +0.089 ns (fast) | setup +0.176 ns, hold +0.076 ns | R9 |
+| Output hold to the neighbours | at least +0.02 ns (reserve) | +0.169 ns (fast), +0.240 ns (typical) | +0.138 ns, +0.205 ns | R9 |
+| Setup after the fill estimate | at least +0.10 ns at each level (reserve) | top +0.242 ns (at most 0.008 ns lost of +0.250), partition +0.955 ns (at most 0.068 ns lost of +1.023) | top 0.013 ns lost of +0.176 (F2), partition 0.032 of +1.018 (F1) | F3 |
+| Hold at every corner | at least +0.02 ns (reserve) | partition +0.030 ns, top +0.089 ns, both at the fast corner | +0.051 ns, +0.076 ns | R9 |
+| Flat timing across both levels | no negative slack | setup +0.249 ns, hold +0.030 ns | setup +0.176 ns, hold +0.051 ns | own check `flat_timing` |
+| Clock insertion delay, partitions included | at most 4.95 ns (reserve; cap 5.1 ns) | 4.784 ns flat | 4.785 ns | own check `insertion_delay` |
+| Interface registers against the partitions' | within 0.3 ns | 0.119 ns flat | 0.164 ns | own check `interface_balance` |
+| Idle power | at most 15% of full load | 11.84% (3.81 of 32.17 mW) | 10.86% (3.44 of 31.62 mW) | own check `power_ratios` |
+| One-candidate load | at most 12% of the busy partition | 1.05% worst gated partition (0.353 of 33.72 mW) | 0.89% (0.299 of 33.52 mW) | own check `power_ratios` |
+| Static IR drop, top | at most 1.0% | 0.920% at the four-product window | 0.865% | R9 |
+| Static IR drop, partition | at most 0.6% | 0.204% | 0.139% | R9 |
+| Sum at 1.25 x peak | at most 2.0% | 1.406% | 1.255% | own check `ir_sum` |
+| Antenna ratio, stricter deck at the top | under 200 | 0 markers, worst ratio 199.3 | 0 markers, worst ratio 199.3 | own check `antenna_strict` |
+| Spare cells | about 1% to 2% of each level's cells, a group within about 150 um of every logic cell | partition 1.54%, 139.9 um; top 1.52%, 148.8 um | none | R9, floorplan rules |
+| Supply droop, densest 100 um square | at most 10% of 1.08 V | missed: partition 531 mV, top 437 mV, FFT butterfly 260 mV (4.3, 1.6 and 2.5 mV against the whole level's decoupling) | not estimated | D1 |
 | Four-candidate epoch | under 34,000 cycles | 28,651 cycles | the same | bench `workload` |
 | Bins per product (accumulate cycles x bins per cycle) | at most 1,024 | 512 x 2 = 1,024 | the same | bench `workload` |
 | Broadcast read to accumulator write | at most 10 cycles | 9 edges, asserted in RTL | the same | bench, every run |
-| Clock insertion delay, partitions included | at most 5.1 ns, 0.15 ns kept | 4.785 ns flat (0.315 ns below the cap) | 4.669 ns (0.431 ns below) | own check `insertion_delay` |
-| Interface registers against the partitions' | within 0.3 ns | 0.164 ns flat | 0.147 ns | own check `interface_balance` |
-| Idle power | at most 15% of full load | 10.86% (3.44 of 31.62 mW) | 11.97% (3.81 of 31.84 mW) | own check `power_ratios` |
-| One-candidate load | at most 12% of the busy partition | 0.89% worst gated partition (0.299 of 33.52 mW) | 0.89% (0.298 of 33.52 mW) | own check `power_ratios` |
-| Static IR drop, top | at most 1.0% | 0.865% at the four-product window | 0.784% | R8 |
-| Static IR drop, partition | at most 0.6% | 0.139% | the same | R8 |
-| Sum at 1.25 x peak | at most 2.0% | 1.255% | 1.154% | own check `ir_sum` |
-| Antenna ratio, stricter deck at the top | under 200 | 0 markers, worst ratio 199.3 | 0 markers, worst ratio 198.1 | own check `antenna_strict` |
 | Partition starting utilization | 52% | 52.0% | the same | P05 |
 | Channels between partitions | at most 30 um | 29.76 um | the same | T30 |
-| Partition cells | estimate 16,000, ceiling 32,000 | 13,649 synthesized | the same | R8 |
-| Top's own cells | estimate 15,000, ceiling 30,000 | 25,816 synthesized | the same | R8 |
-| Coverage, top bench | 90% lines and branches | 98.3% lines, 97.3% branches | 98.3%, 97.1% | R8 |
-| Mutants, partition and top | 85% of 30, 70% of 20 in control | partition 29 of 30 and 17 of 20, top 27 of 30 and 17 of 20 | partition 29 of 30 and 17 of 20, top 27 of 30 and 17 of 20 | R8 |
-| Mutants with the extra benches (partition's directed bench, top's capture-mode run) | as above (a release counts the design's own bench alone) | partition 30 of 30 and 20 of 20, top 29 of 30 and 17 of 20 | the same | R7 |
+| Partition cells | estimate 16,000, ceiling 32,000 | 13,649 synthesized | the same | R9 |
+| Top's own cells | estimate 15,000, ceiling 30,000 | 25,836 synthesized | 25,816 | R9 |
+| Coverage, top bench | 90% lines and branches | 98.3% lines, 97.3% branches | the same | R9 |
+| Mutants, partition and top | 85% of 30, 70% of 20 in control | partition 29 of 30 and 17 of 20, top 27 of 30 and 17 of 20 (own benches) | the same | R9 |
 
-Five figures are worse than in release 1.1, all within their limits:
+The figures that are worse than release 1.2's, all within their limits and
+reserves, have the causes below, from the reports.
 
-- **Top IR drop** (0.865% against 0.784%) and so the sum at 1.25 times the
-  peak. The spine's cells take 30% less area, and the worst VDD point
-  lies in the gap between the FFT banks (1,608, 1,073 um), where the clock
-  leaf buffers and the butterfly's logic are densest, about 1,060 um from the
-  nearest tap on the south edge (R7's drop report).
-- **Insertion delay** (4.785 ns against 4.669 ns flat). The latest register
-  is `u_servo.synth_phase[10]`, a synthesizer port register. The delay
-  chains built after the tree put the port registers at 4.72 to 4.77 ns on
-  the flow's parasitics, above their 4.65 ns target, and at 4.54 to 4.69 ns
-  after routing (4.43 to 4.59 ns in release 1.1); sign-off's extraction adds
-  0.094 ns to the latest. Why the chains overshoot the target in this
-  floorplan was not analysed further, since 0.315 ns stay below the cap
-  where 0.15 ns are kept.
-- **Interface balance** (0.164 ns against 0.147 ns). The worst interface
-  register is the readback address register `u_fft.rb_addr[8]`, at 3.653 ns
-  against the partitions' 3.489 to 3.490 ns.
-- **Strict antenna deck** (worst metal ratio 199.3 against 198.1, 0 markers
-  either way). The worst gate now lies at (1,401.51, 987.43 um), in the
-  spine below bank 0's pin row; why its ratio rose was not analysed, and it
-  stays under the 200 that the target sets.
-- The **mutant** and **coverage** figures are unchanged, since no RTL or
-  testbench changed.
+- **Partition hold** (+0.030 ns against +0.051 ns, fast corner). The worst
+  hold is now the removal check from the reset synchronizer
+  (`u_reset_sync.second_stage`) to `rb_data[39]`, where release 1.2's was an
+  SRAM data input. The tree was built again with the spare flops among its
+  sinks, and the synchronizer's leaf now drives a spare flop too. The flat
+  hold figure is the same path.
+- **Idle and one-candidate ratios** (11.84% against 10.86%, 1.05% against
+  0.89%). The decap's leakage adds 0.141 mW to every window (34.5 uW at the
+  top and 26.7 uW in each partition copy), the spare cells 0.019 mW in the
+  idle window, and each idle partition copy draws 0.136 mW against 0.083 mW,
+  of which the decap is half and the rest is its tree's free-running part.
+- **Top IR drop** (0.920% against 0.865%) and so the sum. The worst VDD
+  point is still in the gap between the FFT banks (1,600.6, 1,134.6 um), and
+  the window's power rose to 174.7 mW from 173.4 mW.
+- **Partition IR drop** (0.204% against 0.139%). The worst VDD point is at
+  the same place as in release 1.2 (836.4, 212.3 um), beside the root clock
+  gate, and the window's power rose to 36.06 mW from 35.81 mW. Why the drop
+  rose by a third while the power rose by 0.7% was not analysed further; it
+  stays at a third of its 0.6% share.
+- **Top's synthesized cells** (25,836 against 25,816). Synthesis of the top
+  reads the partition's timing view, which changed with the partition's
+  layout.
 
 The IR figures are judged at the four-product window's power, and the own
 check scales the sum of both levels linearly to 1.25 times that power. The power
@@ -256,14 +357,19 @@ power-table` writes.
 
 | Item | Figure | Cause |
 |---|---|---|
-| Markers inside the partitions in the top's DRC report | 4 of M2.a and M2.b in R7's and X5's reports (as in R3 and R4 of release 1.1), uncounted by the sign-off | the sign-off judges the partitions as black boxes and its copy of them leaves some vias out; the own check `macro_edge_width` (`make top-edge-check`) finds every place clean on the whole geometry |
-| Fill's effect on timing | estimate only: at most -0.013 ns of setup at the top (F2), -0.032 ns at the partition (F1) | sign-off extracts without fill; the estimate treats fill as grounded, an upper bound |
-| Static IR drop of the top | 0.865% of 1.0% | passes; the smaller spine raised it from release 1.1's 0.784% (see the targets above) |
-| Strict antenna deck at the top | worst metal ratio 199.3 against 200, 0 markers (R7, R8) | passes; not analysed further |
-| Input hold at the fast corner | +0.076 ns (`pkt_in_valid`), the top's worst hold | passes; the routed repair delays outputs alone, and on the first 514 um floorplan (T19) an input came to +0.002 ns, so inputs rest on the flow's own hold repair |
-| Core area in the top's record | 4,327,120 um2 in `runs/signoff.csv`, against about 1,615,000 um2 of spine rows | the north partitions end 0.44 um below the core's top edge and start 3.34 um above a row boundary, so one row segment in each margin and in the channel remains at the die's north edge and at the spine's north edge; they hold fill cells, one clock buffer and one diode at the spine's edge, and the sign-off counts the core as the rows' bounding box |
-| Mutant survivors of each level's own bench | partition 1 of 30 and 3 of 20, top 3 of 30 and 3 of 20 (bars met), the figures a release counts | the partition's directed bench (`tb/corr_part_tb.sv`) catches its four, and the top's capture-mode run catches two of the top's six; these extra runs count outside a release only. The top's four left (11, 91, 97, 99) change no port by the design's reasoning and are not proved equivalent (design review, sections 3 and 4) |
-| Proofs resting on random cycles | 263 of 3,456 register next states at the top and 408 of 1,110 in the partition in R7 (in release 1.1: 266 of 11,823 compare points at the top in R4 and R6, 212 in R5) | the butterfly's and the lanes' products are not proved, and rest on 20,000 random cycles as the RTL check allows |
+| Supply droop of the densest squares | 531 mV (partition), 437 mV (top) and 260 mV (FFT butterfly) against the budget of 108 mV (D1) | the first-order estimate draws the busiest cycle's charge from the square's own capacitance alone, and a dense square holds little decap: the partition's square (the broadcast receive registers beside the ports) is 72% logic and its busiest cycle, in the broadcast, draws 59 times its mean charge; even a square of decap alone would hold about 27 pF. Against the whole level's decoupling the same charge gives 4.3 mV (partition) and 1.6 mV (top). Not closed: it needs a method that counts the grid's own sharing, or far more decap than the rows can take |
+| Markers inside the partitions in the top's DRC report | 2 of M2.a and M2.b at (2,279.9, 1,311.8 um), inside `u_part1`, in R9's and X6's reports (4 in release 1.2), uncounted by the sign-off | the sign-off judges the partitions as black boxes and its copy of them leaves some vias out; the own check `macro_edge_width` (`make top-edge-check`) finds both places clean on the whole geometry of R9's top GDS |
+| Fill's effect on timing | estimate only: at most -0.008 ns of setup at the top and -0.068 ns at the partition among the 20 worst endpoints (F3) | sign-off extracts without fill; the estimate treats fill as grounded, an upper bound |
+| Partition hold | +0.030 ns at the fast corner (removal, reset synchronizer to `rb_data[39]`), against the reserve of +0.02 ns | passes; the tree built again with the spare flops shifted it from +0.051 ns |
+| Static IR drop of the partition | 0.204% of 0.6%, against 0.139% in release 1.2 | passes; the worst point is where it was, and why the drop rose by a third was not analysed |
+| Static IR drop of the top | 0.920% of 1.0% | passes, 0.08% below the limit |
+| Strict antenna deck at the top | worst metal ratio 199.3 against 200, 0 markers (R9) | passes; not analysed further |
+| Metal-only stage's count of rerouted nets | 11 nets in the stage's summary against 13 in the frozen check (trial on release 1.3) | the router also changed a few microns of two untouched nets, one of them a clock net of the port registers' delay chains; the stage counts only the nets it touched, and the sign-off's frozen check counts all |
+| ECO trial | DRC, LVS and the strict antenna deck not run on the trial's GDS | the trial ran the frozen, equivalence and timing groups that the job asked for |
+| Spare flops put to use | reset taken from a neighbouring reset net with fewer than eight loads | a reset net with eight loads already cannot take the flop without breaking the fanout limit, so a change near such nets needs a buffer the stage cannot add |
+| Core area in the top's record | 4,327,120 um2 in `runs/signoff.csv`, against about 1,615,000 um2 of spine rows | one row segment in each margin and in the channel remains at the die's and the spine's north edges; they hold fill and decap, one clock buffer and one diode, and the sign-off counts the core as the rows' bounding box |
+| Mutant survivors of each level's own bench | partition 1 of 30 and 3 of 20, top 3 of 30 and 3 of 20 (bars met), the figures a release counts | the partition's directed bench catches its four, and the top's capture-mode run catches two of the top's six; these extra runs count outside a release only. The top's four left (11, 91, 97, 99) change no port by the design's reasoning and are not proved equivalent (design review, sections 3 and 4) |
+| Proofs resting on random cycles | 269 of 3,456 register next states at the top and 408 of 1,110 in the partition (R9) | the butterfly's and the lanes' products are not proved, and rest on 20,000 random cycles as the RTL check allows |
 | `BINS_PER_CYCLE` = 1 | simulated only: all 12 bench runs pass (`make sim-bins1`, part of `make ci`) | the block is built and signed off at 2, the planned value; 1 is not synthesized, laid out or signed off |
 
 ## Cell counts and the sizing parameter
@@ -271,7 +377,7 @@ power-table` writes.
 `BINS_PER_CYCLE` is 2, the planned value. At 1 the partition would lose one of
 its two multiply-accumulate lanes and move further below its estimate, so 2
 is the value nearest the estimates. The partition synthesizes to 13,649
-cells against 16,000. The top's own logic synthesizes to 25,816 cells
+cells against 16,000. The top's own logic synthesizes to 25,836 cells
 against 15,000. Its excess is in the FFT butterfly (about 5,900 cells, four
 16x16 products over two stages), the peak unit (about 5,000 cells: two
 squares for the power, the serial divider and the CORDIC) and the twiddle
@@ -288,10 +394,11 @@ estimates.
 The top's last layout stage is a scripted routed repair on the routed
 database (`flow/corr_top/eco.tcl`), which extracts the top as sign-off does
 and fixes slew, capacitance and setup there, and output hold at the fast
-corner. On R7 it buffered 3 nets and added 88 delay cells ahead of output
-port buffers.
+corner, while it keeps the fill and decap except where its new cells stand.
+On R9 it added 97 delay cells ahead of output port buffers and resized or
+added 16 more cells, which took the sites of 195 fill and decap cells.
 
-![Placed top level of release 1.2](doc/images/corr_top_placed.png)
+![Placed top level of release 1.3, spare groups outlined in red](doc/images/corr_top_placed.png)
 
 ## Hand-off views
 
@@ -346,7 +453,13 @@ level is the density fill (`make part-fill`, `make top-fill`; described in
 top-fill-timing` estimates what the fill does to timing. `make
 part-drc-extra` and `make top-drc-extra` run the kit's extra DRC rules with
 the main rules and density on each level's final GDS, which a release
-leaves out, and `make views` writes the hand-off views. Other targets: `make cases` regenerates the bench
+leaves out, and `make views` writes the hand-off views. `make
+supply-capacitance` derives the decap and logic cells' supply capacitance
+from the kit's transistor netlists, and `make supply-droop` the first-order
+droop estimate of each level after the whole sign-off. `make metal-eco
+ECO_LEVEL=corr_top ECO_CHANGES=LIST` (or `corr_part`) makes a metal-only
+change on a routed level with its spare cells (specification, section 10).
+Other targets: `make cases` regenerates the bench
 vectors from the reference model, `make sim` runs every bench run in the
 simulator, and `make part-place` and `make top-place` build each level
 through placement.
