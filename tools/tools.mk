@@ -148,4 +148,17 @@ CHECK_RTL_SIM     = $(POPPY) sim $(SIM_GATE_FLAGS)
 CHECK_RTL_FILES   = $(SIM_FILES_FLAG)
 CHECK_RTL_TOP     = $(SIM_TOP_FLAG)
 
+# Timed gate-level runs for the glitch factor take the timer's SDF at the
+# given scope; the SRAMs are timed at their pins. {scope} and {sdf} are
+# filled in by the script.
+CHECK_TIMED_SIM   = $(POPPY) sim --seed 1 --threads $(CHECK_CORES) --build-threads $(CHECK_CORES)
+CHECK_TIMED_FLAGS = -sdf max:{scope}={sdf} -sdf_macro $(subst $(eval) ,$(TIMED_COMMA),$(strip $(CHECK_SRAMS))) +notimingchecks
+TIMED_COMMA      := ,
+
+# The supply network for the droop analysis is written by OpenROAD. The
+# router's own deck hangs each cell pin on the rail's nearest node without
+# the rail between them, and on release 1.3's partition it gave 0.12% where
+# the sign-off's ir check gives 0.204% on the same layout and power.
+GRID_EXTRACTOR    = openroad -no_splash -no_init -threads $(CHECK_CORES) -exit
+
 endif
