@@ -286,9 +286,14 @@ def scenario_pulses(activity, windows, srams, group, level_model, cycle, step_s,
             (activity.local(activity.signal_instance[signal], group), activity.signal_pin[signal]) in keys
             for signal in signals], dtype=bool))
 
-    def place(instance, pin, half, kind):
+    def place(instance, pin, half, kind, role="output"):
         nonlocal defaulted
         window = windows.get((instance, pin))
+        if window is None and role == "input":
+            # An inverted input of a gate (nand2b's A_N) switches the gate's
+            # own inverter just ahead of its output, so the output's window
+            # stands in.
+            window = windows.get((instance, "*output"))
         early = late = None
         if window:
             if kind == "rise" and window["rise_early"] is not None:
@@ -348,7 +353,7 @@ def scenario_pulses(activity, windows, srams, group, level_model, cycle, step_s,
                 if role == "input":
                     charge = (r + f) * activity.q_internal[signal] * factor
                     if charge:
-                        start, end = place(name, pin, half, "output")
+                        start, end = place(name, pin, half, "output", role)
                         pulses += [(pins[0][0], base + start, base + end, charge),
                                    (pins[1][0], base + start, base + end, charge)]
                     continue
@@ -783,13 +788,15 @@ def read_selection(path):
 
 
 def group_windows(windows):
+    """Windows of each group by its own instance names. Each instance's first
+    timed output is also kept under the pin name '*output'."""
     grouped = {group: {} for group in ("top",) + COPIES}
     for (instance, pin), window in windows.items():
         head, _, rest = instance.partition("/")
-        if rest and head in COPIES:
-            grouped[head][(rest, pin)] = window
-        else:
-            grouped["top"][(instance, pin)] = window
+        group, name = (head, rest) if rest and head in COPIES else ("top", instance)
+        grouped[group][(name, pin)] = window
+        if window["role"] == "output" and window["early"] is not None and window["late"] is not None:
+            grouped[group].setdefault((name, "*output"), window)
     return grouped
 
 
