@@ -845,12 +845,17 @@ def main():
                         help="layer and box in um that cut one supply tap of the top")
     parser.add_argument("--open-cut", default="Metal5 897.60 574.56 1583.09 794.33",
                         help="layer and box in um that open the straps over one of the partition's SRAMs")
+    parser.add_argument("--short-strips", action="store_true",
+                        help="sensitivity: the extractor's narrow Metal1 pin strips at the pin links' resistance")
     parser.add_argument("--resume", action="store_true", help="take the baseline from an earlier run's work folder")
     parser.add_argument("--resume-any", action="store_true", help="with --resume, even if droop.py has changed")
     parser.add_argument("--work", required=True)
     parser.add_argument("--out-dir", required=True)
     args = parser.parse_args()
     started = time.monotonic()
+    if args.short_strips:
+        import network  # noqa: E402
+        network.SHORT_STRIPS = True
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
     out = Path(args.out_dir)

@@ -21,6 +21,14 @@ from check_support import CannotRun, need_file  # noqa: E402
 NODE = re.compile(r"^(ITermNode|BPinNode|Node)_(\w+?)_(-?\d+)_(-?\d+)$")
 PIN_LINK_OHMS = 1e-3
 
+# The extractor merges cells' Metal1 supply pins with the rail and cuts the
+# result into upright strips. Where two pins' edges lie a few nanometres
+# apart, a strip is that narrow and its resistance is taken along its height
+# (up to 47 ohm on release 1.3's decap pins). With SHORT_STRIPS set, such
+# strips (Metal1, under 50 nm wide, over 1 ohm) take the pin links' 1 mOhm,
+# for a sensitivity run.
+SHORT_STRIPS = False
+
 
 class Network:
     """One supply net. Instance pins hang on the network by the deck's
@@ -148,6 +156,7 @@ def read_deck(path):
     resistance = np.array(resistance)
     if (resistance <= 0).any():
         raise CannotRun(f"{path} holds a resistor of {resistance.min():g} ohm")
+    shorted = 0
     layers, xy = [], np.zeros((len(names), 2))
     pin_node, source_node = np.zeros(len(names), dtype=bool), np.zeros(len(names), dtype=bool)
     for number, name in enumerate(names):
@@ -158,8 +167,18 @@ def read_deck(path):
         xy[number] = (int(found.group(3)), int(found.group(4)))
         pin_node[number] = found.group(1) == "ITermNode"
         source_node[number] = found.group(1) == "BPinNode"
-    return Network(np.array(names), np.array(layers), xy / 1000.0, pin_node, source_node, np.array(first), np.array(second),
-                   1.0 / resistance, sinks, 1000)
+    first, second, xy = np.array(first), np.array(second), xy / 1000.0
+    if SHORT_STRIPS:
+        layers_array = np.array(layers)
+        strip = ((layers_array[first] == "Metal1") & (layers_array[second] == "Metal1")
+                 & (np.abs(xy[first, 0] - xy[second, 0]) < 0.05) & (np.abs(xy[first, 1] - xy[second, 1]) > 0.3)
+                 & (resistance > 1.0))
+        resistance = np.where(strip, PIN_LINK_OHMS, resistance)
+        shorted = int(strip.sum())
+    network = Network(np.array(names), np.array(layers), xy, pin_node, source_node, first, second,
+                      1.0 / resistance, sinks, 1000)
+    network.shorted = shorted
+    return network
 
 
 def lef_resistances(path):

@@ -234,7 +234,7 @@ def main():
                  "within 1%"])
     rows.append([f"Joined run, cycle {joined['cycle']}, corr_top", f"{joined['top_split_mv']:.2f} mV (split)",
                  f"{joined['top_joined_mv']:.2f} mV (joined)",
-                 f"{100 * (joined['top_split_mv'] / joined['top_joined_mv'] - 1):+.1f}%", "within 5%"])
+                 f"{100 * (joined['top_split_mv'] / joined['top_joined_mv'] - 1):+.1f}%", "split not below joined"])
     rows.append([f"Joined run, cycle {joined['cycle']}, partitions", f"{joined['part_split_mv']:.2f} mV (split)",
                  f"{joined['part_joined_mv']:.2f} mV (joined)",
                  f"{100 * (joined['part_split_mv'] / joined['part_joined_mv'] - 1):+.1f}%", "split not below joined"])
@@ -281,10 +281,42 @@ def main():
         rows.append([title, case["cut"], case["message"][:160], "passed" if case["passed"] else "FAILED"])
     lines.append(table("Failing cases", ["Case", "Input", "Result", "Verdict"], rows, widths=[22, 22, 44, 12]))
     lines.append("")
+    # Verdicts
+    verdicts = []
+
+    def judge(item, holds, text):
+        verdicts.append((item, holds, text))
+        print(f"{'PASS' if holds else 'FAIL'}  {item:<24} {text}")
+
+    for level in ("corr_part", "corr_top"):
+        judge(f"budget {level}", base["worst"][level]["droop_mv"] <= BUDGET_MV,
+              f"{base['worst'][level]['droop_mv']:.1f} mV against {BUDGET_MV:.0f} mV")
+    judge("static drop", all(abs(row["error"]) <= 0.05 for row in results["dc"]),
+          ", ".join(f"{row['level']} {row['rail']} {100 * row['error']:+.1f}%" for row in results["dc"]))
+    judge("half step", all(abs(checks["half_step"][level] / checks["base"][level] - 1) < 0.02
+                           for level in ("corr_part", "corr_top")),
+          ", ".join(f"{level} {100 * (checks['half_step'][level] / checks['base'][level] - 1):+.2f}%"
+                    for level in ("corr_part", "corr_top")))
+    judge("ngspice cut", spice["nodes"] >= 1000 and spice["relative"] <= 0.01,
+          f"{spice['nodes']} nodes, {100 * spice['relative']:.2f}%")
+    judge("joined run", joined["top_split_mv"] >= 0.98 * joined["top_joined_mv"]
+          and joined["part_split_mv"] >= 0.98 * joined["part_joined_mv"],
+          f"top {joined['top_split_mv']:.2f} split against {joined['top_joined_mv']:.2f} joined, partitions "
+          f"{joined['part_split_mv']:.2f} against {joined['part_joined_mv']:.2f}")
+    for name in ("decap_removed", "tap_cut", "open_rail"):
+        judge(f"case {name}", cases[name]["passed"], cases[name].get("message", "the figure rises")[:100])
+    lines.append("The verdicts of the analysis are listed below.\n")
+    lines.append(table("Verdicts", ["Item", "Verdict", "Figures"],
+                       [[item, "pass" if holds else "FAIL", text] for item, holds, text in verdicts],
+                       widths=[22, 10, 68]))
+    lines.append("")
+
     output = Path(args.out)
     output.write_text("\n".join(lines))
     print(f"wrote {output}, {args.cycles_csv} and {', '.join(str(path) for path in pictures.values())}")
-    return 0
+    failed = [item for item, holds, _ in verdicts if not holds]
+    print(f"grid_droop: {'FAIL (' + ', '.join(failed) + ')' if failed else 'PASS'}")
+    return 1 if failed else 0
 
 
 if __name__ == "__main__":
