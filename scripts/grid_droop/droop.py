@@ -84,9 +84,11 @@ def extract(args, level, def_file, lefs, power, work, cut=None):
         decks[rail] = deck
         if deck.is_file() and mark.is_file() and mark.read_text().strip() == stamp:
             continue
-        env = dict(os.environ, GRID_LEFS=" ".join(str(lef) for lef in lefs), GRID_DEF=str(def_file),
-                   GRID_NET=rail, GRID_VOLTAGE=str(args.dc_voltage), GRID_SOURCES=str(sources),
-                   GRID_DECK=str(deck), GRID_POWER=str(power or ""), GRID_CUT=cut or "")
+        # The extraction runs in the deck's folder, so every path is absolute
+        env = dict(os.environ, GRID_LEFS=" ".join(str(Path(lef).resolve()) for lef in lefs),
+                   GRID_DEF=str(Path(def_file).resolve()), GRID_NET=rail, GRID_VOLTAGE=str(args.dc_voltage),
+                   GRID_SOURCES=str(sources.resolve()), GRID_DECK=str(deck.resolve()),
+                   GRID_POWER=str(Path(power).resolve()) if power else "", GRID_CUT=cut or "")
         logfile = deck.with_suffix(".log")
         command = args.extractor.split() + [str(HERE / "extract.tcl")]
         with open(logfile, "w") as stream:
