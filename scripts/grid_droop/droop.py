@@ -862,7 +862,7 @@ def main():
     work.mkdir(parents=True, exist_ok=True)
     out = Path(args.out_dir)
     out.mkdir(parents=True, exist_ok=True)
-    parts = set(filter(None, args.only.split(","))) or {"dc", "base", "checks", "cases", "joined"}
+    parts = set(filter(None, args.only.split(","))) or {"dc", "spice", "base", "checks", "cases", "joined"}
     results = {"generated_by": "scripts/grid_droop/droop.py"}
 
     # Extraction
@@ -1201,7 +1201,7 @@ def spice_check(state, args, log_to, half_um=30.0, step_ps=1.0):
     if not kept:
         raise CannotRun("no pulse falls in the cut")
     steps = study.steps(step_ps * 1e-12)
-    folder = Path(args.work) / "spice_cut"
+    folder = Path(args.work).resolve() / "spice_cut"
     results, _ = run_transient(study.binary, folder / "own", SimpleNamespace(size=size, conductance=conductance),
                                capacitance, np.zeros(size), np.zeros(size), [(a, b) for _, a, b in cells],
                                [{"pulses": np.array(kept)}], step_ps * 1e-12, steps, threads=1,
