@@ -148,7 +148,7 @@ def main():
     signal_instance = events["signal_instance"]
 
     def drawers(level, worst):
-        row = rows_of[int(worst["cycle"])]
+        row = rows_of[int(worst.get("at_cycle", worst["cycle"]))]
         group = "top" if level == "corr_top" else worst["copy"]
         charge = np.zeros(len(names))
         counts = events["rise"][row].astype(float).sum(0), events["fall"][row].astype(float).sum(0)
@@ -200,8 +200,8 @@ def main():
                      f"rise of VSS at the copy's feed points in the same step.\n")
     for level, worst in (("corr_part", worst_part), ("corr_top", worst_top)):
         found = drawers(level, worst)
-        lines.append(f"The cells of ``{level}`` that draw most within 100 um of the worst place in that cycle are "
-                     + ", ".join(found) + ".\n")
+        lines.append(f"The cells of ``{level}`` that draw most within 100 um of the worst place in the cycle of the "
+                     f"worst ({worst.get('at_cycle', worst['cycle'])}), by zero-delay charge, are " + ", ".join(found) + ".\n")
 
     # Cycles table
     lines.append("Each simulated cycle gives the figures below, with the partition's worst copy.\n")
@@ -273,9 +273,9 @@ def main():
     lines.append("Each bad input below was given to the analysis, which must raise the figure or stop.\n")
     decap = cases["decap_removed"]
     rows = [["D1 partition square's decap removed", f"{decap['decap_cells']} decap cells, cycle {decap['cycle']}",
-             f"square's own droop {decap.get('square_before_mv', float('nan')):.2f} to "
-             f"{decap.get('square_after_mv', float('nan')):.2f} mV, the level's figure {decap['before_mv']:.2f} to "
-             f"{decap['after_mv']:.2f} mV", "passed" if decap["passed"] else "FAILED"]]
+             f"square's own droop {decap['square_before_mv']:.3f} to {decap['square_after_mv']:.3f} mV, and "
+             f"{decap['square_all_removed_mv']:.2f} mV with all {decap['all_decap_cells']:,} decap cells of the "
+             f"level removed", "passed" if decap["passed"] else "FAILED"]]
     for name, title in (("tap_cut", "One TopMetal2 tap cut"), ("open_rail", "Open straps over an SRAM")):
         case = cases[name]
         rows.append([title, case["cut"], case["message"][:160], "passed" if case["passed"] else "FAILED"])
