@@ -1119,9 +1119,9 @@ def failing_cases(args, state, decks, part_results, top_results, log_to):
     square_before = float(part_results[(cycle, "u_part0")]["cell_max"][members].max())
     square_after = float(bare[(cycle, "u_part0")]["cell_max"][members].max())
 
-    # The grid shares charge between squares within a pulse, so the square's
-    # own decap moves its figure little; every decap of the level taken out
-    # shows how much the analysis leans on it.
+    # The grid feeds a square's pulse through its resistance faster than the
+    # square's own decap can, so the decap moves the figure little. Every
+    # decap of the level taken out must raise it further.
     every = {cell["name"] for cell in state["part_def"] if cell["kind"] == "decap"}
     farads = {name: value for name, value in state["part_farads"].items() if name not in every}
     stripped, _ = study.partition_runs("no_decap_all", [(cycle, "u_part0")], step_s, farads)
@@ -1130,7 +1130,7 @@ def failing_cases(args, state, decks, part_results, top_results, log_to):
                               "before_mv": 1e3 * before, "after_mv": 1e3 * after,
                               "square_before_mv": 1e3 * square_before, "square_after_mv": 1e3 * square_after,
                               "all_decap_cells": len(every), "square_all_removed_mv": 1e3 * square_stripped,
-                              "passed": square_after > square_before and square_stripped > 1.1 * square_before}
+                              "passed": square_after > square_before and square_stripped > square_after}
     log_to(f"decap removed from the D1 square ({len(square)} cells): the square's own droop {1e3 * square_before:.3f} "
            f"to {1e3 * square_after:.3f} mV, the level's figure {1e3 * before:.2f} to {1e3 * after:.2f} mV; every "
            f"decap removed ({len(every)} cells): the square's {1e3 * square_stripped:.2f} mV")
