@@ -469,6 +469,36 @@ area after the stage, without macros.
      - 0
      - 511,398 (top), 213,827 (partition)
      - release_1_3/, own_checks_1_3/; README, section "Release 1.3"
+   * - G1
+     - both
+     - release 1.4: supply droop on the extracted grids of release 1.3's layout (R10's databases and sign-off runs), ``make supply-droop`` in a clean clone, 29 cycles (record grid_droop_1_4.rst)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - unchanged
+     - grid_droop_1_4.rst; doc/generated/grid_droop.rst
+   * - G2
+     - both
+     - sensitivity of G1's worst cycles with the extractor's narrow Metal1 pin strips at 1 mOhm (partition 59.9 mV, top 42.8 mV, partition static drop 0.994 mV)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - unchanged
+     - grid_droop_1_4.rst
+   * - I1
+     - corr_part
+     - cause of the partition's static drop rise from R8 to R10 (the solver's pin strips of the decap cells)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - unchanged
+     - grid_droop_1_4.rst, ir_rise_1_4/
 
 2 P01, the planned outline
 ==========================
