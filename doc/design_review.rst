@@ -246,6 +246,78 @@ run that covers it.
      - A timing run of the layout before R9 failed the clocks check
        (0.601 ns); run R9 clocks check passed, with no chain end early enough on its layout to need the delay
 
+The plan of release 1.4, which replaces the first-order droop with a
+transient analysis of both levels' extracted supply grids, was checked
+against the cases below. Each names the test or run that covers it.
+
+.. list-table:: Release 1.4 findings
+   :header-rows: 1
+   :widths: 6 34 9 30 21
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Cover
+   * - G1
+     - Ten supply taps a rail (five on each edge) in place of the five a rail
+       in total that the top's sign-off configuration holds would make the
+       top's drop, and every partition figure that adds it, come out low.
+     - serious
+     - The sources are read from the sign-off configuration of each level,
+       five TopMetal2 taps a rail at the top.
+     - Run G1, static check: the model gives the top's sign-off drops within
+       1.5% (11.125 against 11.000 mV on VDD, 9.508 against 9.370 mV on VSS)
+   * - G2
+     - Each partition copy drawn at the top as a bare current puts its whole
+       pulse, unfiltered by its own decap, on the top's grid, and ideal
+       sources along whole partition straps also drop the strap between the
+       feed points.
+     - serious
+     - The partition is fed at its own sign-off source points, and the top's
+       run draws there, for each copy, the currents that those points carry
+       in the copy's own run of the same cycle (specification, section 8.2).
+     - Run G1, joined run of the top's worst cycle with the top's and the
+       four copies' grids in one network (table in
+       ``doc/generated/grid_droop.rst``)
+   * - G3
+     - SRAM access current injected with no SRAM capacitance would set the
+       worst figure beside the read-data registers by a modelling choice.
+     - serious
+     - Each access draws its Liberty energy over its access time, and each
+       macro carries a lower bound of its own capacitance from the PDK's
+       SRAM netlists (``doc/generated/sram_supply.csv``).
+     - Run G1: the droop within 50 um of each SRAM with and without that
+       capacitance (table in ``doc/generated/grid_droop.rst``)
+   * - G4
+     - Vias taken at the flow's scaled resistance, a tenth of the technology
+       LEF's, would make a static check against the router's own analysis
+       agree with the error.
+     - serious
+     - The extraction runs in a session of its own with the technology LEF's
+       resistances, which the analysis compares with the LEF's text, and the
+       static check is against the sign-off's drops.
+     - Run G1, static check (within 1.5% at both levels); the extraction
+       log's layer table
+   * - G5
+     - Activity from a zero-delay simulation leaves out glitch charge, and
+       the partition's busiest cycles are in the broadcast, where the
+       multipliers glitch.
+     - moderate
+     - A timed gate-level simulation of the whole full-load bench with the
+       timer's slow-corner SDF counts every output's transitions in each
+       simulated cycle, and the analysis draws the timed count.
+     - Run G1: glitch factor of each simulated cycle
+       (``doc/generated/grid_droop.rst``)
+   * - G6
+     - A reduced mesh checked at DC alone tests resistance, while the droop
+       is charge sharing through it within a pulse.
+     - moderate
+     - The mesh is not reduced: every node of the extracted deck is solved.
+       The solver itself is checked against ngspice in transient on a cut of
+       the partition's grid.
+     - Run G1, ngspice check on a cut of 2,956 nodes
+
 3 Partition mutants
 ===================
 

@@ -786,6 +786,16 @@ both levels at 1.25 times that power, which comes to 1.406% against 2.0%
      - 0.106
      - 0.6
 
+The supply droop within a cycle was analysed on both levels' extracted
+grids (specification, section 8.2.1, run G1). The worst fall of VDD minus
+VSS at a standard cell, static drop included, is 79.6 mV in the partitions
+and 53.2 mV in the top's own rows, against the budget of 108 mV. The
+analysis takes the five supply taps a rail as ideal sources, so the chip's
+package, bumps and pad ring, whose resistance and inductance it leaves out,
+must fit in the 28 mV that the partitions' worst cell keeps of the budget.
+The busiest cycles of the workload lie in the broadcast of the four
+products.
+
 8 Spare cells, decap and metal-only changes
 ===========================================
 
@@ -823,8 +833,8 @@ of the release 1.3 top (run record: ECO trial on release 1.3).
 9 Open items and estimates
 ==========================
 
-The items below are open at release 1.3 (R9 and R10), each with its
-figure. Every check of both sign-off runs passed, so the items come from
+The items below are open at release 1.4, whose layout is release 1.3's (R9
+and R10), each with its figure. Every check of both sign-off runs passed, so the items come from
 what the runs left out, estimated or met with little margin.
 
 .. list-table:: Open items
@@ -833,12 +843,14 @@ what the runs left out, estimated or met with little margin.
    * - Item
      - Figure
      - State
-   * - Supply droop of the densest 100 um squares
-     - 531 mV in the partition, 437 mV at the top and 260 mV in the FFT
-       butterfly's square, against 108 mV (specification, section 8.2, run D1)
-     - Missed. The first-order method draws each busiest cycle's charge from
-       the square alone, and a dense square holds little decap. Against the
-       whole level's decoupling the same charges give 1.6 to 4.3 mV.
+   * - Supply droop on the grid
+     - 79.6 mV in the partitions and 53.2 mV at the top against 108 mV
+       (specification, section 8.2.1, run G1)
+     - Met with ideal taps. A package model would add to it. The
+       extractor's narrow pin strips make both figures pessimistic by about
+       20 and 10 mV (run G2). With every charge drawn in half of its timing
+       window the partition's worst cell reaches 127.3 mV, above the budget,
+       and the top's 79.0 mV (G1's sensitivity).
    * - Markers inside the partitions in the top's DRC report
      - 2 of M2.a and M2.b inside ``u_part1`` in R9's and X6's reports,
        uncounted by the sign-off, which judges the partitions as black boxes

@@ -739,6 +739,25 @@ edges. The drop is shared between the levels: at the window's power the
 top may drop 1.0% and the partition 0.6%, so that at 1.25 times that power
 the two sum to at most 2.0%.
 
+The sign-off's static drop comes from OpenROAD's power-grid analysis, which
+merges the cells' Metal1 supply pins with the rail and cuts the merged shape
+into upright strips. Where the pin edges of neighbouring cells lie 5 to 25 nm
+apart, a strip is that narrow, and its resistance is taken along its height
+(up to 47 ohm, against about 1 mOhm across it). The decap cells of release
+1.3, whose supply pins have several fingers, raise the count of such
+resistors on the partition's VDD from 1,648 to 6,251. Three of them (38.3,
+18.2 and 13.5 ohm) lie in series on the worst rail, the Metal1 rail at
+y = 211.68 um from x = 834.7 to 893.1 um, which one via stack at x = 893.08 um
+feeds. They account for the rise of the partition's figure from 0.139%
+(release 1.2) to 0.204% (release 1.3) at the same place. The layout's grid
+is unchanged between the releases (identical special nets), no strap, via or
+source point is missing, and no current is counted twice. The real changes
+(clock tree, spare cells and 0.6% more power to the solver) lower the drop at that place by
+0.42 mV. With the strips taken at the pin links' 1 mOhm, the partition's VDD
+drop is 0.994 mV (0.083%) against the sign-off's 2.450 mV (run I1 and the
+grid model's sensitivity run G2). The sign-off's figure stands as the
+judged one, and is pessimistic by that margin.
+
 8.1 Figures of the routed netlists
 ----------------------------------
 
@@ -868,18 +887,163 @@ flat names.
      - 260 (24.1%), missed
      - 2.5
 
-Every square misses the budget. The partition's densest square holds the
-broadcast receive registers beside its ports, and its busiest cycle, in the
-broadcast of the four products, draws 59 times its mean charge. The top's
-densest square holds the packet formatter and registers at the spine's east
-end, and its busiest cycle is the result packet at the end of the epoch. The
-butterfly's square holds the most decap of the three and still needs 40 pF,
-while a square of decap alone would hold about 27 pF. Local decap cannot meet
-the budget under this first-order method, which draws the whole charge from
-the square. Against the decap and cells of the whole level, which the grid
-shares within a cycle if its resistance and inductance are neglected, the same
-charges give 1.6 to 4.3 mV. The estimate bounds the droop from both sides and
-is not closed.
+Every square misses the budget under this method. The partition's densest
+square holds the broadcast receive registers beside its ports, and its
+busiest cycle, in the broadcast of the four products, draws 59 times its mean
+charge. The top's densest square holds the packet formatter and registers at
+the spine's east end, and its busiest cycle is the result packet at the end
+of the epoch. The butterfly's square holds the most decap of the three and
+still needs 40 pF. Against the decap and cells of the whole level, which the
+grid shares within a cycle if its resistance and inductance are neglected,
+the same charges give 1.6 to 4.3 mV. Neither figure is the droop. The first
+lets the grid supply nothing within the cycle, and the second neglects the
+grid's resistance, which the grid analysis below shows to set most of the
+droop: the grid feeds a square's pulse through its resistance faster than
+the square's own decap can.
+
+8.2.1 Grid analysis
+~~~~~~~~~~~~~~~~~~~
+
+The droop is found by a transient analysis of both rails of each level on the
+supply grid extracted from its final database (``make supply-droop``, which
+runs the first-order bounds and then ``make grid-droop``). Its figure is the
+worst fall of VDD minus VSS below 1.08 V at any standard cell's rail pins,
+static drop included. The budget is 10% of 1.08 V (108 mV).
+
+*Grid.* Each rail's network is written by OpenROAD's power-grid analysis
+from the final DEF (``scripts/grid_droop/extract.tcl``): the Metal1 rails with
+the cells' supply pins merged into them, every strap layer, every via stack,
+and the SRAMs' supply pins as far as the grid reaches them. Each pin node of
+a cell or SRAM is joined to the rail nodes under it by 1 mOhm links. Layer and
+via resistances are the technology LEF's (Metal1 0.135 ohm per square, Metal2
+to Metal5 0.103, TopMetal1 0.021, TopMetal2 0.0145; Via1 to Via4 20 ohm a cut,
+TopVia1 4.0, TopVia2 2.2), read in a session of their own and compared with
+the LEF's text. They are not scaled for temperature. The flow's scaled RC
+values are not used. The mesh is not reduced: the partition's model has
+665,098 unknowns and the top's 1,193,246.
+
+*Sources.* The top is fed at its five TopMetal2 taps a rail, at the points of
+its sign-off configuration, as ideal sources, since the requirements give no
+package or bump model. A package's inductance and resistance would add to the
+figure. The partition is fed at its own 84 sign-off source points a rail on
+its TopMetal1 straps. In the top's run each copy draws, at those points of its
+TopMetal1 pins, the currents that the points carry in the copy's own run of
+the same cycle, so that the copy's decap filters its pulse. The partition's
+figure adds, at each time step, the top's largest VDD drop and largest VSS
+rise over the copy's feed points, which bounds the response of the copy's
+grid to its feed. A joined run of the top's worst cycle, with the top's grid
+and the four copies' grids in one network joined at the top's TopVia2
+landings, checks this split.
+
+*Capacitance.* Each cell's supply capacitance from section 8.2's table
+(decap and the cells' own, slow corner) is placed between its VDD and VSS pin
+nodes, so that both rails are solved as one linear system. Each SRAM carries
+a lower bound of its own capacitance from the PDK's SRAM netlists, the sum of
+its leaf cells simulated as the standard cells are (array and periphery, no
+wiring or well capacitance): 53.8 pF for ``RM_IHPSG13_1P_512x32_c2_bm_bist``,
+100.2 pF for ``RM_IHPSG13_1P_512x64_c2_bm_bist`` and 97.6 pF for
+``RM_IHPSG13_2P_512x32_c2_bm_bist`` (``doc/generated/sram_supply.csv``,
+``make sram-supply``).
+
+*Current.* Each cell's charge in each cycle comes from a gate-level
+simulation of the routed netlists over the last whole epoch of the full-load
+workload, which samples every output and clock pin of both levels and the
+register, clock-gate and inverted gate inputs that carry internal energy,
+priced by the timer at the slow corner with that window's activity
+(``scripts/grid_droop/activity.py``). A cell's internal energy is split
+between its pins by their Liberty energy and activity. A rise draws its
+switching charge from VDD and a fall returns it into VSS, while internal
+charge flows from VDD to VSS. Leakage, and the energy of pins with no
+sampled change, is a constant current. Each charge is drawn as a rectangular
+pulse from the pin's earliest arrival to its latest arrival plus its
+transition, from the timer at the slow corner (``timing_windows.py``), and
+a clock pin's charge at the pin's clock arrival. An inverted gate input
+takes its gate's output window. Each SRAM access draws its
+Liberty energy (read or write) over its access time from its clock pin's
+arrival, at the macro's supply pins. Glitch charge is priced by a timed
+gate-level simulation of the whole full-load bench with the timer's
+slow-corner SDF (``glitch.py``). In each simulated cycle every output pin
+draws its timed count of transitions, and the cycles around it are scaled by
+its group's load-weighted factor.
+
+*Cycles and solver.* The simulated cycles are the ten busiest of each level
+by the whole level's charge, the busiest cycle of each of the three D1
+squares, and the busiest cycle of the five worst other 100 um squares by the
+first-order figure (squares on a 20 um step, none overlapping its level's D1
+square or another). Each runs from the DC solution at the epoch's mean
+current, two cycles before the chosen cycle, to three cycles after it, with
+backward Euler at a fixed 10 ps step. The project's solver
+(``scripts/grid_droop/transient.cpp``) factors the system once for all
+cycles.
+
+*What it leaves out.* The package, the supply's inductance and any source
+resistance; the SRAMs' wiring and well capacitance, and any current inside a
+macro beyond its Liberty energy; the cells' short-circuit current beyond the
+timer's internal energy; a transition's own shape within its window; and
+temperature's effect on resistance.
+
+The results of run G1 (``make supply-droop`` in a clean clone on the
+databases and sign-off runs of release 1.3) are given below, with the full
+tables in ``doc/generated/grid_droop.rst`` and every simulated cycle in
+``grid_droop_cycles.csv``. At first order 1,105 of the partition's 1,863
+squares and 2,614 of the top's 3,511 exceed the budget.
+
+.. list-table:: Supply droop of release 1.3's layout on the grid (G1)
+   :header-rows: 1
+
+   * - Level
+     - Droop (mV)
+     - VDD and VSS shares (mV)
+     - Place
+     - Cycle
+   * - ``corr_part``
+     - 79.6
+     - 51.1 and 28.4
+     - ``u_reference.rdata[53]`` at (834.7, 207.9) um in ``u_part2``
+     - 11248, 4.19 ns after its rising edge
+   * - ``corr_top``
+     - 53.2
+     - 31.7 and 21.5
+     - ``load_slew2131`` at (1,594.1, 1,035.7) um
+     - 11262, 4.54 ns after its rising edge
+
+Both levels meet the budget. The partition's worst cell is an SRAM read-data
+register of ``u_reference`` just above that SRAM, on the Metal1 rail that a
+single via stack at x = 893.08 um feeds and on which the extractor's narrow
+pin strips add about 70 ohm in series (section 8). Its figure is 42.1 mV
+of the copy's own grid and 37.5 mV of the top's drop at the copy's feed
+points. With those strips at the pin links' resistance (run G2, a
+sensitivity) the worst partition and top figures of the same cycles fall to
+59.9 and 42.8 mV. With every pulse at half its width the figures are
+127.3 mV (partition) and 79.0 mV (top), so the partition would miss the
+budget if every charge were drawn in half of its timing window.
+
+The checks of the analysis gave the following. At DC, with the sign-off's
+sources and window power, the model reproduces the sign-off's static drops
+within 1.5% (partition VDD 2.452 against 2.450 mV, VSS 1.021 against
+1.020 mV; top VDD 11.125 against 11.000 mV, VSS 9.508 against 9.370 mV). The
+project's solver agrees with ngspice within 0.15% on a cut of 2,956
+nodes of the partition's grid. Halving the step to 5 ps changes the worst
+figures by +0.12% (partition) and +0.10% (top). The joined run of the
+top's worst cycle, with all five grids in one network of 3,858,530 unknowns,
+gives 47.7 mV at the top and 54.3 mV in the partitions, against the split
+analysis's 53.2 and 68.7 mV, so the split is the pessimistic one. The
+SRAMs' own capacitance changes the worst droop within 50 um of them by under
+0.001 mV in the partition and by 0.76 to 1.54 mV at the top, where it is
+lower with the capacitance. The top's worst cell lies within 50 um of
+``u_fft.u_bank0.u_sram``. The glitch factor of the simulated cycles is 0.99 to 1.53 at the
+top (flat) and 1.00 to 1.67 in ``u_part0``, highest in the broadcast of the four
+products.
+
+The analysis is seen to fail on bad inputs, each of which is a case of its
+tests and of run G1. With the D1 partition square's 235 decap cells removed,
+that square's own droop in its busiest cycle rises from 17.209 to 17.223 mV,
+and to 17.29 mV with every one of the partition's 34,907 decap cells
+removed. The rise is small because the grid, fed at 84 points a rail, carries
+the pulse through its resistance within the pulse. A TopMetal2 tap cut at
+the top, and the straps over one of the partition's SRAMs opened, are each
+reported as an open grid by the extraction (2 and 73 unconnected shapes or
+pins) and are not solved.
 
 9 Derived sizes and margins
 ===========================

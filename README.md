@@ -12,22 +12,110 @@ placed four times as `u_part0` to `u_part3`, and the top `corr_top`.
 
 ![Routed top level: four partitions around the spine](doc/images/corr_top_routed.png)
 
-**Status: signed off, release 1.3 (commit 66e5230).** One `make
-signoff NUM_CORES=4 JOBS=10 CHECK_CORES=4 SIGNOFF_FLAGS=--release` from a
-clean checkout of that commit, beside the locked files, gave SIGNOFF PASS for
-`corr_part` and `corr_top` (run R10), with the top's die-area goal of at most
-7,150,000 um2 met at 7,052,077 um2, the lock compared and the record check
-passing 28 of 28 figures at each level. Every own check and the power table
-passed in the same command. The kit's extra DRC rules
-finished on both levels' GDS with no counted marker (X6 at the top, R9's own run at the partition). Release 1.3 adds
-spare cells and decap to the base layers of both levels, so that a later
-logic fix can be made in metal alone. The open items below are the supply
-droop estimate, which misses its budget, thin margins that pass, estimates,
-and what was not run.
+**Status: signed off, release 1.4 (commit 923f9a4), whose layout is
+release 1.3's (commit 66e5230).** One `make signoff NUM_CORES=4 JOBS=10
+CHECK_CORES=4 SIGNOFF_FLAGS=--release` from a clean checkout of 66e5230,
+beside the locked files, gave SIGNOFF PASS for `corr_part` and `corr_top`
+(run R10), with the top's die-area goal of at most 7,150,000 um2 met at
+7,052,077 um2, the lock compared and the record check passing 28 of 28
+figures at each level. Every own check and the power table passed in the
+same command. The kit's extra DRC rules finished on both levels' GDS with no
+counted marker (X6 at the top, R9's own run at the partition). Release 1.3
+added spare cells and decap to the base layers of both levels, so that a
+later logic fix can be made in metal alone. Release 1.4 analyses the supply
+droop on both levels' extracted grids, where it meets the budget (79.6 mV in
+the partition, 53.2 mV at the top, against 108 mV, run G1), and changes no
+layout. The open items below are thin margins that pass, estimates, and what
+was not run. Tools are listed in [tools/README.rst](tools/README.rst).
 
 **RTL freeze: commit e2e9162.** Later RTL changes need a reason from a
-report, a review or a failing test, cited in their commit message. Release
-1.3 changes no RTL and no testbench.
+report, a review or a failing test, cited in their commit message. Releases
+1.3 and 1.4 change no RTL and no testbench.
+
+## Release 1.4
+
+Release 1.4 settles the supply droop with a transient analysis of both
+levels' extracted supply grids, and finds the cause of the partition's rise
+in static drop. Both levels' droop figures meet the specification's budget of
+108 mV (10% of 1.08 V) on release 1.3's layout, so **the layout, the RTL and
+the testbench are release 1.3's** (66e5230, runs R9 and R10). Release 1.4
+changes the analysis, its scripts and the documents only, and no sign-off
+run was needed for it. One sensitivity misses: with every pulse at half its
+width the partition reaches 127.3 mV (below).
+
+**Grid analysis.** `make supply-droop` runs the first-order bounds of
+release 1.3 (D1) and then `make grid-droop`, which extracts each rail's
+network from the final DEF with the technology LEF's resistances, solves VDD
+and VSS together with every cell's and SRAM's supply capacitance between
+them, and draws every cell's charge of each simulated cycle as a pulse placed
+by the timer's slow-corner windows ([specification](doc/spec.rst), section
+8.2.1). The top is fed at its five TopMetal2 taps a rail as ideal sources,
+and the partition at its 84 sign-off points a rail, where each copy draws its
+own run's feed currents at the top. Glitch charge comes from a timed
+gate-level run of the whole full-load bench. Run G1 is `make supply-droop
+NUM_CORES=4 CHECK_CORES=4 GRID_THREADS=12` in a clean clone of d77ab0e on a
+copy of release 1.3's build (the databases and sign-off runs of R10). It
+reproduced D1's three tables unchanged and ran the timing windows, the
+activity and the timed run, and its grid analysis stopped at the first
+extraction, which ran on relative paths. After the fix (db75c70) the
+recipe's last two commands ran in the same clone and build, with the
+ngspice check, the failing cases and the joined run as invocations of their
+own (the last two on the baseline that the analysis keeps, the cases after a
+change of their decap criterion in d08fac1 and c546dc0). The figures and the files
+`doc/generated/grid_droop.rst`, `grid_droop_cycles.csv` and the maps below
+come from G1 (record [Supply droop on the grid, release 1.4](runs/grid_droop_1_4.rst)).
+
+| Level | Droop | VDD / VSS | Where | Cycle |
+|---|---|---|---|---|
+| `corr_part` | 79.6 mV (met) | 51.1 / 28.4 mV | `u_reference.rdata[53]` at (834.7, 207.9) um in `u_part2`, an SRAM read-data register on a rail that one via stack feeds | epoch cycle 11248 at 4.19 ns (window of 11246) |
+| `corr_top` | 53.2 mV (met) | 31.7 / 21.5 mV | `load_slew2131` at (1,594.1, 1,035.7) um, in the gap between the FFT banks | epoch cycle 11262 at 4.54 ns (window of 11263) |
+
+Of the partition's figure, 42.1 mV comes from the copy's own grid and
+19.2 + 18.3 mV from the top's VDD drop and VSS rise at the copy's feed points
+in the same step. Both worst places lie in the broadcast of the four
+products, whose cycles are the busiest of both levels (up to 129 pC a cycle
+in a partition copy and 669 pC in the whole block, zero-delay) and glitch most (timed
+factors of 1.39 to 1.53 at the top and 1.42 to 1.67 in `u_part0`). The
+partition's worst rail carries three of the extractor's narrow pin strips in
+series (see the IR rise below). With those strips at the pin links' 1 mOhm
+the same cycles give 59.9 mV in the partition and 42.8 mV at the top (run
+G2, a sensitivity). With every pulse at half its width they give
+127.3 mV in the partition, above the budget, and 79.0 mV at the top, so
+the partition's margin rests on the pulse widths that the timer gives.
+
+![Worst droop of each partition cell in its worst cycle](doc/images/droop_corr_part.png)
+![Worst droop of each top cell in its worst cycle](doc/images/droop_corr_top.png)
+
+The maps give each standard cell's worst droop over its level's worst
+window on a scale from 0 (blue) to 54 mV (red), with macros in grey; the
+partition's map is its own grid's share.
+
+The analysis's own checks all pass (`doc/generated/grid_droop.rst`):
+
+| Check | Result | Tolerance |
+|---|---|---|
+| Static drop against the sign-off's ir check (same sources and window power) | partition VDD 2.452 / 2.450 mV, VSS 1.021 / 1.020 mV; top VDD 11.125 / 11.000 mV, VSS 9.508 / 9.370 mV | within 5% (worst +1.5%) |
+| Solver against ngspice, cut of 2,956 nodes and 209 cells of the partition | 0.413 against 0.414 mV, cells within 0.005 mV | within 1% (0.15%) |
+| Step halved to 5 ps | 79.68 against 79.59 mV (partition, +0.12%), 53.21 against 53.16 mV (top, +0.10%) | within 2% |
+| Joined run of the top's worst cycle, all five grids in one network of 3,858,530 unknowns | cycle 11263: top 53.2 mV split against 47.7 mV joined, partitions 68.7 against 54.3 mV | the split not below the joined |
+| SRAMs' own capacitance (lower bound, 54 to 100 pF a macro) | within 50 um of each SRAM: partition 30.9, 32.6 and 38.8 mV of its own grid, changed by under 0.001 mV without the SRAMs' capacitance; top 33.9, 33.2, 53.2 and 44.1 mV, 0.76 to 1.54 mV higher without it | reported |
+| D1 partition square's decap removed | the square's own droop 17.209 to 17.223 mV, and 17.29 mV with all 34,907 decap cells removed; the grid feeds the pulse through its resistance | the figure rises |
+| One TopMetal2 tap cut; the straps over one partition SRAM opened | each reported as an open grid by the extraction, not solved | must stop |
+
+At first order 1,105 of the partition's 1,863 squares and 2,614 of the top's
+3,511 exceed the budget; the five worst of each, the ten busiest cycles of
+each level and the three D1 squares' busiest cycles were simulated (29
+cycles, each from two cycles before to three after).
+
+**Partition IR rise.** The partition's static drop rose from 0.139% (R8) to
+0.204% (R9 and R10) because the sign-off's power-grid solver cuts the
+merged Metal1 cell pins into strips, and the fingered supply pins of release
+1.3's decap leave strips a few nanometres wide whose resistance it takes
+along their height. Three of them (38.3, 18.2 and 13.5 ohm) lie in series on
+the worst rail, which one via stack feeds. The grid's special nets are
+identical between the releases, and the real changes lower the drop there
+by 0.42 mV (run I1, `runs/ir_rise_1_4/`). It is not a fault of the layout,
+and the sign-off's figure, which is pessimistic, stands.
 
 ## Release 1.3
 
@@ -310,7 +398,8 @@ such.
 | Sum at 1.25 x peak | at most 2.0% | 1.406% | 1.255% | own check `ir_sum` |
 | Antenna ratio, stricter deck at the top | under 200 | 0 markers, worst ratio 199.3 | 0 markers, worst ratio 199.3 | own check `antenna_strict` |
 | Spare cells | about 1% to 2% of each level's cells, a group within about 150 um of every logic cell | partition 1.54%, 139.9 um; top 1.52%, 148.8 um | none | R9, floorplan rules |
-| Supply droop, densest 100 um square | at most 10% of 1.08 V | missed: partition 531 mV, top 437 mV, FFT butterfly 260 mV (4.3, 1.6 and 2.5 mV against the whole level's decoupling) | not estimated | D1 |
+| Supply droop on the extracted grid, worst standard cell, static drop included | at most 10% of 1.08 V (108 mV) | partition 79.6 mV, top 53.2 mV (release 1.4's analysis of release 1.3's layout) | not analysed | G1 |
+| First-order droop bounds of the densest 100 um squares | none (bounds, not the figure) | 531, 437 and 260 mV from each square's own decoupling; 4.3, 1.6 and 2.5 mV from the whole level's | not estimated | D1 |
 | Four-candidate epoch | under 34,000 cycles | 28,651 cycles | the same | bench `workload` |
 | Bins per product (accumulate cycles x bins per cycle) | at most 1,024 | 512 x 2 = 1,024 | the same | bench `workload` |
 | Broadcast read to accumulator write | at most 10 cycles | 9 edges, asserted in RTL | the same | bench, every run |
@@ -339,10 +428,12 @@ reserves, have the causes below, from the reports.
   point is still in the gap between the FFT banks (1,600.6, 1,134.6 um), and
   the window's power rose to 174.7 mW from 173.4 mW.
 - **Partition IR drop** (0.204% against 0.139%). The worst VDD point is at
-  the same place as in release 1.2 (836.4, 212.3 um), beside the root clock
-  gate, and the window's power rose to 36.06 mW from 35.81 mW. Why the drop
-  rose by a third while the power rose by 0.7% was not analysed further; it
-  stays at a third of its 0.6% share.
+  the same place as in release 1.2 (836.4, 212.3 um). The rise comes from
+  the sign-off's power-grid solver, which cuts the merged Metal1 cell pins
+  into strips and takes narrow strips at their height's resistance. The
+  decap cells' fingered pins leave 6,251 such resistors on VDD against
+  1,648, and three of them lie in series on the worst rail. The real changes
+  lower the drop there by 0.42 mV (run I1, release 1.4).
 - **Top's synthesized cells** (25,836 against 25,816). Synthesis of the top
   reads the partition's timing view, which changed with the partition's
   layout.
@@ -357,11 +448,13 @@ power-table` writes.
 
 | Item | Figure | Cause |
 |---|---|---|
-| Supply droop of the densest squares | 531 mV (partition), 437 mV (top) and 260 mV (FFT butterfly) against the budget of 108 mV (D1) | the first-order estimate draws the busiest cycle's charge from the square's own capacitance alone, and a dense square holds little decap: the partition's square (the broadcast receive registers beside the ports) is 72% logic and its busiest cycle, in the broadcast, draws 59 times its mean charge; even a square of decap alone would hold about 27 pF. Against the whole level's decoupling the same charge gives 4.3 mV (partition) and 1.6 mV (top). Not closed: it needs a method that counts the grid's own sharing, or far more decap than the rows can take |
 | Markers inside the partitions in the top's DRC report | 2 of M2.a and M2.b at (2,279.9, 1,311.8 um), inside `u_part1`, in R9's and X6's reports (4 in release 1.2), uncounted by the sign-off | the sign-off judges the partitions as black boxes and its copy of them leaves some vias out; the own check `macro_edge_width` (`make top-edge-check`) finds both places clean on the whole geometry of R9's top GDS |
 | Fill's effect on timing | estimate only: at most -0.008 ns of setup at the top and -0.068 ns at the partition among the 20 worst endpoints (F3) | sign-off extracts without fill; the estimate treats fill as grounded, an upper bound |
 | Partition hold | +0.030 ns at the fast corner (removal, reset synchronizer to `rb_data[39]`), against the reserve of +0.02 ns | passes; the tree built again with the spare flops shifted it from +0.051 ns |
-| Static IR drop of the partition | 0.204% of 0.6%, against 0.139% in release 1.2 | passes; the worst point is where it was, and why the drop rose by a third was not analysed |
+| Static IR drop of the partition | 0.204% of 0.6%, against 0.139% in release 1.2 | passes; the sign-off's solver takes narrow strips of the decap cells' merged Metal1 pins at their height's resistance, and three of them (70 ohm) lie in series on the worst rail (run I1); with them at 1 mOhm the grid model gives 0.083% (G2). The figure stands as the sign-off reports it |
+| Reproduction of the droop tables | G1 ran `make supply-droop` in a clean clone of d77ab0e; after its grid analysis stopped on a relative path (fixed in db75c70), the recipe's remaining commands and three of the analysis's parts ran by hand in the same clone on its kept baseline | one `make supply-droop` of the release commit from a clean clone, end to end, was not run: it takes about three and a half hours |
+| Droop with every pulse at half its width | 127.3 mV in the partition against 108 mV, 79.0 mV at the top (G1's sensitivity of the worst cycles) | the figure draws each charge over its pin's whole timing window, from the earliest arrival to the latest plus the transition; drawn in half of it, the partition's worst cell misses the budget. The timer's window is the model the specification asks for, and the sensitivity is reported, not closed |
+| Supply droop model | 79.6 mV (partition) and 53.2 mV (top) against 108 mV (G1) | met; the taps are ideal, since the requirements give no package model, and a package's inductance would add to the figure; each SRAM's capacitance is a lower bound from its leaf cells (no wiring or well); the glitch count is timed in the simulated cycle only, and the cycles around it are scaled by its level's factor; the extractor's pin strips make both figures pessimistic by about 20 mV (partition) and 10 mV (top) (G2) |
 | Static IR drop of the top | 0.920% of 1.0% | passes, 0.08% below the limit |
 | Strict antenna deck at the top | worst metal ratio 199.3 against 200, 0 markers (R9) | passes; not analysed further |
 | Metal-only stage's count of rerouted nets | 11 nets in the stage's summary against 13 in the frozen check (trial on release 1.3) | the router also changed a few microns of two untouched nets, one of them a clock net of the port registers' delay chains; the stage counts only the nets it touched, and the sign-off's frozen check counts all |
@@ -428,7 +521,8 @@ The project needs the installed sign-off command `signoff`, and the
 synthesis, place-and-route, simulation and equivalence tools that
 [Carnarvon-CORR tools](tools/README.rst) lists with their versions and steps,
 together with OpenROAD-flow-scripts and the IHP SG13G2 kit. `.ci/run`
-installs the Python packages the tests use.
+installs the Python packages the tests use (pytest and SciPy) and Eigen's
+headers.
 
 The test command, which CI runs, is:
 
@@ -455,8 +549,14 @@ part-drc-extra` and `make top-drc-extra` run the kit's extra DRC rules with
 the main rules and density on each level's final GDS, which a release
 leaves out, and `make views` writes the hand-off views. `make
 supply-capacitance` derives the decap and logic cells' supply capacitance
-from the kit's transistor netlists, and `make supply-droop` the first-order
-droop estimate of each level after the whole sign-off. `make metal-eco
+from the kit's transistor netlists, and `make sram-supply` the SRAMs'
+capacitance bound and access energy. After the whole sign-off, `make
+supply-droop GRID_THREADS=12` writes the first-order droop bounds of each
+level and then the droop on the extracted grids (`make grid-droop`; in G1
+the bounds took 50 minutes, the activity and timed runs 20 and the grid
+analysis about two hours on 15 cores). The
+grid analysis's solver is built with `g++` against Eigen, which `.ci/run`
+installs with SciPy. `make metal-eco
 ECO_LEVEL=corr_top ECO_CHANGES=LIST` (or `corr_part`) makes a metal-only
 change on a routed level with its spare cells (specification, section 10).
 Other targets: `make cases` regenerates the bench
