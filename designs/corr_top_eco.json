@@ -1,0 +1,119 @@
+{
+  "top": "corr_top",
+  "files": [
+    "build/eco/src/rtl/clock_gate.sv",
+    "build/eco/src/rtl/reset_sync.sv",
+    "build/eco/src/rtl/sync_2ff.sv",
+    "build/eco/src/rtl/bist_collar.sv",
+    "build/eco/src/rtl/sram_dp_512x32.sv",
+    "build/eco/src/rtl/sram_sp_512x32.sv",
+    "build/eco/src/rtl/sram_sp_512x64.sv",
+    "build/eco/src/rtl/capture.sv",
+    "build/eco/src/rtl/capture_fifo.sv",
+    "build/eco/src/rtl/epoch_clock_hold.sv",
+    "build/eco/src/rtl/epoch_ctrl.sv",
+    "build/eco/src/rtl/epoch_timers.sv",
+    "build/eco/src/rtl/fft.sv",
+    "build/eco/src/rtl/fft_butterfly.sv",
+    "build/eco/src/rtl/fft_twiddle_rom.sv",
+    "build/eco/src/rtl/mbist.sv",
+    "build/eco/src/rtl/mbist_march.sv",
+    "build/eco/src/rtl/part_mac_lane.sv",
+    "build/eco/src/rtl/peak.sv",
+    "build/eco/src/rtl/peak_cordic.sv",
+    "build/eco/src/rtl/peak_divider.sv",
+    "build/eco/src/rtl/pkt_formatter.sv",
+    "build/eco/src/rtl/pkt_parser.sv",
+    "build/eco/src/rtl/pkt_refload.sv",
+    "build/eco/src/rtl/pkt_registers.sv",
+    "build/eco/src/rtl/servo.sv",
+    "build/eco/src/rtl/tap_ctrl.sv",
+    "build/eco/src/rtl/corr_part.sv",
+    "build/eco/src/rtl/corr_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 8.695,
+      "target_ns": 8.695
+    },
+    {
+      "port": "sample_clk",
+      "period_ns": 32.552,
+      "target_ns": 32.552
+    },
+    {
+      "port": "tap_tck",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "sample_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "tap_trst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "corr_tb",
+    "files": [
+      "build/eco/src/tb/corr_tb_pkg.sv",
+      "build/eco/src/tb/corr_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=idle",
+      "+test=one_candidate",
+      "+test=multirep",
+      "+test=refload",
+      "+test=reset_core",
+      "+test=reset_sample",
+      "+test=config_backpressure",
+      "+test=bist",
+      "+test=bist_fault +sram_stuck=u_part2:0:5:1",
+      "+test=bist_fault +sram_stuck=dut:0:63:0,dut:1:31:1,dut:2:0:0",
+      "+test=peaks"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/corr_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_512x32_c2_bm_bist",
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "corr_part"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/corr_top/config.mk",
+    "sdc": [
+      "constraints/corr_top/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_epoch_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
