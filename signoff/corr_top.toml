@@ -7,6 +7,7 @@ include = [
     "signoff/corr_top/function.toml",
     "signoff/corr_top/timing.toml",
     "signoff/corr_top/layout.toml",
+    "signoff/corr_top/files.toml",
     "signoff/corr_top/decks_$decks.toml",
 ]
 design  = "designs/corr_top.json"

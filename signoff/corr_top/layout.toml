@@ -3,14 +3,6 @@
 # ============================================================================
 
 # ----------------------------------------------------------------------------
-# Files
-# ----------------------------------------------------------------------------
-[files]
-synth = "build/corr_top/synth/corr_top.v"
-def   = "build/corr_top/eco.def"
-gds   = "build/corr_top/corr_top.gds"
-
-# ----------------------------------------------------------------------------
 # Supply
 # ----------------------------------------------------------------------------
 # The supply enters at five TopMetal2 taps a rail, at the centres of the top's
