@@ -10,6 +10,7 @@ YOSYS        ?= yosys
 SIGNOFF_OUT  := $(BUILD)/signoff
 PART_RUN     := $(SIGNOFF_OUT)/corr_part
 TOP_RUN      := $(SIGNOFF_OUT)/corr_top
+ECO_RUN      := $(SIGNOFF_OUT)/corr_top_eco
 CHECKS_WORK  := $(BUILD)/checks
 SIGNOFF_MAKE := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 PENDING      := signoff/pending
@@ -22,6 +23,7 @@ CHECK_LEFS   := $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(foreach m,$(CHECK_SRAMS),$(cal
 CHECK_LIBS   := $(foreach lib,$(KIT_SLOW_LIB) $(foreach m,$(CHECK_SRAMS),$(call sram_lib,$(m),$(SRAM_SLOW))),slow=$(lib)) \
                 $(foreach lib,$(KIT_TYP_LIB) $(foreach m,$(CHECK_SRAMS),$(call sram_lib,$(m),$(SRAM_TYP))),typ=$(lib)) \
                 $(foreach lib,$(KIT_FAST_LIB) $(foreach m,$(CHECK_SRAMS),$(call sram_lib,$(m),$(SRAM_FAST))),fast=$(lib))
+CHECK_TOP_DESIGN ?= designs/corr_top.json
 CHECK_FLAT   := --top-run $(TOP_RUN) --part-run $(PART_RUN) \
                 $(foreach lef,$(CHECK_LEFS),--lef $(lef)) $(foreach lib,$(CHECK_LIBS),--lib $(lib))
 
@@ -63,7 +65,7 @@ own-flat_timing:
 	    --timer "$(CHECK_TIMER)" --work $(CHECKS_WORK)/flat_timing
 
 own-power_ratios: $(CELL_MODELS)
-	$(PYTHON) checks/power_ratios.py $(CHECK_FLAT) --design designs/corr_top.json \
+	$(PYTHON) checks/power_ratios.py $(CHECK_FLAT) --design $(CHECK_TOP_DESIGN) \
 	    $(foreach model,$(GATE_MODELS),--model $(model)) --gate-sim "$(CHECK_GATE_SIM)" --timer "$(CHECK_TIMER)" --jobs $(CHECK_CORES) \
 	    --work $(CHECKS_WORK)/power_ratios
 
@@ -74,12 +76,12 @@ own-scan_shift: $(CELL_MODELS)
 	$(PYTHON) checks/scan_shift.py --design designs/corr_part.json --netlist $(PART_RUN)/layout/final.v \
 	    $(foreach model,$(GATE_MODELS),--model $(model)) --simulator "$(CHECK_GATE_SIM)" \
 	    --work $(CHECKS_WORK)/scan_shift/corr_part
-	$(PYTHON) checks/scan_shift.py --design designs/corr_top.json --netlist $(TOP_RUN)/layout/final.v \
+	$(PYTHON) checks/scan_shift.py --design $(CHECK_TOP_DESIGN) --netlist $(TOP_RUN)/layout/final.v \
 	    --netlist $(PART_RUN)/layout/final.v $(foreach model,$(GATE_MODELS),--model $(model)) \
 	    --simulator "$(CHECK_GATE_SIM)" --work $(CHECKS_WORK)/scan_shift/corr_top
 
 own-reset_xcheck:
-	$(PYTHON) checks/reset_xcheck.py --design designs/corr_top.json $(foreach model,$(RTL_MODELS),--model $(model)) \
+	$(PYTHON) checks/reset_xcheck.py --design $(CHECK_TOP_DESIGN) $(foreach model,$(RTL_MODELS),--model $(model)) \
 	    --simulator "$(CHECK_RTL_SIM)" --files-flag="$(CHECK_RTL_FILES)" --top-flag="$(CHECK_RTL_TOP)" \
 	    --work $(CHECKS_WORK)/reset_xcheck
 
@@ -120,7 +122,26 @@ signoff: part-gds part-views top-gds
 	@status=0; \
 	$(SIGNOFF) run signoff/corr_part.toml -j $(JOBS) $(SIGNOFF_FLAGS) --out $(PART_RUN) || status=1; \
 	$(SIGNOFF) run signoff/corr_top.toml -j $(JOBS) $(SIGNOFF_FLAGS) --out $(TOP_RUN) || status=1; \
+	$(SIGNOFF_MAKE) eco-synth metal-eco && \
+	    $(SIGNOFF) run signoff/corr_top_eco.toml -j $(JOBS) $(SIGNOFF_FLAGS) --out $(ECO_RUN) || status=1; \
 	$(SIGNOFF_MAKE) cell-models && $(SIGNOFF_MAKE) -j 2 own-checks power-table || status=1; \
+	$(SIGNOFF_MAKE) own-checks-eco || status=1; \
+	exit $$status
+
+# The changed top's own checks: every check of the top on its sign-off run
+# and the patched design, and the floorplan rules on its layout.
+ECO_CHECKS_WORK := $(BUILD)/checks/corr_top_eco
+
+.PHONY: own-checks-eco
+own-checks-eco:
+	@echo "own checks: corr_top_eco"
+	@status=0; \
+	$(SIGNOFF_MAKE) own-checks TOP_RUN=$(ECO_RUN) CHECK_TOP_DESIGN=designs/corr_top_eco.json \
+	    CHECKS_WORK=$(ECO_CHECKS_WORK) TOP_GDS_UNFILLED=$(BUILD)/metal_eco/corr_top/corr_top_unfilled.gds \
+	    || status=1; \
+	$(SIGNOFF_MAKE) top-rules TOP_RULES_DEF=$(BUILD)/metal_eco/corr_top/metal_eco.def \
+	    > $(ECO_CHECKS_WORK)/floorplan_rules.log 2>&1 && echo "OWN PASS  floorplan_rules (corr_top_eco)" \
+	    || { tail -n 20 $(ECO_CHECKS_WORK)/floorplan_rules.log; echo "OWN FAIL  floorplan_rules (corr_top_eco)"; status=1; }; \
 	exit $$status
 
 # Value of a variable, for the tests of the checks
