@@ -85,10 +85,17 @@ $(ECO_WIRING): $(ECO_OUT).odb scripts/eco/base_check.py
 	@$(PYTHON) scripts/eco/base_check.py wiring --before $(TOP_DIR)/eco.def --after $(ECO_OUT).def \
 	    --lef $(KIT_TECH_LEF) --planned $(ECO_RESOLVE_LOG) --report $@
 
-eco-wiring: $(ECO_WIRING)
+# Every mask of the filled GDS against the base's, wiring, vias and fill
+ECO_MASKS := $(BUILD)/metal_eco/corr_top/masks.txt
+
+$(ECO_MASKS): $(ECO_GDS) $(TOP_GDS) scripts/eco/base_check.py
+	@$(or $(PYTHON_EXE),$(PYTHON)) scripts/eco/base_check.py masks --before $(TOP_GDS) --after $(ECO_GDS) \
+	    --top corr_top --properties $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp --report $@
+
+eco-wiring: $(ECO_WIRING) $(ECO_MASKS)
 
 ifeq ($(ECO_CHANGES),$(ECO_RESOLVED))
-metal-eco: $(ECO_WIRING)
+metal-eco: $(ECO_WIRING) $(ECO_MASKS)
 endif
 
 # ----------------------------------------------------------------------------

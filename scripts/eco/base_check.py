@@ -6,7 +6,9 @@
 orientation, fill and decap included) as a count and a digest.
 compare: fails unless a DEF gives exactly the committed fingerprint.
 wiring: lists every net whose wiring differs between two DEFs, with the
-layers it changed on, and every layer and mask that changed."""
+layers it changed on, and every layer that changed.
+masks: compares two GDS files layer by layer, wiring, vias and fill, and
+fails if any cell instance differs."""
 
 import argparse
 import collections
@@ -207,6 +209,76 @@ def command_wiring(arguments):
     return 1 if special_changed else 0
 
 
+# ----------------------------------------------------------------------------
+# Masks
+# ----------------------------------------------------------------------------
+def layer_names(properties):
+    """GDS layer and datatype to the kit's name, from its layer properties."""
+    names = {}
+    text = open(properties).read()
+    for block in re.findall(r"<properties>(.*?)</properties>", text, re.S):
+        source = re.search(r"<source>(\d+)/(\d+)", block)
+        name = re.search(r"<name>([^<]*)</name>", block)
+        if source and name:
+            names[(int(source.group(1)), int(source.group(2)))] = name.group(1).split(" ")[0]
+    return names
+
+
+def mask_shapes(path, top_name):
+    """Top-level shapes by layer, via instances by the via's layers, and the
+    other instances as (cell, transformation)."""
+    import klayout.db as db
+    layout = db.Layout()
+    layout.read(path)
+    top = layout.cell(top_name)
+    if top is None:
+        raise CheckError(f"{path} has no cell {top_name}")
+    shapes = collections.defaultdict(collections.Counter)
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        for shape in top.shapes(index).each():
+            shapes[(info.layer, info.datatype)][str(shape.polygon if shape.is_box() or shape.is_polygon()
+                                                    or shape.is_path() else shape)] += 1
+    instances = collections.Counter()
+    via_layers_of = {}
+    for instance in top.each_inst():
+        cell = instance.cell
+        if cell.name.startswith("VIA_") or cell.name.startswith("via"):
+            if cell.name not in via_layers_of:
+                via_layers_of[cell.name] = [(layout.get_info(index).layer, layout.get_info(index).datatype)
+                                            for index in layout.layer_indexes() if not cell.shapes(index).is_empty()]
+            for key in via_layers_of[cell.name]:
+                shapes[key][f"{cell.name} {instance.trans}"] += 1
+        else:
+            instances[f"{cell.name} {instance.trans}"] += 1
+    return shapes, instances
+
+
+def command_masks(arguments):
+    names = layer_names(arguments.properties)
+    before, before_instances = mask_shapes(arguments.before, arguments.top)
+    after, after_instances = mask_shapes(arguments.after, arguments.top)
+    lines = [f"# written by scripts/eco/base_check.py masks, {arguments.before} against {arguments.after}"]
+    changed = 0
+    for key in sorted(set(before) | set(after)):
+        removed = sum((before.get(key, collections.Counter()) - after.get(key, collections.Counter())).values())
+        added = sum((after.get(key, collections.Counter()) - before.get(key, collections.Counter())).values())
+        name = names.get(key, "unnamed")
+        if removed or added:
+            changed += 1
+            lines.append(f"mask {key[0]}/{key[1]} {name}: {added} shapes added, {removed} removed")
+        else:
+            lines.append(f"mask {key[0]}/{key[1]} {name}: unchanged")
+    cells_differ = sum(((before_instances - after_instances) + (after_instances - before_instances)).values())
+    lines.append(f"cell instances: {sum(after_instances.values())}, {cells_differ} differ")
+    lines.append(f"layers changed: {changed}")
+    open(arguments.report, "w").write("\n".join(lines) + "\n")
+    for line in lines[1:]:
+        if "unchanged" not in line:
+            print(f"masks: {line}")
+    return 1 if cells_differ else 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -223,6 +295,12 @@ def main():
     wiring.add_argument("--lef", action="append", default=[])
     wiring.add_argument("--planned")
     wiring.add_argument("--report", required=True)
+    masks = commands.add_parser("masks")
+    masks.add_argument("--before", required=True)
+    masks.add_argument("--after", required=True)
+    masks.add_argument("--top", required=True)
+    masks.add_argument("--properties", required=True, help="the kit's layer properties, for names")
+    masks.add_argument("--report", required=True)
     arguments = parser.parse_args()
     try:
         if arguments.command == "fingerprint":
@@ -230,6 +308,8 @@ def main():
             return 0
         if arguments.command == "compare":
             return command_compare(arguments)
+        if arguments.command == "masks":
+            return command_masks(arguments)
         return command_wiring(arguments)
     except CheckError as error:
         print(f"base_check.py: {error}", file=sys.stderr)
