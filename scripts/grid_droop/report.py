@@ -8,6 +8,7 @@ import argparse
 import csv
 import hashlib
 import json
+import re
 import struct
 import sys
 import zlib
@@ -81,6 +82,18 @@ def droop_map(path, cells, values, core, macros, scale_mv, pixel_um=2.0):
 # ============================================================================
 # Tables
 # ============================================================================
+def die_area(path):
+    """The DEF's die box in um. The maps cover the whole die, since the
+    top's rows stop short of its southern partitions."""
+    text = Path(path).read_text(errors="replace")
+    units = re.search(r"^\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", text, re.M)
+    die = re.search(r"^\s*DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text, re.M)
+    if not units or not die:
+        raise CannotRun(f"{path} has no UNITS or two-point DIEAREA line")
+    scale = float(units.group(1))
+    return tuple(int(value) / scale for value in die.groups())
+
+
 def table(title, header, rows, widths=None):
     lines = [f".. list-table:: {title}", "   :header-rows: 1"]
     if widths:
@@ -122,7 +135,8 @@ def main():
     levels = {}
     for level, def_file in (("corr_part", args.part_def), ("corr_top", args.top_def)):
         _, core, cells = read_def(def_file, macros, sites)
-        levels[level] = {"core": core, "cells": [cell for cell in cells if cell["kind"] not in ("macro", "fill")],
+        levels[level] = {"core": die_area(def_file), "cells": [cell for cell in cells
+                                                               if cell["kind"] not in ("macro", "fill")],
                          "macros": [cell for cell in cells if cell["kind"] == "macro"]}
 
     # Cycles
