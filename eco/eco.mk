@@ -92,10 +92,22 @@ $(ECO_MASKS): $(ECO_GDS) $(TOP_GDS) scripts/eco/base_check.py
 	@$(or $(PYTHON_EXE),$(PYTHON)) scripts/eco/base_check.py masks --before $(TOP_GDS) --after $(ECO_GDS) \
 	    --top corr_top --properties $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp --report $@
 
+# Timing with the changed top's fill, as the top's own step measures it
+ECO_FILL_TIMING := $(BUILD)/metal_eco/corr_top/fill_timing_slow.txt $(BUILD)/metal_eco/corr_top/fill_timing_fast.txt
+
+$(BUILD)/metal_eco/corr_top/fill_timing_%.txt: $(ECO_GDS) $(ECO_OUT).odb flow/common/fill_timing.tcl
+	@echo "fill timing: corr_top_eco $*"
+	@$(TOP_FT_$*) FT_DB=$(ECO_OUT).odb FT_SDC=$(ECO_OUT).sdc \
+	    FT_BOXES=$(ECO_DIR)/fill_boxes.txt FT_RCX_RULES=$(KIT_PLATFORM)/rcx_patterns.rules \
+	    FT_OUT=$(ECO_DIR)/fill_timing_$* FT_PATHS=20 PLATFORM_DIR=$(KIT_PLATFORM) \
+	    $(ROUTER) $(TOP_ROUTER_FLAGS) flow/common/fill_timing.tcl > $(ECO_DIR)/logs/fill_timing_$*.log 2>&1 \
+	    || { tail -n 20 $(ECO_DIR)/logs/fill_timing_$*.log; echo "fill timing failed"; exit 1; }
+	@head -n 2 $@
+
 eco-wiring: $(ECO_WIRING) $(ECO_MASKS)
 
 ifeq ($(ECO_CHANGES),$(ECO_RESOLVED))
-metal-eco: $(ECO_WIRING) $(ECO_MASKS)
+metal-eco: $(ECO_WIRING) $(ECO_MASKS) $(ECO_FILL_TIMING)
 endif
 
 # ----------------------------------------------------------------------------
