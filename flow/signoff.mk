@@ -124,8 +124,7 @@ signoff: part-gds part-views top-gds
 	$(SIGNOFF) run signoff/corr_top.toml -j $(JOBS) $(SIGNOFF_FLAGS) --out $(TOP_RUN) || status=1; \
 	$(SIGNOFF_MAKE) eco-synth metal-eco && \
 	    $(SIGNOFF) run signoff/corr_top_eco.toml -j $(JOBS) $(SIGNOFF_FLAGS) --out $(ECO_RUN) || status=1; \
-	$(SIGNOFF_MAKE) cell-models && $(SIGNOFF_MAKE) -j 2 own-checks power-table || status=1; \
-	$(SIGNOFF_MAKE) own-checks-eco || status=1; \
+	$(SIGNOFF_MAKE) cell-models && $(SIGNOFF_MAKE) -j 3 --output-sync=target own-checks power-table own-checks-eco || status=1; \
 	exit $$status
 
 # The changed top's own checks: every check of the top on its sign-off run
@@ -135,6 +134,7 @@ ECO_CHECKS_WORK := $(BUILD)/checks/corr_top_eco
 .PHONY: own-checks-eco
 own-checks-eco:
 	@echo "own checks: corr_top_eco"
+	@mkdir -p $(ECO_CHECKS_WORK)
 	@status=0; \
 	$(SIGNOFF_MAKE) own-checks TOP_RUN=$(ECO_RUN) CHECK_TOP_DESIGN=designs/corr_top_eco.json \
 	    CHECKS_WORK=$(ECO_CHECKS_WORK) TOP_GDS_UNFILLED=$(BUILD)/metal_eco/corr_top/corr_top_unfilled.gds \
