@@ -8,6 +8,7 @@ KLAYOUT          ?= klayout
 DECK_CORES       ?= 3
 ANTENNA_TIMEOUT  ?= 7200
 ANTENNA_WORK     := $(CHECKS_WORK)/antenna_strict
+ANTENNA_GDS      ?= $(TOP_GDS_UNFILLED)
 DRC_EXTRA_RUN    := $(SIGNOFF_OUT)/corr_top_drc_extra
 PART_EXTRA_RUN   := $(SIGNOFF_OUT)/corr_part_drc_extra
 
@@ -21,7 +22,7 @@ PART_EXTRA_RUN   := $(SIGNOFF_OUT)/corr_part_drc_extra
 # reads the GDS before fill: fill is floating metal that joins no gate, so
 # the ratios are the same, and the deck's time stays that of the wiring.
 own-antenna_strict:
-	$(PYTHON) checks/antenna_strict.py --gds $(TOP_GDS_UNFILLED) --top corr_top --klayout "$(KLAYOUT)" \
+	$(PYTHON) checks/antenna_strict.py --gds $(ANTENNA_GDS) --top corr_top --klayout "$(KLAYOUT)" \
 	    --threads 1 --timeout $(ANTENNA_TIMEOUT) --work $(ANTENNA_WORK) --json $(ANTENNA_WORK)/markers.json \
 	    --def $(TOP_RUN)/layout/final.def --block corr_part=$(PART_RUN)/layout/final.def \
 	    $(foreach lef,$(CHECK_LEFS) $(TOP_PART_LEF),--lef $(lef))

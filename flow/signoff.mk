@@ -137,7 +137,7 @@ own-checks-eco:
 	@mkdir -p $(ECO_CHECKS_WORK)
 	@status=0; \
 	$(SIGNOFF_MAKE) own-checks TOP_RUN=$(ECO_RUN) CHECK_TOP_DESIGN=designs/corr_top_eco.json \
-	    CHECKS_WORK=$(ECO_CHECKS_WORK) TOP_GDS_UNFILLED=$(BUILD)/metal_eco/corr_top/corr_top_unfilled.gds \
+	    CHECKS_WORK=$(ECO_CHECKS_WORK) ANTENNA_GDS=$(BUILD)/metal_eco/corr_top/corr_top_unfilled.gds \
 	    || status=1; \
 	$(SIGNOFF_MAKE) top-rules TOP_RULES_DEF=$(BUILD)/metal_eco/corr_top/metal_eco.def \
 	    > $(ECO_CHECKS_WORK)/floorplan_rules.log 2>&1 && echo "OWN PASS  floorplan_rules (corr_top_eco)" \
