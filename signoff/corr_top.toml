@@ -5,6 +5,7 @@
 include = [
     "signoff/corr_top.limits.toml",
     "signoff/corr_top/function.toml",
+    "signoff/corr_top/capture_bench.toml",
     "signoff/corr_top/timing.toml",
     "signoff/corr_top/layout.toml",
     "signoff/corr_top/files.toml",

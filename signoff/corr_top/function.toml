@@ -24,14 +24,3 @@ model = ["tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.sv"]
 workload = "test=workload"
 from_ns  = "window_start_ns"
 to_ns    = "window_end_ns"
-
-# ----------------------------------------------------------------------------
-# The top's bench again in capture mode (test_mode high, scan_en low after
-# the resets): every clock gate open and every reset synchronizer bypassed,
-# which the twelve functional runs never set
-# ----------------------------------------------------------------------------
-[[extra_bench]]
-top       = "corr_tb"
-files     = ["tb/corr_tb_pkg.sv", "tb/corr_tb.sv"]
-timescale = "1ns/1ps"
-plusargs  = ["+test=workload +capture_mode +sram_rules_off"]
