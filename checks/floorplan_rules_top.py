@@ -246,6 +246,7 @@ def bank_index(name):
 # ----------------------------------------------------------------------------
 class Rules:
     def __init__(self, design, macros, config):
+        self.used_groups = set()
         self.design = design
         self.macros = macros
         self.config = config
@@ -574,7 +575,8 @@ class Rules:
             return None
 
         reach = float(self.config["SPARE_REACH"])
-        flops = sorted(self.spare_flops(pins_of, driver))
+        unused = self.spare_flops(pins_of, driver)
+        flops = sorted(unused | {f"{group}_flop" for group in self.used_groups})
         if not flops:
             self.result("spares", False, "no spare group")
             return
@@ -583,12 +585,23 @@ class Rules:
             match = SPARE_PREFIX.match(name)
             if match:
                 members.setdefault(match.group(0), []).append(comp["master"])
-        faults, centres = [], []
+        faults, centres, unused_centres = [], [], []
         for flop in flops:
+            if flop not in components:
+                faults.append(f"used group {flop[:-5]} has no flop")
+                continue
             prefix = SPARE_PREFIX.match(flop).group(0)
             found = {master: members[prefix].count(master) for master in set(members[prefix])}
             if found != SPARE_GROUP:
                 faults.append(f"group {prefix} holds {sorted(found.items())}")
+            box = box_of(components[flop], self.size(components[flop]["master"]))
+            centres.append(((box[0] + box[2]) / 2, (box[1] + box[3]) / 2))
+            if flop not in unused and flop[:-5] not in self.used_groups:
+                faults.append(f"{flop} is wired but no change lists its group")
+            if flop not in unused or flop[:-5] in self.used_groups:
+                # A group that a change put to use keeps its place but is wired
+                continue
+            unused_centres.append(centres[-1])
             for pin, tie in SPARE_FLOP_TIES.items():
                 source = driver(pins_of.get((flop, pin)))
                 if source is None or components[source[0]]["master"] != tie:
@@ -597,22 +610,35 @@ class Rules:
                 faults.append(f"{flop} drives a load")
             if pins_of.get((flop, "CLK")) is None:
                 faults.append(f"{flop} has no clock")
-            box = box_of(components[flop], self.size(components[flop]["master"]))
-            centres.append(((box[0] + box[2]) / 2, (box[1] + box[3]) / 2))
-        farthest, where = 0.0, None
-        for name, comp in components.items():
-            if SPARE_PREFIX.match(name) or NOT_LOGIC.match(comp["master"]) or not comp["master"].startswith("sg13g2_"):
-                continue
-            box = box_of(comp, self.size(comp["master"]))
-            x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
-            distance = min(((x - cx) ** 2 + (y - cy) ** 2) ** 0.5 for cx, cy in centres)
-            if distance > farthest:
-                farthest, where = distance, name
+        if not centres:
+            self.result("spares", False, "; ".join(faults[:3]) or "no spare group")
+            return
+
+        def farthest_from(points):
+            farthest, where = 0.0, None
+            for name, comp in components.items():
+                if SPARE_PREFIX.match(name) or NOT_LOGIC.match(comp["master"]) or not comp["master"].startswith("sg13g2_"):
+                    continue
+                box = box_of(comp, self.size(comp["master"]))
+                x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+                distance = min(((x - cx) ** 2 + (y - cy) ** 2) ** 0.5 for cx, cy in points)
+                if distance > farthest:
+                    farthest, where = distance, name
+            return farthest, where
+
+        # The rule is on the groups' places, used or not. What the unused
+        # groups still reach is printed for the next change.
+        farthest, where = farthest_from(centres)
         if farthest > reach:
             faults.append(f"{where} lies {farthest:.1f} um from the nearest group")
-        self.result("spares", not faults,
-                    f"{len(flops)} groups, every logic cell within {farthest:.1f} um of one"
-                    if not faults else "; ".join(faults[:3]))
+        text = f"{len(flops)} groups, every logic cell within {farthest:.1f} um of one"
+        if self.used_groups and unused_centres:
+            left, left_where = farthest_from(unused_centres)
+            text += (f"; {len(flops) - len(unused_centres)} used by a change, the {len(unused_centres)} unused "
+                     f"reach every logic cell within {left:.1f} um (farthest {left_where})")
+        elif self.used_groups:
+            text += f"; all {len(flops)} used by a change, none left"
+        self.result("spares", not faults, text if not faults else "; ".join(faults[:3]))
 
 
 def main():
@@ -620,12 +646,15 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--used-groups", default="",
+                        help="spare groups that a metal-only change wired, comma separated")
     args = parser.parse_args()
     try:
         macros = read_lef(args.lef)
         design = read_def(args.def_path)
         config = read_config(args.config)
         rules = Rules(design, macros, config)
+        rules.used_groups = {group for group in args.used_groups.split(",") if group}
         try:
             rules.partitions()
             rules.srams()

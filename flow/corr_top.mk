@@ -378,8 +378,9 @@ $(TOP_ROUTED_PICTURE): $(TOP_DIR)/eco.def $(TOP_FLOW)/picture.tcl
 top-picture: $(TOP_PICTURE)
 top-routed-picture: $(TOP_ROUTED_PICTURE)
 
-TOP_RULES_DEF ?= $(TOP_DIR)/place.def
+TOP_RULES_DEF  ?= $(TOP_DIR)/place.def
+TOP_RULES_USED ?=
 top-rules: $(TOP_RULES_DEF)
-	$(PYTHON) checks/floorplan_rules_top.py --def $(TOP_RULES_DEF) \
+	$(PYTHON) checks/floorplan_rules_top.py --def $(TOP_RULES_DEF) $(if $(TOP_RULES_USED),--used-groups $(TOP_RULES_USED)) \
 	    --config $(TOP_FLOW)/config.mk --lef $(KIT_TECH_LEF) --lef $(KIT_CELL_LEF) \
 	    $(foreach lef,$(corr_top_MACRO_LEFS),--lef $(lef))

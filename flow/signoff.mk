@@ -24,6 +24,7 @@ CHECK_LIBS   := $(foreach lib,$(KIT_SLOW_LIB) $(foreach m,$(CHECK_SRAMS),$(call 
                 $(foreach lib,$(KIT_TYP_LIB) $(foreach m,$(CHECK_SRAMS),$(call sram_lib,$(m),$(SRAM_TYP))),typ=$(lib)) \
                 $(foreach lib,$(KIT_FAST_LIB) $(foreach m,$(CHECK_SRAMS),$(call sram_lib,$(m),$(SRAM_FAST))),fast=$(lib))
 CHECK_TOP_DESIGN ?= designs/corr_top.json
+CHECK_TOP_NAME   ?= corr_top
 CHECK_FLAT   := --top-run $(TOP_RUN) --part-run $(PART_RUN) \
                 $(foreach lef,$(CHECK_LEFS),--lef $(lef)) $(foreach lib,$(CHECK_LIBS),--lib $(lib))
 
@@ -70,7 +71,8 @@ own-power_ratios: $(CELL_MODELS)
 	    --work $(CHECKS_WORK)/power_ratios
 
 own-ir_sum:
-	$(PYTHON) checks/ir_sum.py --top-report $(TOP_RUN)/report.json --part-report $(PART_RUN)/report.json
+	$(PYTHON) checks/ir_sum.py --top-report $(TOP_RUN)/report.json --part-report $(PART_RUN)/report.json \
+	    --top $(CHECK_TOP_NAME)
 
 own-scan_shift: $(CELL_MODELS)
 	$(PYTHON) checks/scan_shift.py --design designs/corr_part.json --netlist $(PART_RUN)/layout/final.v \
@@ -136,10 +138,12 @@ own-checks-eco:
 	@echo "own checks: corr_top_eco"
 	@mkdir -p $(ECO_CHECKS_WORK)
 	@status=0; \
-	$(SIGNOFF_MAKE) own-checks TOP_RUN=$(ECO_RUN) CHECK_TOP_DESIGN=designs/corr_top_eco.json \
+	$(SIGNOFF_MAKE) own-checks TOP_RUN=$(ECO_RUN) CHECK_TOP_DESIGN=designs/corr_top_eco.json CHECK_TOP_NAME=corr_top_eco \
 	    CHECKS_WORK=$(ECO_CHECKS_WORK) ANTENNA_GDS=$(BUILD)/metal_eco/corr_top/corr_top_unfilled.gds \
 	    || status=1; \
-	$(SIGNOFF_MAKE) top-rules TOP_RULES_DEF=$(BUILD)/metal_eco/corr_top/metal_eco.def \
+	used=$$(sed -n 's/^# group .* is \(spare_[0-9]*\)$$/\1/p' $(ECO_RESOLVED) | paste -sd, -); \
+	test -n "$$used" || { echo "OWN FAIL  floorplan_rules (corr_top_eco): no spare group in $(ECO_RESOLVED)"; exit 1; }; \
+	$(SIGNOFF_MAKE) top-rules TOP_RULES_DEF=$(BUILD)/metal_eco/corr_top/metal_eco.def TOP_RULES_USED=$$used \
 	    > $(ECO_CHECKS_WORK)/floorplan_rules.log 2>&1 && echo "OWN PASS  floorplan_rules (corr_top_eco)" \
 	    || { tail -n 20 $(ECO_CHECKS_WORK)/floorplan_rules.log; echo "OWN FAIL  floorplan_rules (corr_top_eco)"; status=1; }; \
 	exit $$status

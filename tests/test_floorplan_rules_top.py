@@ -3,6 +3,7 @@
 # ============================================================================
 
 import os
+import re
 import subprocess
 import sys
 from pathlib import Path
@@ -112,3 +113,40 @@ def test_missing_input_stops_the_check(which):
                        lefs=LEFS[:-1] + [absent] if which == "lef" else LEFS)
     assert result.returncode == 2, result.stdout + result.stderr
     assert "missing" in result.stderr
+
+
+# ----------------------------------------------------------------------------
+# Spare groups put to use by a metal-only change
+# ----------------------------------------------------------------------------
+def wired_spare_case(tmp_path):
+    """good.def with its spare flop's output driving the group's first
+    inverter, as a change wires a group."""
+    text = (CASES / "good.def").read_text()
+    tied = "( spare_00_inv0 A ) "
+    count = re.search(r"\nNETS (\d+) ;", text)
+    assert tied in text and count
+    text = text.replace(tied, "", 1)
+    text = text.replace(count.group(0), f"\nNETS {int(count.group(1)) + 1} ;\n"
+                        "    - eco_wired ( spare_00_flop Q ) ( spare_00_inv0 A ) + USE SIGNAL ;", 1)
+    path = tmp_path / "spare_wired.def"
+    path.write_text(text)
+    return path
+
+
+def test_wired_spare_group_must_be_listed(tmp_path):
+    path = wired_spare_case(tmp_path)
+    result = run_rules(path)
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert failed_rules(result) == {"spares"}, result.stdout
+    assert "spare_00_flop drives a load" in result.stdout
+
+
+def test_listed_spare_group_keeps_the_placement_rule(tmp_path):
+    path = wired_spare_case(tmp_path)
+    command = [sys.executable, str(ROOT / "checks" / "floorplan_rules_top.py"), "--def", str(path),
+               "--config", str(CONFIG), "--used-groups", "spare_00"]
+    for lef in LEFS:
+        command += ["--lef", str(lef)]
+    result = subprocess.run(command, capture_output=True, text=True, cwd=ROOT)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "all 1 used by a change, none left" in result.stdout
