@@ -393,8 +393,9 @@ below.
    * - 0
      - header: 0x8 in bits 15:12, epoch number modulo 256 in bits 7:0
    * - 1
-     - status: bit 0 aborted, bit 1 servo updated, bits 7:4 candidate mask,
-       bits 15:8 skipped captures (saturating at 255)
+     - status: bit 0 aborted, bit 1 servo updated, bit 2 servo restarted
+       (revision 0xC043, section 2.6), bits 7:4 candidate mask, bits 15:8
+       skipped captures (saturating at 255)
    * - 2
      - ``epoch_cycles``: cycles from the first forward butterfly to this
        header, saturating at 65535
@@ -419,6 +420,55 @@ below.
 An aborted epoch reports 0 in the candidate beats. The epoch number counts
 every completed epoch from reset, aborted ones included.
 
+2.6 Servo restart bit
+---------------------
+
+Two revisions of the block exist, told apart by the ``ID`` register. The
+base revision (``ID`` 0xC042, releases 1.0 to 1.4) reads status bit 2 as 0.
+The revision 0xC043 (release 1.5) sets status bit 2 when the servo's
+integrator has started again since the servo's previous update, so that a
+host can discard the frequency estimate of an epoch whose integral
+restarted. The integrator starts again when it receives a clear
+(``SERVO_CTRL.CLEAR``, in the cycle that the epoch controller passes it to
+the integrator) and at a core reset (``core_rst_n``).
+
+The start is held in a pending flag. The status is taken in the cycle in
+which the epoch controller takes the servo's done, which also gives status
+bit 1: the reported bit then takes the pending flag, and the pending flag is
+cleared if the servo updated its outputs. The status beat carries the
+reported bit, loaded into the output register with the beat, so a beat held
+by ``pkt_out_ready`` keeps its value. The cases are listed below.
+
+.. list-table:: Status bit 2 in revision 0xC043
+   :header-rows: 1
+
+   * - Case
+     - Status bit 2
+   * - First epoch after a core reset that reaches the servo
+     - 1
+   * - Clear received before the epoch's servo step
+     - 1 in this epoch
+   * - No clear since the previous epoch's servo step
+     - 0
+   * - Clear received in the cycle in which the status is taken
+     - Not in this epoch, which reports the flag as it stood before, and 1
+       in the next epoch that reaches the servo
+   * - Clear received after the servo step, while the result waits on a read
+       response or on ``pkt_out_ready``
+     - Not in this epoch, whose status was already taken, and 1 in the next
+       epoch that reaches the servo
+   * - Servo step that updates nothing, with the servo disabled or no
+       masked candidate in ``SERVO_MASK`` (status bit 1 low)
+     - The pending flag as it stands, which stays pending
+   * - Epoch aborted before its servo step
+     - 0, with the pending flag kept for the next epoch that reaches the
+       servo
+   * - Epoch aborted in the cycle in which its last inverse transform ends
+     - As for an epoch that reaches the servo, since the sequencer has then
+       already left for the servo step (status bit 1 behaves the same)
+   * - Several clears, or a clear and a reset, before one servo step
+     - 1 once
+
 3 Registers
 ===========
 
@@ -437,8 +487,8 @@ listed return 0.
    * - 0x00
      - ``ID``
      - RO
-     - 0xC042
-     - block identifier
+     - 0xC043
+     - block identifier, 0xC042 in the base revision (section 2.6)
    * - 0x01
      - ``CAND_MASK``
      - RW
@@ -547,6 +597,17 @@ The outcome where requests meet on one resource is given below.
        epoch's broadcasts and readbacks.
    * - BIST run requested during an epoch
      - The run starts when the epoch ends.
+   * - ``SERVO_CTRL.CLEAR`` in the cycle in which the epoch's servo status is
+       taken (revision 0xC043)
+     - The clear stays pending and shows in status bit 2 of the next epoch
+       that reaches the servo (section 2.6).
+   * - ``SERVO_CTRL.CLEAR`` while a result's status beat is held by
+       ``pkt_out_ready`` or behind a read response (revision 0xC043)
+     - The held beat keeps the bit it was loaded with. The clear shows in the
+       next epoch that reaches the servo.
+   * - Core reset during traffic (revision 0xC043)
+     - The first epoch after the reset that reaches the servo reports status
+       bit 2 set.
 
 5 Test access port
 ==================

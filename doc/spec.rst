@@ -1194,19 +1194,115 @@ later metal-only change.
 10 Metal-only changes
 =====================
 
+10.1 Rule
+---------
+
 From release 1.3 a logic fix is made in metal alone on the released base
 layers. The cells, fill and decap stay where they are, and the change uses
 the spare groups of section 6.3 and the released wiring. The RTL and test
-changes go into ``eco/`` as patches that the build applies to a copy of the
-sources, so that the frozen design's scripts and sources stay as released.
-The layout change is a change list of new nets, connections and
-disconnections on the routed database, which ``make metal-eco`` applies,
-routes incrementally with an antenna cure of metal alone, and checks for any
-placed, removed, moved or resized cell before it writes the extraction, the
-netlist and the filled GDS again. The change is signed off by a
-configuration of its own with the same limits and a frozen table that keeps
-the base layers, pins and outline of the release 1.3 database, and with the
-resynthesized RTL as the netlist that the equivalence check compares. The
-stage was tried once on a scratch copy of the release 1.3 top (run record:
-ECO trial on release 1.3).
+changes go into ``eco/`` as a patch that the build applies to a copy of the
+sources under ``build/eco/src``, so that ``rtl/`` and ``tb/`` stay as
+released and the base is rebuilt exactly. The layout change is a change
+list of new nets, connections and disconnections. It names cells by the
+RTL's registers, the top's ports and the spare groups, and finds every net
+that it reads by a query on the base netlist, never by a generated name.
+
+``make metal-eco`` takes these steps on the rebuilt top:
+
+1. The rebuilt base is compared, cell for cell, with the committed
+   fingerprint of release 1.3's top (``eco/base_fingerprint.txt``), which
+   gives each placement row's count and digest of every cell's master, place
+   and orientation, fill and decap included. Any difference stops the stage.
+2. The change list is resolved on the base netlist and placement
+   (``scripts/eco/resolve.py``), which writes the plain list and a record of
+   every choice (``build/eco/servo_restart_queries.txt``).
+3. The list is applied to the routed database. The touched nets lose their
+   wires and are routed again incrementally, with antennas cured by metal
+   jumpers alone, and the stage fails on any placed, removed, moved or
+   resized cell, on a router marker or on an antenna violation.
+4. The extraction, netlist, merged GDS and fill are written again.
+5. Every net whose wiring differs from the base's is listed with the layers
+   it changed on, not only the nets that the list touched
+   (``build/metal_eco/corr_top/wiring.txt``).
+
+A spare group is chosen by distance: among the unused groups, the one whose
+flop lies nearest the centre of the registers that its logic reads or
+feeds. A function query takes the net whose value equals a Boolean
+expression over named registers and ports for every value of all other
+sources, tried exhaustively over the named bits in bit-parallel simulation
+of the netlist. Of several such nets the one whose driver lies nearest the
+cell that reads it is taken, with room left under the fanout limit of 8.
+Clock, reset and scan enable come from their trees in the same way: an
+ungated ``core_clk`` leaf, the core reset's tree and the ``scan_en`` tree.
+
+The change is signed off by a configuration of its own (``corr_top_eco``)
+with the top's locked limits. Its frozen table starts from the rebuilt base
+and keeps the base layers, ports, pins, pin order and outline, and holds the
+layers TopMetal2 and TopVia2. Its goals hold cells added, removed, resized
+and moved at 0 and bound the nets rerouted. Its equivalence check compares
+the changed layout with the synthesis of the patched RTL. Every own check of
+the top runs on it as well. The stage was first tried on a scratch copy of
+the release 1.3 top (run record: ECO trial on release 1.3).
+
+10.2 Servo restart change
+-------------------------
+
+Release 1.5 adds status bit 2 of the result packet and the revision 0xC043
+(interface specification, section 2.6), as two flops and 16 gates of three
+spare groups of the release 1.3 top. The registers that the patched RTL
+adds to the epoch controller are listed below with the cells that hold
+them.
+
+.. list-table:: Registers of the change
+   :header-rows: 1
+
+   * - RTL register
+     - Cell
+     - Clock and reset
+     - Function
+   * - ``u_epoch.restart_pending_n``
+     - ``spare_26_flop``
+     - free ``core_clk`` leaf, core reset
+     - pending restart, stored inverted so that it resets to pending
+   * - ``u_epoch.servo_restarted``
+     - ``spare_10_flop``
+     - free ``core_clk`` leaf, core reset
+     - reported bit, taken when the servo status is taken, zero at the
+       epoch's start
+
+Both flops hang on an ungated leaf, because no gated leaf is open both when
+a clear reaches the integrator with the sequencer idle and at the epoch's
+end. The pending flag is cleared by an update of the servo and set by the
+clear, which wins in the same cycle. The status bit enters output register
+bit 2 only when the status beat is loaded, through an AND-OR term with the
+formatter's own load of that beat, so a held beat keeps its value. The
+identification bit 0 enters output register bit 0 through a multiplexer
+selected by the load of a read response to address 0x00. The gates and the
+nets that the queries found are listed below.
+
+.. list-table:: Gates of the change
+   :header-rows: 1
+
+   * - Group
+     - Cells used
+     - Function
+   * - ``spare_26`` (pending flag)
+     - flop, inv0, inv1, oai21, mux2
+     - next pending flag ``clear ? 0 : (capture and updated) or not pending``
+   * - ``spare_10`` (reported bit)
+     - flop, mux2, inv0, nor2, buf
+     - next reported bit ``start ? 0 : (capture ? pending : reported)``
+   * - ``spare_11`` (output beat)
+     - aoi21, inv0, nor2, inv1, mux2, buf
+     - output register bits 2 and 0
+   * - ``spare_26``
+     - nand2, buf
+     - delay on the identification select and the reported bit
+
+Both output registers are clocked about 0.56 ns after the free leaf at the
+fast corner, because they are port registers. The reported bit therefore
+passes three spare buffers and the identification select an inverter pair
+on their way, to hold there. The flops join the core scan chain by metal
+ahead of ``u_capture.buffer_held`` on the same leaf, with the local
+``scan_en`` net on their enable.
 
