@@ -51,3 +51,29 @@ corr_top,setup_slack_ns,0.249908
 corr_top,synth_cells,25836
 corr_top,timed_endpoints,32695
 corr_top,wire_length_um,2.28097e+06
+corr_top_eco,accumulate_bins,1024
+corr_top_eco,bench_accumulate_cycles,512
+corr_top_eco,bench_bins_per_cycle,2
+corr_top_eco,bench_broadcast_latency_edges,9
+corr_top_eco,bench_capture_to_butterfly_cycles,14
+corr_top_eco,bench_epoch_cycles,28651
+corr_top_eco,bench_idle_end_ns,71816.4
+corr_top_eco,bench_idle_start_ns,5151.8
+corr_top_eco,bench_one_end_ns,150410
+corr_top_eco,bench_one_start_ns,145889
+corr_top_eco,bench_result_spacing_cycles,34502
+corr_top_eco,bench_window_end_ns,850410
+corr_top_eco,bench_window_start_ns,845889
+corr_top_eco,cell_area_um2,511398
+corr_top_eco,core_area_um2,4.32712e+06
+corr_top_eco,die_area_um2,7.05208e+06
+corr_top_eco,excepted_endpoints,370
+corr_top_eco,exceptions,20
+corr_top_eco,hold_slack_ns,0.068706
+corr_top_eco,max_delays_ns,8.695
+corr_top_eco,period_ns,8.695
+corr_top_eco,power_mw,174.726
+corr_top_eco,setup_slack_ns,0.249908
+corr_top_eco,synth_cells,25738
+corr_top_eco,timed_endpoints,32713
+corr_top_eco,wire_length_um,2.28552e+06
