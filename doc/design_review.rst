@@ -318,6 +318,78 @@ against the cases below. Each names the test or run that covers it.
        the partition's grid.
      - Run G1, ngspice check on a cut of 2,956 nodes
 
+The plan of release 1.5, which makes the servo restart change in metal on
+release 1.3's base layers, was checked against the cases below. Each names
+the test or run that covers it.
+
+.. list-table:: Release 1.5 findings
+   :header-rows: 1
+   :widths: 6 34 9 30 21
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Cover
+   * - H1
+     - A clear written with the formatter's gate closed is lost when the
+       flags sit on a gated leaf.
+     - serious
+     - Both flops hang on an ungated ``core_clk`` leaf, which the change
+       list finds by tracing the leaf to the clock port through no clock
+       gate.
+     - Bench run ``config_backpressure``, clear written while idle (check
+       "clear written while idle"); a hand-made RTL variant with the flops
+       on a gate closed while idle fails it; run E2 gate-level simulation
+       of every run on the changed netlist
+   * - H2
+     - A flag cleared at the status beat's load is charged to the wrong
+       epoch when a read response or backpressure delays the beat.
+     - serious
+     - The reported bit is taken, and the pending flag cleared, in the cycle
+       in which the epoch controller takes the servo's status, before the
+       result is formatted.
+     - Bench run ``config_backpressure``, clear between the capture and a
+       status beat delayed by a held read response and backpressure; a
+       variant that takes the bit at the beat's load fails it
+   * - H3
+     - Backpressure reloads a held beat, so the bit of a held status beat
+       changes while it waits.
+     - moderate
+     - The bit enters output register bit 2 through a term qualified by the
+       beat's own load, found by query as the formatter's load of the
+       status beat.
+     - Bench run ``config_backpressure``, status beat held on the port across
+       two clears; run E2 equivalence of the changed netlist with the
+       patched RTL
+   * - H4
+     - A core reset restarts the integral but reads as not restarted.
+     - moderate
+     - The pending flag is stored inverted in a flop whose reset clears it,
+       so a core reset leaves it pending.
+     - Bench run ``reset_core``, a core reset alone in traffic and the first
+       result after it; every run's first result; the four-state reset
+       check on the changed top
+   * - H5
+     - Unscanned flops break full scan and leave the output bit unknown to a
+       tester.
+     - moderate
+     - Both flops take the local ``scan_en`` net and join a core chain by
+       metal ahead of ``u_capture.buffer_held``.
+     - Own check ``scan_shift`` on the changed top (chain 2 now 1,890 flops,
+       every bit shifted through); sign-off's shift-mode hold on the new
+       links (+0.213 to +0.286 ns)
+   * - H6
+     - A frozen check against the same run's rebuild cannot see a base that
+       differs from release 1.3, and a configuration without held layers
+       lets any mask change.
+     - serious
+     - The stage first compares the rebuilt base with the committed
+       fingerprint of release 1.3's top, and the configuration holds
+       TopMetal2 and TopVia2. The other masks are listed as changed.
+     - Fault ``moved_base_cell`` of ``corr_top_eco`` (a release run), the
+       base check's tests, and the frozen check's layer items in run E2
+
 3 Partition mutants
 ===================
 
