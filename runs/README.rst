@@ -499,6 +499,16 @@ area after the stage, without macros.
      - n/a
      - unchanged
      - grid_droop_1_4.rst, ir_rise_1_4/
+   * - E2
+     - corr_top_eco
+     - release 1.5: ``make metal-eco`` (servo restart change on spare groups 26, 10 and 11) on the build of release 1.3's top at 869b129, then ``signoff run signoff/corr_top_eco.toml -j 10 --record`` (SIGNOFF PASS, 31 checks) and every own check of the top on its run
+     - +0.250
+     - 0
+     - +0.069 (fast)
+     - n/a
+     - 0
+     - 511,398 (top, unchanged)
+     - eco_servo_restart_1_5.rst
 
 2 P01, the planned outline
 ==========================

@@ -32,6 +32,69 @@ was not run. Tools are listed in [tools/README.rst](tools/README.rst).
 report, a review or a failing test, cited in their commit message. Releases
 1.3 and 1.4 change no RTL and no testbench.
 
+## Release 1.5
+
+Release 1.5 makes one functional change at the top in metal alone, on the
+spare cells of release 1.3's base layers: status bit 2 of the result packet
+reports that the servo's integrator started again since the servo's previous
+update (a clear or a core reset), and the `ID` register reads 0xC043
+([interface specification](doc/interface.rst), section 2.6). The base
+revision keeps bit 2 at 0 and the ID 0xC042. **The partition, `rtl/` and
+`tb/` are release 1.3's**, and `make` rebuilds the base exactly. The change
+is signed off as a third configuration, `corr_top_eco`, beside `corr_part`
+and `corr_top`.
+
+**How it is built** ([specification](doc/spec.rst), section 10). The RTL and
+testbench change is the patch `eco/servo_restart.patch`, which `make
+eco-source` applies to a copy under `build/eco/src`. The patched bench
+models the two flags from the ports in every result of its twelve runs and
+checks each case of the change in runs of their own (design review,
+findings H1 to H6). `make metal-eco` then, on the rebuilt top:
+
+1. compares the rebuilt base cell for cell with the committed fingerprint of
+   release 1.3's top (`eco/base_fingerprint.txt`) and stops on any
+   difference;
+2. resolves the change list `eco/servo_restart.changes`, which names the
+   RTL's registers, the ports and the spare groups and finds every net by a
+   query on the base netlist (`scripts/eco/resolve.py`);
+3. applies it, routes the touched nets again with antennas cured in metal
+   alone, and fails on any placed, moved, removed or resized cell;
+4. writes the extraction, netlist, GDS and fill, lists every net whose
+   wiring changed and every mask that changed against the base, and
+   estimates the fill's effect on timing.
+
+The change takes two flops and 16 gates of spare groups 26, 10 and 11, the
+groups nearest the registers that each part reads or feeds (108 to 205 um).
+Both flops hang on an ungated `core_clk` leaf, take the core reset and
+`scan_en` from nets with room under the fanout limit, and join a core scan
+chain ahead of `u_capture.buffer_held`. Every figure below is from run E2
+(the stage and the recorded sign-off of `corr_top_eco` on the build of
+release 1.3) unless another run is named.
+
+| Figure | Bar | Changed top (E2) | Base top (R9) |
+|---|---|---|---|
+| Cells added, removed, resized, moved | 0 | 0, 0, 0, 0 (92,814 cells) | n/a |
+| Nets rerouted | at most the 42 planned and what the router moves | 45 (3 neighbours a few microns) | n/a |
+| Masks changed | TopMetal2 and TopVia2 held | Metal1 to TopMetal1 and Via1 to TopVia1 (wiring and fill); TopVia2, TopMetal2 and every mask below Metal1 unchanged | n/a |
+| Setup, slow corner | at least +0.10 ns after fill | +0.250 ns, at most 0.008 ns lost to fill among the 20 worst endpoints | +0.250 ns |
+| Hold, every corner and mode | at least +0.02 ns | +0.069 ns (fast, `pkt_out_data[2]` from the reported bit); new chain links +0.213 to +0.286 ns in shift mode | +0.089 ns |
+| Flat timing across both levels | no negative slack | setup +0.249 ns, hold +0.030 ns | +0.249, +0.030 ns |
+| Insertion delay, partitions included | at most 4.95 ns | 4.784 ns | 4.784 ns |
+| Interface balance | at most 0.3 ns | 0.119 ns | 0.119 ns |
+| Static IR drop, top and sum | 1.0% and 2.0% | 0.9205% and 1.406% | 0.920% and 1.406% |
+| Idle power | at most 15% | 11.87% | 11.84% |
+| Gated partition | at most 12% | 1.05% | 1.05% |
+| Strict antenna deck | under 200 | 0 markers, worst 199.3 | the same |
+| Die and pins | unchanged | frozen check: pins, ports, pin order and outline unchanged | n/a |
+
+The droop analysis was not run again. The change adds 18 cells (two flops
+free-running on the core clock and 16 gates) to the top's 92,814, and the
+idle power rises by 0.011 mW, against the top's 53.2 mV worst droop with 55
+mV of margin (G1), far from the gap between the FFT banks where it falls.
+The top's droop map of release 1.4 now shows the whole die.
+
+![Close-up of the change: new nets red, base nets rerouted blue, spare cells used green](doc/images/corr_top_eco_change.png)
+
 ## Release 1.4
 
 Release 1.4 settles the supply droop with a transient analysis of both
@@ -534,7 +597,8 @@ design, bench, coverage and mutants) of both levels, with two extra benches
 capture mode), every bench run at
 `BINS_PER_CYCLE` = 1 in the simulator, the partition's flow
 through global placement with its equivalence proof and floorplan rules, and
-the early sign-off of both levels.
+the early sign-off of both levels, and the lock, design and bench checks of
+the changed top `corr_top_eco` on the patched copy of the sources.
 
 `make signoff NUM_CORES=4` rebuilds both levels from the RTL to GDS, runs the
 whole sign-off of the partition and then the top, with their figures written
@@ -556,9 +620,20 @@ level and then the droop on the extracted grids (`make grid-droop`; in G1
 the bounds took 50 minutes, the activity and timed runs 20 and the grid
 analysis about two hours on 15 cores). The
 grid analysis's solver is built with `g++` against Eigen, which `.ci/run`
-installs with SciPy. `make metal-eco
-ECO_LEVEL=corr_top ECO_CHANGES=LIST` (or `corr_part`) makes a metal-only
-change on a routed level with its spare cells (specification, section 10).
+installs with SciPy. `make metal-eco` makes release 1.5's servo restart
+change in metal on the rebuilt top (specification, section 10): it checks
+the base against `eco/base_fingerprint.txt`, resolves
+`eco/servo_restart.changes`, and writes the changed layout under
+`build/metal_eco/corr_top` with its wiring, mask and fill-timing reports.
+`make eco-source` applies `eco/servo_restart.patch` to a copy of `rtl/` and
+`tb/` under `build/eco/src`, and `make eco-synth` synthesises it. `make
+signoff` builds the change after both levels and signs off `corr_top_eco`
+as well, with every own check of the top run again on it (`make
+own-checks-eco`). `make handoff` writes the views and those of the changed
+top under `build/views/corr_top_eco`, `make eco-drc-extra` runs the kit's
+extra DRC rules on the changed GDS, and `make eco-picture` draws the
+change's close-up. Another change list is made with `make metal-eco
+ECO_LEVEL=corr_top ECO_CHANGES=LIST` (or `corr_part`).
 Other targets: `make cases` regenerates the bench
 vectors from the reference model, `make sim` runs every bench run in the
 simulator, and `make part-place` and `make top-place` build each level
