@@ -520,9 +520,14 @@ power-table` writes.
 | Supply droop model | 79.6 mV (partition) and 53.2 mV (top) against 108 mV (G1) | met; the taps are ideal, since the requirements give no package model, and a package's inductance would add to the figure; each SRAM's capacitance is a lower bound from its leaf cells (no wiring or well); the glitch count is timed in the simulated cycle only, and the cycles around it are scaled by its level's factor; the extractor's pin strips make both figures pessimistic by about 20 mV (partition) and 10 mV (top) (G2) |
 | Static IR drop of the top | 0.920% of 1.0% | passes, 0.08% below the limit |
 | Strict antenna deck at the top | worst metal ratio 199.3 against 200, 0 markers (R9) | passes; not analysed further |
-| Metal-only stage's count of rerouted nets | 11 nets in the stage's summary against 13 in the frozen check (trial on release 1.3) | the router also changed a few microns of two untouched nets, one of them a clock net of the port registers' delay chains; the stage counts only the nets it touched, and the sign-off's frozen check counts all |
-| ECO trial | DRC, LVS and the strict antenna deck not run on the trial's GDS | the trial ran the frozen, equivalence and timing groups that the job asked for |
-| Spare flops put to use | reset taken from a neighbouring reset net with fewer than eight loads | a reset net with eight loads already cannot take the flop without breaking the fanout limit, so a change near such nets needs a buffer the stage cannot add |
+| Spare flops put to use | reset taken from a neighbouring reset net with fewer than eight loads (release 1.5: `net3459`, 6 loads before, 8 after) | a reset net with eight loads already cannot take the flop without breaking the fanout limit, so a change near such nets needs a buffer the stage cannot add |
+| Spare groups left after release 1.5 | the 40 unused groups reach every logic cell of the top within 289.8 um (farthest `output1246`), against about 150 um before | the change used groups 10, 11 and 26; the placement rule still holds for all 43 |
+| Masks held by release 1.5 | TopMetal2 and TopVia2; the change rerouted four long nets on TopMetal1 and TopVia1 | a trial with the routing limited to Metal5 stopped in extraction (327 faults of the layout), so every mask from Metal1 to TopMetal1 changed, fill included (run record, section 2) |
+| Top hold after release 1.5 | +0.069 ns (fast, `pkt_out_data[2]` from the reported bit) against +0.089 ns, bar +0.02 ns | the output register is clocked 0.56 ns after the free leaf; three spare buffers delay the bit |
+| Output register setup after release 1.5 | `pkt_out_data[0]` and `[2]` from `pkt_out_ready` at +0.327 and +0.326 ns (slow) against +0.834 and +0.969 ns | one gate more on the packet port's path; the top's worst setup stays +0.250 ns in the FFT |
+| Restart bit of an epoch aborted as its last inverse transform ends | not simulated | found by reading the RTL: the sequencer has then already left for the servo step, so the result reports bits 1 and 2 as an epoch that reached the servo (interface specification, section 2.6); the ports cannot place a sample reset on that edge |
+| Restart bit of an epoch whose servo does not update | modelled by the bench with a capture placed within 64 cycles before the result's header | that capture shows at no port; the bench fails if a clear lands in that window |
+| Supply droop of the changed top | not analysed again | the change adds 18 cells, two of them free-running flops, to the top's 92,814, about 1,000 um from the worst place, against 54.8 mV of margin (G1) |
 | Core area in the top's record | 4,327,120 um2 in `runs/signoff.csv`, against about 1,615,000 um2 of spine rows | one row segment in each margin and in the channel remains at the die's and the spine's north edges; they hold fill and decap, one clock buffer and one diode, and the sign-off counts the core as the rows' bounding box |
 | Mutant survivors of each level's own bench | partition 1 of 30 and 3 of 20, top 3 of 30 and 3 of 20 (bars met), the figures a release counts | the partition's directed bench catches its four, and the top's capture-mode run catches two of the top's six; these extra runs count outside a release only. The top's four left (11, 91, 97, 99) change no port by the design's reasoning and are not proved equivalent (design review, sections 3 and 4) |
 | Proofs resting on random cycles | 269 of 3,456 register next states at the top and 408 of 1,110 in the partition (R9) | the butterfly's and the lanes' products are not proved, and rest on 20,000 random cycles as the RTL check allows |
@@ -572,6 +577,12 @@ in the chip.
 | Netlist | `corr_part/corr_part.v` | `corr_top/corr_top.v` |
 | SPEF, slow, typical, fast | `corr_part/corr_part_{slow,typ,fast}.spef` | `corr_top/corr_top_{slow,typ,fast}.spef` |
 | SDC, standalone | `corr_part/corr_part_{func,shift,bist}.sdc` | `corr_top/corr_top_{func,bist}_{slow,typ,fast}.sdc`, `corr_top/corr_top_shift.sdc` |
+
+`make handoff` writes these views and the same set of the changed top of
+release 1.5 under `build/views/corr_top_eco` (the module is still
+`corr_top`), from its own layout and sign-off run, each standalone
+constraint file read back as for the base top (nine files passing in run
+E2's build).
 
 The top's func and bist constraints come one file per corner, because the
 neighbours' clock latency that they time the ports against follows the
