@@ -76,6 +76,14 @@ latency of section 3.2 depends on the corner, so the functional and BIST
 files come for each corner. ``make views`` reads each file against the
 routed netlist at each corner and fails on any warning or error of the read.
 
+Release 1.5 changes the top in metal alone and reads the ``ID`` register as
+0xC043 (interface specification, section 2.6). Its die, pins, ports and
+every cell are those of release 1.3, so the outline, pins, supply taps,
+clocks and port budgets below hold for both revisions. ``make handoff``
+writes the changed top's views, under the same names, into
+``build/views/corr_top_eco``. The chip takes one revision's set of views
+whole.
+
 2 Outline and pins
 ==================
 
