@@ -509,6 +509,26 @@ area after the stage, without macros.
      - 0
      - 511,398 (top, unchanged)
      - eco_servo_restart_1_5.rst
+   * - R11
+     - all three
+     - release 1.5: ``make signoff NUM_CORES=4 JOBS=10 CHECK_CORES=4 SIGNOFF_FLAGS=--release`` of cb11c30 in a clean clone beside the locked files (SIGNOFF PASS for corr_part, corr_top and corr_top_eco, lock compared, records 28 of 28 at each, the fault ``moved_base_cell`` caught, every own check on both tops; base top database and GDS and the changed DEF and GDS equal to E2's)
+     - +0.250 (both tops), +1.023 (partition)
+     - 0
+     - +0.069 (changed top), +0.089 (top), +0.030 (partition)
+     - n/a
+     - 0
+     - 511,398 (tops), 213,827 (partition)
+     - release_1_5/, own_checks_1_5/; README, section "Release 1.5"
+   * - X7
+     - corr_top_eco
+     - kit's extra rules, main rules and density on the changed GDS of E2, equal to R11's (``make eco-drc-extra DECK_CORES=3``)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 counted markers, 862 rules, 1,972 s (2 uncounted inside ``u_part1``, the same as X6's, clean by the edge check)
+     - n/a
+     - decks_1_5/
 
 2 P01, the planned outline
 ==========================

@@ -233,3 +233,43 @@ below.
    * - floorplan rules
      - pass; 43 groups keep the placement rule (148.8 um), and the 40 unused
        groups now reach every logic cell within 289.8 um
+
+4 Release run
+=============
+
+Run R11 was ``make signoff NUM_CORES=4 JOBS=10 CHECK_CORES=4
+SIGNOFF_FLAGS=--release`` in a clean clone of cb11c30 beside the locked
+files. It rebuilt both levels from the RTL, and the top's routed database
+(sha256 ``ed75d64d...d26d``) and filled GDS (``c48d0676...78ba``) came out
+equal to release 1.3's, so the base check passed on the rebuild. The stage
+then gave the same choices, lines and reports as E2, and the changed DEF
+(``6381d372...14ca``) and GDS (``a76d6c30...f133``) equal to E2's. The
+sign-off's verdicts are quoted below.
+
+::
+
+    SIGNOFF PASS corr_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS corr_top: 31 passed; not applicable: frozen, rebuilt, faults
+    PASS  faults       1 of 1 items passed, 4 s
+    PASS  record       28 of 28 items passed, 0 s
+    SIGNOFF PASS corr_top_eco: 33 passed; not applicable: rebuilt
+
+The fault ``moved_base_cell`` moved ``ANTENNA_1`` one site in a copy of the
+rebuilt base, and ``make eco-base-check`` then failed with
+``BASE FAIL  1 of 136 rows differ from the fingerprint of release 1.3's
+top``; on the clean copy it passed. The own checks of both tops are in
+``runs/own_checks_1_5/``. The kit's extra rules ran on the changed GDS in
+run X7 (``runs/decks_1_5/``): no counted marker, and the two uncounted
+markers inside ``u_part1`` are those of release 1.3, clean by the edge
+check.
+
+5 Not run
+=========
+
+The supply droop analysis was not run on the changed top (README, release
+1.5). The gate-level simulation of the patched bench ran on the changed
+netlist without delays (sign-off's gatesim), and no timed simulation of the
+change was made. The restart bit of an epoch aborted in the cycle in which
+its last inverse transform ends was not simulated. The RTL mutants of the
+draw did not fall in the new logic apart from one, so the hand-made
+variants of section 3 stand for it.

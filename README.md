@@ -12,25 +12,25 @@ placed four times as `u_part0` to `u_part3`, and the top `corr_top`.
 
 ![Routed top level: four partitions around the spine](doc/images/corr_top_routed.png)
 
-**Status: signed off, release 1.4 (commit 923f9a4), whose layout is
-release 1.3's (commit 66e5230).** One `make signoff NUM_CORES=4 JOBS=10
-CHECK_CORES=4 SIGNOFF_FLAGS=--release` from a clean checkout of 66e5230,
-beside the locked files, gave SIGNOFF PASS for `corr_part` and `corr_top`
-(run R10), with the top's die-area goal of at most 7,150,000 um2 met at
-7,052,077 um2, the lock compared and the record check passing 28 of 28
-figures at each level. Every own check and the power table passed in the
-same command. The kit's extra DRC rules finished on both levels' GDS with no
-counted marker (X6 at the top, R9's own run at the partition). Release 1.3
-added spare cells and decap to the base layers of both levels, so that a
-later logic fix can be made in metal alone. Release 1.4 analyses the supply
-droop on both levels' extracted grids, where it meets the budget (79.6 mV in
-the partition, 53.2 mV at the top, against 108 mV, run G1), and changes no
-layout. The open items below are thin margins that pass, estimates, and what
-was not run. Tools are listed in [tools/README.rst](tools/README.rst).
+**Status: signed off, release 1.5 (commit cb11c30).** One `make signoff
+NUM_CORES=4 JOBS=10 CHECK_CORES=4 SIGNOFF_FLAGS=--release` from a clean
+checkout of cb11c30, beside the locked files, gave SIGNOFF PASS for
+`corr_part`, `corr_top` and the changed top `corr_top_eco` (run R11), with
+the lock compared, each record passing 28 of 28 figures, the fault that
+moves one base cell caught, and every own check passing on both tops.
+Release 1.5 makes the servo restart change and the revision 0xC043 in metal
+alone on release 1.3's base layers, which R11 rebuilt exactly (the top's
+database and GDS equal release 1.3's). The kit's extra DRC rules finished
+on the changed GDS with no counted marker (X7). Release 1.4 analysed the
+supply droop on both levels' extracted grids, where it meets the budget
+(79.6 mV in the partition, 53.2 mV at the top, against 108 mV, run G1).
+The open items below are thin margins that pass, estimates, and what was
+not run. Tools are listed in [tools/README.rst](tools/README.rst).
 
 **RTL freeze: commit e2e9162.** Later RTL changes need a reason from a
 report, a review or a failing test, cited in their commit message. Releases
-1.3 and 1.4 change no RTL and no testbench.
+1.3 to 1.5 change nothing under `rtl/` and `tb/`; release 1.5's RTL and
+testbench change is the patch `eco/servo_restart.patch`.
 
 ## Release 1.5
 
@@ -69,7 +69,10 @@ Both flops hang on an ungated `core_clk` leaf, take the core reset and
 `scan_en` from nets with room under the fanout limit, and join a core scan
 chain ahead of `u_capture.buffer_held`. Every figure below is from run E2
 (the stage and the recorded sign-off of `corr_top_eco` on the build of
-release 1.3) unless another run is named.
+release 1.3), and the release run R11 gave the same layout (changed DEF and
+GDS byte for byte) and figures. Record: [Servo restart change in metal,
+release 1.5](runs/eco_servo_restart_1_5.rst); report excerpts under
+`runs/release_1_5/`, `runs/own_checks_1_5/` and `runs/decks_1_5/`.
 
 | Figure | Bar | Changed top (E2) | Base top (R9) |
 |---|---|---|---|
@@ -78,6 +81,7 @@ release 1.3) unless another run is named.
 | Masks changed | TopMetal2 and TopVia2 held | Metal1 to TopMetal1 and Via1 to TopVia1 (wiring and fill); TopVia2, TopMetal2 and every mask below Metal1 unchanged | n/a |
 | Setup, slow corner | at least +0.10 ns after fill | +0.250 ns, at most 0.008 ns lost to fill among the 20 worst endpoints | +0.250 ns |
 | Hold, every corner and mode | at least +0.02 ns | +0.069 ns (fast, `pkt_out_data[2]` from the reported bit); new chain links +0.213 to +0.286 ns in shift mode | +0.089 ns |
+| Output hold to the neighbours | at least 0 | +0.169 ns (fast, `synth_phase[15]`) | +0.169 ns |
 | Flat timing across both levels | no negative slack | setup +0.249 ns, hold +0.030 ns | +0.249, +0.030 ns |
 | Insertion delay, partitions included | at most 4.95 ns | 4.784 ns | 4.784 ns |
 | Interface balance | at most 0.3 ns | 0.119 ns | 0.119 ns |
