@@ -221,6 +221,7 @@ module corr_top #(
   logic        result_done;
   logic        aborted;
   logic        servo_applied;
+  logic        servo_restarted;
   logic [15:0] epoch_cycles;
   logic [15:0] last_broadcast_cycles;
   logic [15:0] accumulate_cycles;
@@ -242,6 +243,7 @@ module corr_top #(
     .epoch_number          (epoch_count[7:0]),
     .aborted               (aborted),
     .servo_applied         (servo_applied),
+    .servo_restarted       (servo_restarted),
     .mask                  (mask),
     .skip_count            (skip_count),
     .epoch_cycles          (epoch_cycles),
@@ -350,6 +352,7 @@ module corr_top #(
     .result_done           (result_done),
     .aborted               (aborted),
     .servo_applied         (servo_applied),
+    .servo_restarted       (servo_restarted),
     .epoch_cycles          (epoch_cycles),
     .last_broadcast_cycles (last_broadcast_cycles),
     .accumulate_cycles     (accumulate_cycles),

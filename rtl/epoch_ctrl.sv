@@ -68,6 +68,7 @@ module epoch_ctrl (
   input  logic        result_done,
   output logic        aborted,
   output logic        servo_applied,
+  output logic        servo_restarted,
   output logic [15:0] epoch_cycles,
   output logic [15:0] last_broadcast_cycles,
   output logic [15:0] accumulate_cycles,
@@ -456,6 +457,39 @@ module epoch_ctrl (
         clear_pending <= 1'b1;
       end else if (servo_clear) begin
         clear_pending <= 1'b0;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Servo restart flag
+  // --------------------------------------------------------------------------
+  // A restart of the servo's integrator (its clear, or a core reset) is held
+  // pending, stored inverted so that it resets to pending. The event that
+  // takes the epoch's servo_applied status reports the pending flag, and an
+  // update of the servo ends it; a clear in that same cycle stays pending.
+  // An epoch's start zeroes the reported bit, so an aborted epoch reports 0.
+  // Both flops run on the free core clock: no gated clock is open both when
+  // a clear arrives with the sequencer idle and at the epoch's end.
+  logic restart_pending_n;
+  logic servo_capture;
+
+  assign servo_capture = state == SERVO && servo_done;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      restart_pending_n <= 1'b0;
+      servo_restarted   <= 1'b0;
+    end else begin
+      if (servo_clear) begin
+        restart_pending_n <= 1'b0;
+      end else if (servo_capture && servo_updated) begin
+        restart_pending_n <= 1'b1;
+      end
+      if (state == START) begin
+        servo_restarted <= 1'b0;
+      end else if (servo_capture) begin
+        servo_restarted <= !restart_pending_n;
       end
     end
   end

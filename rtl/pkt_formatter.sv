@@ -14,6 +14,7 @@ module pkt_formatter (
   input  logic [7:0]  epoch_number,
   input  logic        aborted,
   input  logic        servo_applied,
+  input  logic        servo_restarted,
   input  logic [3:0]  mask,
   input  logic [7:0]  skip_count,
   input  logic [15:0] epoch_cycles,
@@ -83,7 +84,7 @@ module pkt_formatter (
   logic [2:0]  first_candidate;
   logic [2:0]  next_candidate;
 
-  assign status_word     = {skip_count, mask, 2'b00, servo_applied, aborted};
+  assign status_word     = {skip_count, mask, 1'b0, servo_restarted, servo_applied, aborted};
   assign first_candidate = lowest_from(mask, 3'd0);
   assign next_candidate  = lowest_from(mask, {1'b0, candidate} + 3'd1);
   assign result_last     = section == TAIL && index == 3'd2;

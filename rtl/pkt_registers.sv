@@ -43,7 +43,7 @@ module pkt_registers (
   localparam logic [7:0] ADDRESS_STATUS      = 8'h0B;
   localparam logic [7:0] ADDRESS_EPOCH_COUNT = 8'h0C;
 
-  localparam logic [15:0] BLOCK_ID         = 16'hC042;
+  localparam logic [15:0] BLOCK_ID         = 16'hC043;
   localparam logic [3:0]  MASK_RESET       = 4'hF;
   localparam logic [3:0]  SERVO_MASK_RESET = 4'h1;
   localparam logic [15:0] SPACING_RESET    = 16'd5800;
