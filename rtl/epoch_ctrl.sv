@@ -127,6 +127,7 @@ module epoch_ctrl (
   logic         fft_free;
   logic         command_ok;
   logic         ref_ok;
+  logic         bus_held;
   logic         abort_window;
   logic [2:0]   first_candidate;
   logic [2:0]   next_candidate;
@@ -137,10 +138,13 @@ module epoch_ctrl (
   assign next_candidate  = lowest_from(mask, {1'b0, candidate} + 3'd1);
 
   // A command and a reference write never share a cycle, and each waits
-  // three cycles after the other so that busy has risen in between.
+  // three cycles after the other so that busy has risen in between. A
+  // reference word takes the broadcast bus whenever no broadcast or readback
+  // holds it, so it also goes during a transform and the peak search.
+  assign bus_held   = state inside {BROADCAST, READBACK};
   assign fft_free   = !fft_busy && guard == 2'd0;
   assign command_ok = fft_free && !word_pending;
-  assign ref_ok     = fft_free && word_pending && !bist_running && !bist_en;
+  assign ref_ok     = guard == 2'd0 && !bus_held && word_pending && !bist_running && !bist_en;
 
   assign abort_window = state inside {START, CAPTURE, FORWARD, BROADCAST_WAKE, BROADCAST,
                                       READBACK_WAKE, READBACK, INVERSE_ISSUE, INVERSE};

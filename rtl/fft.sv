@@ -669,6 +669,9 @@ module fft #(
     ref_wr_valid |-> !$past(ref_wr_valid) && !$past(ref_wr_valid, 2) && !$past(ref_wr_valid, 3));
 
   assert property (@(posedge clk) disable iff (!rst_n)
-    start_forward || start_inverse || start_broadcast || start_readback || ref_wr_valid |-> !busy);
+    start_forward || start_inverse || start_broadcast || start_readback |-> !busy);
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    ref_wr_valid |-> !(state inside {BROADCAST, READBACK}));
 
 endmodule
