@@ -450,13 +450,16 @@ module epoch_ctrl (
   // --------------------------------------------------------------------------
   // Servo clear
   // --------------------------------------------------------------------------
-  // The clear waits until the servo clock has been enabled for a cycle.
+  // The clear waits until the servo clock has been enabled for a cycle. It
+  // also waits out the servo's step, from the update until the epoch takes
+  // the step's status, so that the step and the restart flag both see the
+  // clear either before the step or after it.
   always_ff @(posedge epoch_clk or negedge rst_n) begin
     if (!rst_n) begin
       clear_pending <= 1'b0;
       servo_clear   <= 1'b0;
     end else begin
-      servo_clear <= clear_pending && servo_clock_enable && !servo_clear;
+      servo_clear <= clear_pending && servo_clock_enable && !servo_clear && state != SERVO;
       if (servo_clear_request) begin
         clear_pending <= 1'b1;
       end else if (servo_clear) begin
@@ -471,7 +474,7 @@ module epoch_ctrl (
   // A restart of the servo's integrator (its clear, or a core reset) is held
   // pending, stored inverted so that it resets to pending. The event that
   // takes the epoch's servo_applied status reports the pending flag, and an
-  // update of the servo ends it; a clear in that same cycle stays pending.
+  // update of the servo ends it.
   // An epoch's start zeroes the reported bit, so an aborted epoch reports 0.
   // Both flops run on the free core clock: no gated clock is open both when
   // a clear arrives with the sequencer idle and at the epoch's end.
@@ -578,6 +581,9 @@ module epoch_ctrl (
 
   assert property (@(posedge clk) disable iff (!rst_n)
     start_readback |-> part_clk_en[candidate]);
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    state == SERVO && !servo_update |-> !servo_clear);
 
   // With the sequencer clock stopped, nothing below it may be waiting to move
   assert property (@(posedge clk) disable iff (!rst_n)
