@@ -40,7 +40,6 @@ module bist_collar #(
   // --------------------------------------------------------------------------
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sram_bist_en   <= 1'b0;
       sram_write     <= 1'b0;
       sram_read      <= 1'b0;
       sram_addr      <= '0;
@@ -48,7 +47,6 @@ module bist_collar #(
       odd_value      <= 1'b0;
       compare_issued <= 1'b0;
     end else begin
-      sram_bist_en   <= bist_en;
       sram_write     <= bist_en && bist_op == OP_WRITE;
       sram_read      <= bist_en && bist_op == OP_READ;
       sram_addr      <= bist_addr;
@@ -56,6 +54,12 @@ module bist_collar #(
       odd_value      <= bist_pattern[0] ^ bist_pattern[1];
       compare_issued <= bist_en && bist_op == OP_READ && bist_compare;
     end
+  end
+
+  // A reset stops the read and write at once but leaves BIST_EN for one
+  // more edge, because the macro needs an idle cycle before BIST_EN changes.
+  always_ff @(posedge clk) begin
+    sram_bist_en <= rst_n && bist_en;
   end
 
   // Data background, even bits in bit 0
