@@ -30,6 +30,12 @@ module mbist (
   // ==========================================================================
   logic        tap_rst_n;
   logic        test_logic_reset;
+  logic [17:0] result_synced;
+  logic [17:0] result_previous;
+  logic [17:0] result_seen;
+  logic [1:0]  fill_count;
+  logic        result_valid;
+  logic [15:0] flags_seen;
   logic        running_seen;
   logic        done_seen;
   logic        results_visible;
@@ -54,14 +60,38 @@ module mbist (
     .test_logic_reset (test_logic_reset)
   );
 
+  // Done, running and the fail flags cross as one value. One core edge can
+  // change several of its bits, so a synchronized sample is taken only when
+  // the next one agrees with it, and a sample that mixes two values is never
+  // shown. After a test reset the comparison waits until both samples are
+  // real, and no result counts as seen before then.
   sync_2ff #(
-    .WIDTH (2)
+    .WIDTH (18)
   ) u_status_sync (
     .clk   (tap_tck),
     .rst_n (tap_rst_n),
-    .d     ({bist_running, done}),
-    .q     ({running_seen, done_seen})
+    .d     ({fail_flags, bist_running, done}),
+    .q     (result_synced)
   );
+
+  always_ff @(posedge tap_tck or negedge tap_rst_n) begin
+    if (!tap_rst_n) begin
+      result_previous <= '0;
+      result_seen     <= '0;
+      fill_count      <= '0;
+      result_valid    <= 1'b0;
+    end else begin
+      result_previous <= result_synced;
+      if (fill_count != 2'd3) begin
+        fill_count <= fill_count + 2'd1;
+      end else if (result_synced == result_previous) begin
+        result_seen  <= result_synced;
+        result_valid <= 1'b1;
+      end
+    end
+  end
+
+  assign {flags_seen, running_seen, done_seen} = result_seen;
 
   // A TAP reset hides the result of an earlier run. It shows again only
   // after done has been seen low, which a new run causes when it starts.
@@ -70,15 +100,13 @@ module mbist (
       results_visible <= 1'b0;
     end else if (test_logic_reset) begin
       results_visible <= 1'b0;
-    end else if (!done_seen) begin
+    end else if (result_valid && !done_seen) begin
       results_visible <= 1'b1;
     end
   end
 
-  // The fail flags hold still while done is high, so they are read here only
-  // behind the synchronized done.
   assign status_done = done_seen && results_visible;
-  assign status      = {status_done ? fail_flags : 16'b0, running_seen, status_done};
+  assign status      = {status_done ? flags_seen : 16'b0, running_seen, status_done};
 
   // ==========================================================================
   // Run request, free-running core clock

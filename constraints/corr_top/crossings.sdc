@@ -42,17 +42,12 @@ set_false_path -hold -from $run_request -to $run_synced
 # ----------------------------------------------------------------------------
 # core_clk to tap_tck
 # ----------------------------------------------------------------------------
-set bist_status        [get_cells {u_mbist.done* u_mbist.u_march.bist_running*}]
+set bist_status        [get_cells {u_mbist.done* u_mbist.u_march.bist_running* u_mbist.fail_flags*}]
 set bist_status_synced [get_cells u_mbist.u_status_sync.first_stage*]
-# BIST done and running levels into their two-stage synchronizer
+# BIST done, running and fail flags as one value into a two-stage synchronizer,
+# taken on the test side only when two successive samples agree
 set_max_delay -ignore_clock_latency $crossing_bound -from $bist_status -to $bist_status_synced
 set_false_path -hold -from $bist_status -to $bist_status_synced
-
-set fail_flags [get_cells u_mbist.fail_flags*]
-set tap_data   [get_cells u_mbist.u_tap.data_shift*]
-# Fail flags held still while done is high, captured only behind synchronized done
-set_max_delay -ignore_clock_latency $crossing_bound -from $fail_flags -to $tap_data
-set_false_path -hold -from $fail_flags -to $tap_data
 
 # ----------------------------------------------------------------------------
 # Reset ports

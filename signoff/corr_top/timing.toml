@@ -60,13 +60,8 @@ reason = "BIST run request from the test clock, a level"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_mbist.done", "u_mbist.u_march.bist_running"]
-reason = "BIST done and running levels into the test clock"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_mbist.fail_flags"]
-reason = "fail flags held still while done is high, read behind synchronized done"
+from   = ["u_mbist.done", "u_mbist.u_march.bist_running", "u_mbist.fail_flags"]
+reason = "BIST done, running and fail flags as one value into the test clock, taken when two successive samples agree"
 
 [[crossing]]
 scheme = "reset"
