@@ -48,8 +48,8 @@
       "rtl/servo.sv",
       "rtl/tap_ctrl.sv",
       "rtl/corr_top.sv",
-      "tb/corr_tb_pkg.sv",
-      "tb/corr_tb.sv"
+      "build/bench/tb/corr_tb_pkg.sv",
+      "build/bench/tb/corr_tb.sv"
     ],
     "inc": [],
     "data": [

@@ -69,8 +69,8 @@
   "bench": {
     "top": "corr_tb",
     "files": [
-      "tb/corr_tb_pkg.sv",
-      "tb/corr_tb.sv"
+      "build/bench/tb/corr_tb_pkg.sv",
+      "build/bench/tb/corr_tb.sv"
     ],
     "inc": [],
     "data": [

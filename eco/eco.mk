@@ -1,7 +1,10 @@
 # ============================================================================
-# eco.mk  -  patched sources of the servo restart change
+# eco.mk  -  servo restart change in metal on release 1.3
 # ============================================================================
 
+# Release 1.5's change on release 1.3's base layers. The Makefile does not
+# include this file, whose patch and change list apply to the RTL and layout
+# of commit cb11c30: run them there.
 ECO_PATCH     := eco/servo_restart.patch
 ECO_SOURCE    := $(BUILD)/eco/src
 ECO_DESIGN    := designs/corr_top_eco.json
@@ -155,3 +158,36 @@ eco-picture: $(ECO_GDS) $(ECO_WIRING) scripts/eco/change_picture.py
 	    --label 'servo_applied=u_epoch.servo_applied$$_DFFE_PP0P_' \
 	    --label 'servo_clear=u_epoch.servo_clear$$_DFF_PP0_'
 	@test $$(stat -c %s $(ECO_PICTURE)) -lt 307200 || { echo "$(ECO_PICTURE) is over 300 KB"; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Sign-off run, own checks and extra DRC rules of the changed top
+# ----------------------------------------------------------------------------
+ECO_RUN := $(SIGNOFF_OUT)/corr_top_eco
+
+# The changed top's own checks: every check of the top on its sign-off run
+# and the patched design, and the floorplan rules on its layout.
+ECO_CHECKS_WORK := $(BUILD)/checks/corr_top_eco
+
+.PHONY: own-checks-eco
+own-checks-eco:
+	@echo "own checks: corr_top_eco"
+	@mkdir -p $(ECO_CHECKS_WORK)
+	@status=0; \
+	$(SIGNOFF_MAKE) own-checks TOP_RUN=$(ECO_RUN) CHECK_TOP_DESIGN=designs/corr_top_eco.json CHECK_TOP_NAME=corr_top_eco \
+	    CHECKS_WORK=$(ECO_CHECKS_WORK) ANTENNA_GDS=$(BUILD)/metal_eco/corr_top/corr_top_unfilled.gds \
+	    || status=1; \
+	used=$$(sed -n 's/^# group .* is \(spare_[0-9]*\)$$/\1/p' $(ECO_RESOLVED) | paste -sd, -); \
+	test -n "$$used" || { echo "OWN FAIL  floorplan_rules (corr_top_eco): no spare group in $(ECO_RESOLVED)"; exit 1; }; \
+	$(SIGNOFF_MAKE) top-rules TOP_RULES_DEF=$(BUILD)/metal_eco/corr_top/metal_eco.def TOP_RULES_USED=$$used \
+	    > $(ECO_CHECKS_WORK)/floorplan_rules.log 2>&1 && echo "OWN PASS  floorplan_rules (corr_top_eco)" \
+	    || { tail -n 20 $(ECO_CHECKS_WORK)/floorplan_rules.log; echo "OWN FAIL  floorplan_rules (corr_top_eco)"; status=1; }; \
+	exit $$status
+
+
+# The changed top's GDS, with the same rules
+ECO_DRC_EXTRA_RUN := $(SIGNOFF_OUT)/corr_top_eco_drc_extra
+
+.PHONY: eco-drc-extra
+eco-drc-extra:
+	@mkdir -p $(SIGNOFF_OUT)
+	$(SIGNOFF) run signoff/corr_top_eco.toml -D decks=extra --only drc -j $(DECK_CORES) --out $(ECO_DRC_EXTRA_RUN)

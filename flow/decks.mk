@@ -53,11 +53,3 @@ part-drc-extra:
 # geometry of the top's GDS, partitions and vias included.
 top-edge-check:
 	$(PYTHON) checks/macro_edge_width.py --gds $(TOP_GDS) --top corr_top --report $(TOP_RUN)/drc/back.lyrdb
-
-# The changed top's GDS, with the same rules
-ECO_DRC_EXTRA_RUN := $(SIGNOFF_OUT)/corr_top_eco_drc_extra
-
-.PHONY: eco-drc-extra
-eco-drc-extra:
-	@mkdir -p $(SIGNOFF_OUT)
-	$(SIGNOFF) run signoff/corr_top_eco.toml -D decks=extra --only drc -j $(DECK_CORES) --out $(ECO_DRC_EXTRA_RUN)

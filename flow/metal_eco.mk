@@ -10,10 +10,8 @@ include tools/tools.mk
 # The level's own stages are never made from here, so that a change can't
 # rebuild the released layout. Their files are read as they stand, and a
 # missing one stops the run.
-# The default is the released change of the top, whose list eco/eco.mk
-# resolves on the rebuilt base.
 ECO_LEVEL        ?= corr_top
-ECO_CHANGES      ?= $(BUILD)/eco/servo_restart.txt
+ECO_CHANGES      ?=
 ECO_HOOK         ?=
 ECO_CORES        ?= 4
 ECO_DIR           = $(BUILD)/metal_eco/$(ECO_LEVEL)

@@ -14,7 +14,7 @@ POWER_LABEL ?= the whole sign-off runs in $(TOP_RUN) and $(PART_RUN)
 
 # The bench runs on both routed levels, so the whole sign-off of each goes
 # first. The table is replaced only when every figure was computed.
-power-table: $(CELL_MODELS)
+power-table: $(CELL_MODELS) $(BENCH_STAMP)
 	$(PYTHON) checks/power_table.py $(CHECK_FLAT) --design designs/corr_top.json \
 	    $(foreach model,$(GATE_MODELS),--model $(model)) --gate-sim "$(CHECK_GATE_SIM)" --timer "$(CHECK_TIMER)" \
 	    --jobs $(CHECK_CORES) --top-report $(TOP_RUN)/report.json --part-report $(PART_RUN)/report.json \
@@ -40,7 +40,7 @@ supply-capacitance:
 	$(PYTHON) scripts/supply_capacitance.py --cells decap_4 decap_8 --def $(PART_DIR)/route.def $(TOP_DIR)/eco.def \
 	    --corner slow typical --jobs $(CHECK_CORES) --out $(SUPPLY_CAPACITANCE)
 
-d1-droop: $(CELL_MODELS)
+d1-droop: $(CELL_MODELS) $(BENCH_STAMP)
 	bound() { [ $$1 -eq 1 ] || status=1; }; \
 	$(PYTHON) scripts/supply_droop.py $(CHECK_FLAT) --design designs/corr_top.json \
 	    $(foreach model,$(GATE_MODELS),--model $(model)) --gate-sim "$(CHECK_GATE_SIM)" --timer "$(CHECK_TIMER)" \
@@ -83,7 +83,7 @@ sram-supply:
 
 # The grid analysis reuses the first-order estimate's full-load activity of
 # the partition's run, whose window the run's log gives.
-grid-droop: $(CELL_MODELS)
+grid-droop: $(CELL_MODELS) $(BENCH_STAMP)
 	@mkdir -p $(GRID_WORK)
 	window=$$(awk '/POWER WINDOW DONE/ {print $$4 ":" $$5}' $(DROOP_WORK)/corr_part/full_window.log); \
 	test -n "$$window" || { echo "no full-load window in $(DROOP_WORK)/corr_part/full_window.log"; exit 1; }; \

@@ -10,7 +10,6 @@ YOSYS        ?= yosys
 SIGNOFF_OUT  := $(BUILD)/signoff
 PART_RUN     := $(SIGNOFF_OUT)/corr_part
 TOP_RUN      := $(SIGNOFF_OUT)/corr_top
-ECO_RUN      := $(SIGNOFF_OUT)/corr_top_eco
 CHECKS_WORK  := $(BUILD)/checks
 SIGNOFF_MAKE := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 PENDING      := signoff/pending
@@ -119,33 +118,12 @@ own-checks:
 # instead, so the record is written by an earlier run of the same design.
 SIGNOFF_FLAGS ?= --record
 
-signoff: part-gds part-views top-gds
+signoff: part-gds part-views top-gds $(BENCH_STAMP)
 	@mkdir -p $(SIGNOFF_OUT)
 	@status=0; \
 	$(SIGNOFF) run signoff/corr_part.toml -j $(JOBS) $(SIGNOFF_FLAGS) --out $(PART_RUN) || status=1; \
 	$(SIGNOFF) run signoff/corr_top.toml -j $(JOBS) $(SIGNOFF_FLAGS) --out $(TOP_RUN) || status=1; \
-	$(SIGNOFF_MAKE) eco-synth metal-eco && \
-	    $(SIGNOFF) run signoff/corr_top_eco.toml -j $(JOBS) $(SIGNOFF_FLAGS) --out $(ECO_RUN) || status=1; \
-	$(SIGNOFF_MAKE) cell-models && $(SIGNOFF_MAKE) -j 3 --output-sync=target own-checks power-table own-checks-eco || status=1; \
-	exit $$status
-
-# The changed top's own checks: every check of the top on its sign-off run
-# and the patched design, and the floorplan rules on its layout.
-ECO_CHECKS_WORK := $(BUILD)/checks/corr_top_eco
-
-.PHONY: own-checks-eco
-own-checks-eco:
-	@echo "own checks: corr_top_eco"
-	@mkdir -p $(ECO_CHECKS_WORK)
-	@status=0; \
-	$(SIGNOFF_MAKE) own-checks TOP_RUN=$(ECO_RUN) CHECK_TOP_DESIGN=designs/corr_top_eco.json CHECK_TOP_NAME=corr_top_eco \
-	    CHECKS_WORK=$(ECO_CHECKS_WORK) ANTENNA_GDS=$(BUILD)/metal_eco/corr_top/corr_top_unfilled.gds \
-	    || status=1; \
-	used=$$(sed -n 's/^# group .* is \(spare_[0-9]*\)$$/\1/p' $(ECO_RESOLVED) | paste -sd, -); \
-	test -n "$$used" || { echo "OWN FAIL  floorplan_rules (corr_top_eco): no spare group in $(ECO_RESOLVED)"; exit 1; }; \
-	$(SIGNOFF_MAKE) top-rules TOP_RULES_DEF=$(BUILD)/metal_eco/corr_top/metal_eco.def TOP_RULES_USED=$$used \
-	    > $(ECO_CHECKS_WORK)/floorplan_rules.log 2>&1 && echo "OWN PASS  floorplan_rules (corr_top_eco)" \
-	    || { tail -n 20 $(ECO_CHECKS_WORK)/floorplan_rules.log; echo "OWN FAIL  floorplan_rules (corr_top_eco)"; status=1; }; \
+	$(SIGNOFF_MAKE) cell-models && $(SIGNOFF_MAKE) -j 3 --output-sync=target own-checks power-table || status=1; \
 	exit $$status
 
 # Value of a variable, for the tests of the checks

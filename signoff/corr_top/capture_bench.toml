@@ -9,6 +9,6 @@
 # ----------------------------------------------------------------------------
 [[extra_bench]]
 top       = "corr_tb"
-files     = ["tb/corr_tb_pkg.sv", "tb/corr_tb.sv"]
+files     = ["build/bench/tb/corr_tb_pkg.sv", "build/bench/tb/corr_tb.sv"]
 timescale = "1ns/1ps"
 plusargs  = ["+test=workload +capture_mode +sram_rules_off"]
