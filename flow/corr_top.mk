@@ -243,7 +243,8 @@ TOP_ECO_ENV     = ECO_LIBS="$(KIT_SLOW_LIB) $(corr_top_MACRO_LIBS)" ECO_DB=$(TOP
                   ECO_SDC=$(TOP_DIR)/route.sdc ECO_OUT=$(TOP_DIR)/eco ECO_CAP_SCALE=1.12 \
                   ECO_RCX_RULES=$(KIT_PLATFORM)/rcx_patterns.rules ECO_LAYERS_TCL=$(TOP_FLOW)/layers.tcl \
                   ECO_FAST_LIBS="$(KIT_FAST_LIB) $(foreach m,$(TOP_SRAMS),$(call sram_lib,$(m),$(SRAM_FAST))) $(TOP_PART_LIB_FAST)" \
-                  ECO_FAST_CAP_SCALE=0.88 ECO_HOLD_MARGIN=0.1 ECO_DELAY_CELL=sg13g2_dlygate4sd1_1 \
+                  ECO_FAST_CAP_SCALE=0.88 ECO_HOLD_MARGIN=0.1 ECO_REGISTER_HOLD_MARGIN=0.05 ECO_REGISTER_SETUP_MARGIN=0.15 \
+                  ECO_REGISTER_DELAY_CELL=sg13g2_buf_1 ECO_DELAY_CELL=sg13g2_dlygate4sd1_1 \
                   ECO_BUFFER=sg13g2_buf_4 ECO_SETUP_MARGIN=0.05 ECO_FILL_CELLS="$(TOP_FILL_CELLS)" \
                   MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 PLATFORM_DIR=$(KIT_PLATFORM)
 TOP_FILL_CELLS := $(shell sed -n 's/^export FILL_CELLS *= *//p' $(TOP_FLOW)/config.mk)

@@ -140,8 +140,7 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp -ski
 # The flow repairs the ports' hold on estimated wires, and a port register
 # placed beside its pin can come out short of the neighbours' early clock on
 # the routed wires at the fast corner. Delay cells go in ahead of the port's
-# output buffer until the port keeps ECO_HOLD_MARGIN there. Inputs are left
-# to the flow, since their paths have little setup slack to give.
+# output buffer until the port keeps ECO_HOLD_MARGIN there.
 proc ::eco_output_hold {port} {
     set worst ""
     foreach end [find_timing_paths -path_delay min -to $port -corner fast -group_path_count 10] {
@@ -198,6 +197,67 @@ foreach port [get_ports -filter "direction == output"] {
         $port_name $before $slack]
 }
 puts "eco: $delay_count delay cells for output hold"
+
+# ----------------------------------------------------------------------------
+# Hold from the inputs
+# ----------------------------------------------------------------------------
+# Inputs are timed from the mean clock arrival, and a port register clocked
+# well after it, such as the packet output register, can come out short on
+# the routed wires at the fast corner. The input's other loads have little
+# setup slack to give, and its own paths from the input have little more,
+# against the neighbours' late clock. So each such register takes small
+# buffers alone, ahead of its data pin, until it keeps
+# ECO_REGISTER_HOLD_MARGIN there, and each buffer must leave
+# ECO_REGISTER_SETUP_MARGIN at the slow corner.
+proc ::eco_pin_slack {pin delay corner} {
+    set worst ""
+    foreach end [find_timing_paths -path_delay $delay -to $pin -corner $corner -group_path_count 10] {
+        set slack [get_property $end slack]
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+set short {}
+foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 1000 -endpoint_path_count 1 \
+                  -slack_max $::env(ECO_REGISTER_HOLD_MARGIN)] {
+    set start [get_full_name [get_property $path startpoint]]
+    set port [get_ports -quiet $start]
+    if {$port eq "" || [get_property $port direction] ne "input"} {
+        continue
+    }
+    set end [get_property $path endpoint]
+    if {[get_ports -quiet [get_full_name $end]] ne ""} {
+        continue
+    }
+    lappend short $end
+}
+
+set register_count 0
+foreach end $short {
+    set end_name [get_full_name $end]
+    set slack [eco_pin_slack $end min fast]
+    set before $slack
+    for {set step 0} {$step < 4 && $slack < $::env(ECO_REGISTER_HOLD_MARGIN)} {incr step} {
+        set iterm [sta::sta_to_db_pin $end]
+        lassign [$iterm getAvgXY] found x y
+        set dbu [$block getDefUnits]
+        insert_buffer -buffer_cell $::env(ECO_REGISTER_DELAY_CELL) -net [get_nets -of_objects $end] -load_pins $end \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name eco_register_hold_$register_count -net_name eco_register_hold_$register_count
+        incr register_count
+        set slack [eco_pin_slack $end min fast]
+        set setup [eco_pin_slack $end max slow]
+        if {$setup ne "" && $setup < $::env(ECO_REGISTER_SETUP_MARGIN)} {
+            error "eco.tcl: $end_name setup $setup ns after a delay cell for hold"
+        }
+    }
+    puts [format "eco: %s hold from an input %.3f ns, %.3f ns after delay cells at the fast corner" \
+        $end_name $before $slack]
+}
+puts "eco: $register_count delay cells for hold from the inputs"
 
 # ----------------------------------------------------------------------------
 # Legalize the changes and route them
@@ -313,6 +373,7 @@ eco_extract after
 set remaining [eco_violations]
 puts "eco: $remaining slew and capacitance violations after repair"
 report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
 report_check_types -max_slew -max_capacitance -violators
 
 write_db $::env(ECO_OUT).odb
