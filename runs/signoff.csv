@@ -12,19 +12,19 @@ corr_part,bench_one_start_ns,145889
 corr_part,bench_result_spacing_cycles,34502
 corr_part,bench_window_end_ns,850410
 corr_part,bench_window_start_ns,845889
-corr_part,cell_area_um2,213827
+corr_part,cell_area_um2,213192
 corr_part,core_area_um2,1.2371e+06
 corr_part,die_area_um2,1.28909e+06
 corr_part,excepted_endpoints,16
 corr_part,exceptions,8
-corr_part,hold_slack_ns,0.030407
+corr_part,hold_slack_ns,0.03716
 corr_part,max_delays_ns,8.695
 corr_part,period_ns,8.695
-corr_part,power_mw,36.058
-corr_part,setup_slack_ns,1.0227
-corr_part,synth_cells,13649
-corr_part,timed_endpoints,10916
-corr_part,wire_length_um,747138
+corr_part,power_mw,35.8843
+corr_part,setup_slack_ns,1.06779
+corr_part,synth_cells,13715
+corr_part,timed_endpoints,10907
+corr_part,wire_length_um,743185
 corr_top,accumulate_bins,1024
 corr_top,bench_accumulate_cycles,512
 corr_top,bench_bins_per_cycle,2
@@ -38,19 +38,19 @@ corr_top,bench_one_start_ns,145889
 corr_top,bench_result_spacing_cycles,34502
 corr_top,bench_window_end_ns,850410
 corr_top,bench_window_start_ns,845889
-corr_top,cell_area_um2,511398
+corr_top,cell_area_um2,515994
 corr_top,core_area_um2,4.32712e+06
 corr_top,die_area_um2,7.05208e+06
 corr_top,excepted_endpoints,370
-corr_top,exceptions,20
-corr_top,hold_slack_ns,0.089463
+corr_top,exceptions,18
+corr_top,hold_slack_ns,0.034563
 corr_top,max_delays_ns,8.695
 corr_top,period_ns,8.695
-corr_top,power_mw,174.714
-corr_top,setup_slack_ns,0.249908
-corr_top,synth_cells,25836
-corr_top,timed_endpoints,32695
-corr_top,wire_length_um,2.28097e+06
+corr_top,power_mw,174.305
+corr_top,setup_slack_ns,0.172986
+corr_top,synth_cells,26268
+corr_top,timed_endpoints,33340
+corr_top,wire_length_um,2.29201e+06
 corr_top_eco,accumulate_bins,1024
 corr_top_eco,bench_accumulate_cycles,512
 corr_top_eco,bench_bins_per_cycle,2
