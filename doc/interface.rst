@@ -127,7 +127,7 @@ the scan ports.
      - 1
      - core
      - east
-     - one-cycle pulse when both words change
+     - one-cycle pulse at every servo update
    * - ``tap_tck``
      - in
      - 1
@@ -350,16 +350,19 @@ The header's bits 15:12 give the packet type, listed below.
 
 An input packet of another type, or one whose ``last`` comes before its
 length is reached, is discarded up to its ``last``, with no response. Beats
-after a packet's length and up to its ``last`` are discarded.
+after a packet's length and up to its ``last`` are discarded. Bits that no
+field names are ignored: bits 11:8 of a register write or read header, bits
+9:0 of a reference-load header and bits 15:9 of its address beat, and bits
+11:0 of an epoch start.
 
 2.2 Register write and read
 ---------------------------
 
 A register write carries the address in the header's bits 7:0 and the data in
 the second beat. A register read carries the address in the header's bits 7:0.
-Its response is a header with type 0x2 and the same address, followed by the
-data. The parser accepts no further beat until the response has been sent,
-so responses come in the order of their requests.
+Its response is a header with type 0x2, bits 11:8 at 0 and the same address,
+followed by the data. The parser accepts no further beat until the response
+has been sent, so responses come in the order of their requests.
 
 2.3 Reference load
 ------------------
@@ -368,16 +371,20 @@ The header's bits 11:10 give the candidate c, and the second beat's bits 8:0
 give the start word address. Each following group of four beats is one 64-bit
 word, lowest bits first, written to word addresses that count up from the
 start, modulo 512. A full spectrum is 512 words. A partial word at the end of
-the packet is dropped, and whole words already received stay written.
+the packet is dropped, and whole words already received stay written. Once
+its header is taken, a load runs to its ``last`` without a stall, during a
+transform or the peak search as well (section 4).
 
 2.4 Epoch start
 ---------------
 
-The epoch start packet has only its header, whose low 12 bits are 0. It
-starts an epoch at once if none is running and no BIST run is in progress.
-Otherwise it is queued, and the queued start begins an epoch as soon as the
-running epoch or BIST run ends. Only one start is queued; a further start
-while one is queued is dropped.
+The epoch start packet has only its header. It starts an epoch at once if
+none is running and no BIST run is in progress. Otherwise it is queued, and
+the queued start begins an epoch as soon as the running epoch or BIST run
+ends. Only one start is queued, and a further start while one is queued is
+dropped. The queued start leaves the queue when its epoch begins, so a
+further start taken up to three cycles after the last beat of the running
+epoch's result is dropped, and from the fourth it is queued.
 
 2.5 Epoch result
 ----------------
@@ -391,11 +398,12 @@ below.
    * - Beat
      - Content
    * - 0
-     - header: 0x8 in bits 15:12, epoch number modulo 256 in bits 7:0
+     - header: 0x8 in bits 15:12, bits 11:8 at 0, and in bits 7:0 the number
+       of epochs completed before this one, modulo 256
    * - 1
      - status: bit 0 aborted, bit 1 servo updated, bit 2 servo restarted
-       (revision 0xC043, section 2.6), bits 7:4 candidate mask, bits 15:8
-       skipped captures (saturating at 255)
+       (section 2.6), bit 3 at 0, bits 7:4 candidate mask, bits 15:8 skipped
+       captures (saturating at 255)
    * - 2
      - ``epoch_cycles``: cycles from the first forward butterfly to this
        header, saturating at 65535
@@ -406,7 +414,8 @@ below.
      - ``accumulate_cycles`` of the last broadcast, first accepted beat to
        last, inclusive
    * - 5 + 4m
-     - lag L of the m-th candidate in the mask, in ascending order (bits 9:0)
+     - lag L of the m-th candidate in the mask, in ascending order (bits 9:0,
+       bits 15:10 at 0)
    * - 6 + 4m
      - fine lag, signed, in 1/256 of a sample
    * - 7 + 4m
@@ -417,49 +426,58 @@ below.
      - ``synth_fcw`` bits 31:16, ``synth_fcw`` bits 15:0, ``synth_phase`` as
        driven after this epoch
 
-An aborted epoch reports 0 in the candidate beats. The epoch number counts
-every completed epoch from reset, aborted ones included.
+An aborted epoch reports 0 in the candidate beats. Beats 2 to 4 are 0 where
+their event did not occur, so an epoch aborted before any butterfly reports 0
+in all three, and one aborted before any broadcast reports 0 in beats 3 and
+4. The epoch number counts every completed epoch from reset, aborted ones
+included.
 
 2.6 Servo restart bit
 ---------------------
 
-Two revisions of the block exist, told apart by the ``ID`` register. The
-base revision (``ID`` 0xC042, releases 1.0 to 1.4) reads status bit 2 as 0.
-The revision 0xC043 (release 1.5) sets status bit 2 when the servo's
-integrator has started again since the servo's previous update, so that a
-host can discard the frequency estimate of an epoch whose integral
-restarted. The integrator starts again when it receives a clear
-(``SERVO_CTRL.CLEAR``, in the cycle that the epoch controller passes it to
-the integrator) and at a core reset (``core_rst_n``).
+Status bit 2 is set when the servo's integrator has started again since the
+servo's previous update, so that a host can discard the frequency estimate
+of an epoch whose integral restarted. The integrator starts again at a core
+reset (``core_rst_n``) and when it receives a clear (``SERVO_CTRL.CLEAR``).
+A clear reaches the integrator at the fourth ``core_clk`` edge after the edge
+that takes the data beat of its register write, or at the fifth while the
+servo's clock is stopped, whereas ``ENABLE`` takes effect at the first edge.
+A clear is held while the servo takes its step, from the cycle after the
+update until the epoch has taken the step's status, so it acts wholly before
+the step or wholly after it.
 
-The start is held in a pending flag. The status is taken in the cycle in
+The restart is held in a pending flag. The status is taken in the cycle in
 which the epoch controller takes the servo's done, which also gives status
 bit 1: the reported bit then takes the pending flag, and the pending flag is
 cleared if the servo updated its outputs. The status beat carries the
 reported bit, loaded into the output register with the beat, so a beat held
-by ``pkt_out_ready`` keeps its value. The cases are listed below.
+by ``pkt_out_ready`` keeps its value. The cases are listed below. Edges are
+counted from the edge that takes the clear's data beat to the edge at which
+``synth_strobe``, or ``pkt_out_valid`` with the result header, rises.
 
-.. list-table:: Status bit 2 in revision 0xC043
+.. list-table:: Status bit 2
    :header-rows: 1
 
    * - Case
      - Status bit 2
    * - First epoch after a core reset that reaches the servo
      - 1
-   * - Clear received before the epoch's servo step
-     - 1 in this epoch
-   * - No clear since the previous epoch's servo step
+   * - Clear whose data beat is taken 8 or more edges before the step's
+       ``synth_strobe`` (10 or more before the result header, when no read
+       response delays it)
+     - 1 in this epoch, whose step starts from a cleared integrator
+   * - Clear whose data beat is taken 7 or fewer edges before the step's
+       ``synth_strobe``, or later in the epoch, also while the result waits
+       on a read response or on ``pkt_out_ready``
+     - Not in this epoch, whose step continues the old integral, and 1 in
+       the next epoch that reaches the servo
+   * - No clear or reset since the servo's previous update
      - 0
-   * - Clear received in the cycle in which the status is taken
-     - Not in this epoch, which reports the flag as it stood before, and 1
-       in the next epoch that reaches the servo
-   * - Clear received after the servo step, while the result waits on a read
-       response or on ``pkt_out_ready``
-     - Not in this epoch, whose status was already taken, and 1 in the next
-       epoch that reaches the servo
    * - Servo step that updates nothing, with the servo disabled or no
        masked candidate in ``SERVO_MASK`` (status bit 1 low)
-     - The pending flag as it stands, which stays pending
+     - The pending flag as it stands, which stays pending. A clear counts in
+       it when its data beat is taken 6 or more edges before the result
+       header, when no read response delays it.
    * - Epoch aborted before its servo step
      - 0, with the pending flag kept for the next epoch that reaches the
        servo
@@ -472,7 +490,8 @@ by ``pkt_out_ready`` keeps its value. The cases are listed below.
 3 Registers
 ===========
 
-The registers are 16 bits wide and listed below. Writes to an address not
+The registers are 16 bits wide and listed below. Bits outside the listed
+fields read 0, and writes to them are ignored. Writes to an address not
 listed, or to a read-only register, are ignored, and reads of an address not
 listed return 0.
 
@@ -488,7 +507,7 @@ listed return 0.
      - ``ID``
      - RO
      - 0xC043
-     - block identifier, 0xC042 in the base revision (section 2.6)
+     - block identifier
    * - 0x01
      - ``CAND_MASK``
      - RW
@@ -538,18 +557,22 @@ listed return 0.
      - ``SERVO_CTRL``
      - RW
      - 0x0000
-     - bit 0 ENABLE; bit 1 CLEAR, which clears the integrator and reads 0
+     - bit 0 ENABLE, bit 1 CLEAR, which clears the integrator (section 2.6)
+       and reads 0
    * - 0x0B
      - ``STATUS``
      - RO
      - 0x0000
      - bit 0 epoch running, bit 1 start queued, bit 2 BIST running, bit 3
-       reference load in progress
+       reference load in progress, which clears within 6 cycles of the
+       load's last beat and 4 cycles before its last word is written to the
+       reference SRAM
    * - 0x0C
      - ``EPOCH_COUNT``
      - RO
      - 0x0000
-     - completed epochs, modulo 65536
+     - completed epochs, modulo 65536, counting an epoch two cycles after its
+       result's last beat is taken
 
 ``CAND_MASK``, ``REPS``, ``SHIFT``, ``SERVO_MASK``, ``KP``, ``KI``,
 ``FCW_BASE_HI``, ``FCW_BASE_LO`` and ``SPACING`` are copied into working
@@ -571,6 +594,13 @@ The outcome where requests meet on one resource is given below.
        broadcast to the end of its last)
      - ``pkt_in_ready`` stays low on the header until the condition clears.
        The load then runs to its ``last``.
+   * - Reference load header during a BIST run
+     - Held as above until the run ends.
+   * - Reference load during a forward or inverse transform or the peak
+       search, with its header not held as above
+     - Runs at once, and its words are written meanwhile. A forward
+       transform falling due while a word is being written starts up to 5
+       cycles later.
    * - Broadcast or readback due while a reference load is in progress
      - The epoch waits until the load's ``last`` beat has been written.
        Captures falling due meanwhile follow section 2.2 of the
@@ -595,17 +625,19 @@ The outcome where requests meet on one resource is given below.
    * - ``pkt_in_valid`` held low inside a packet
      - The parser waits. A reference load in progress keeps holding the
        epoch's broadcasts and readbacks.
-   * - BIST run requested during an epoch
-     - The run starts when the epoch ends.
-   * - ``SERVO_CTRL.CLEAR`` in the cycle in which the epoch's servo status is
-       taken (revision 0xC043)
-     - The clear stays pending and shows in status bit 2 of the next epoch
-       that reaches the servo (section 2.6).
+   * - BIST run requested during an epoch or a reference load
+     - The run starts when the epoch or the load ends.
+   * - Start queued and BIST run requested during one epoch
+     - The run goes first, then the queued epoch.
+   * - ``SERVO_CTRL.CLEAR`` while the servo takes its step
+     - Held until the epoch has taken the step's status. The clear acts after
+       the step and shows in status bit 2 of the next epoch that reaches the
+       servo (section 2.6).
    * - ``SERVO_CTRL.CLEAR`` while a result's status beat is held by
-       ``pkt_out_ready`` or behind a read response (revision 0xC043)
+       ``pkt_out_ready`` or behind a read response
      - The held beat keeps the bit it was loaded with. The clear shows in the
        next epoch that reaches the servo.
-   * - Core reset during traffic (revision 0xC043)
+   * - Core reset during traffic
      - The first epoch after the reset that reaches the servo reports status
        bit 2 set.
 
@@ -627,8 +659,8 @@ selects BYPASS.
      - 32 bits, 0x1C0A8001, selected after reset
    * - 0b0100
      - ``MBIST_CTRL``
-     - 1 bit, run; a rise from 0 to 1 at Update-DR starts a run, and a fall
-       stops it
+     - 1 bit, run, captured from the run bit. A rise from 0 to 1 at
+       Update-DR starts a run, and a fall stops it.
    * - 0b0101
      - ``MBIST_STATUS``
      - 18 bits captured: bit 0 done, bit 1 running, bits 17:2 fail flags
@@ -639,7 +671,15 @@ selects BYPASS.
 The fail flags are numbered as follows: 0 and 1 the capture SRAMs, 2 and 3
 the FFT banks, and 4 + 3p to 6 + 3p partition p's reference SRAM and partial
 banks 0 and 1. Done and the flags hold until the next run starts or a reset
-clears them. While the run is set, epochs are held (section 4).
+clears them. A run stopped by a fall of the run bit leaves done and the flags
+at 0. A stop that reaches the controller before the run has begun, while an
+epoch or a reference load still holds the request or in the first four
+``core_clk`` cycles after running rises, leaves them as they were.
+
+Done, running and the flags cross to the test clock as one value, so a
+capture never mixes two values. A change is captured from the fifth rising
+edge of ``tap_tck`` after it, or the sixth when it falls just before an edge.
+While a BIST run is in progress, epochs are held (section 4).
 
 6 Resets
 ========
@@ -656,8 +696,13 @@ listed below.
    * - ``core_rst_n``
      - Every core-domain register returns to reset, the partitions included:
        the epoch, the queued start, the registers, the integrator, a BIST run
-       and the packet parser. ``pkt_in_ready`` and ``pkt_out_valid`` are low
-       from the assertion until two cycles after the synchronized release.
+       and the packet parser. A BIST run stops with every SRAM's reads and
+       writes cut at once, and each SRAM's ``BIST_EN`` falls at its next
+       clock edge, which in a partition is the first after the release. The
+       SRAMs keep their contents, except that the words of a reference load
+       in progress, up to 4 cycles after ``STATUS`` bit 3 clears, may be
+       lost. ``pkt_in_ready`` and ``pkt_out_valid`` are low from the
+       assertion until two cycles after the synchronized release.
        ``synth_fcw`` and ``synth_phase`` are 0. The FIFO's write side is
        cleared through the synchronized flag, and samples arriving meanwhile
        are dropped.
@@ -665,16 +710,21 @@ listed below.
      - The sample input register and the FIFO's write side are cleared, and
        the read side is cleared through the synchronized flag. The sample
        counter restarts at 0 with the first sample after the release, so the
-       capture grid moves. An epoch running at that moment is aborted: no
-       further capture or broadcast starts, a transform or broadcast under
-       way completes, readbacks are skipped, the servo is not updated, and
-       the result carries the aborted flag. Samples arriving while either
-       side is in reset are dropped.
+       capture grid moves. An epoch whose last inverse transform has not
+       ended is aborted, and so is an epoch started before the release
+       reaches the core side, at the fourth ``core_clk`` edge after
+       ``sample_rst_n`` rises. An aborted epoch starts no further capture or
+       broadcast, completes a transform or broadcast under way, skips its
+       readbacks and the servo update, and reports the aborted flag in its
+       result. Samples arriving while either side is in reset are dropped.
    * - ``tap_trst_n``
      - The test access port goes to Test-Logic-Reset with ``IDCODE``
-       selected, and its run bit clears. A BIST run in progress stops at its
-       next command, the SRAMs leave BIST mode with the idle cycles of
-       section 4 of the specification, and done and the flags clear. Epochs
+       selected, and its run bit clears. The TAP stays in Test-Logic-Reset
+       for the first two rising edges of ``tap_tck`` after ``tap_trst_n``
+       rises, so TMS is held high for them. A BIST run in progress stops at
+       its next command, and the SRAMs leave BIST mode with the idle cycles
+       of section 4 of the specification. The result of an earlier run is
+       hidden: done and the flags read 0 until the next run starts. Epochs
        are not affected.
 
 The first access after a reset is served normally: a packet beat offered in
