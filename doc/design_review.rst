@@ -390,6 +390,71 @@ the test or run that covers it.
      - Fault ``moved_base_cell`` of ``corr_top_eco`` (a release run), the
        base check's tests, and the frozen check's layer items in run E2
 
+The logic of release 1.6, which mends four faults of release 1.5 in the
+RTL and lays out both levels again, was checked against the cases below.
+Each names the test or run that covers it.
+
+.. list-table:: Release 1.6 findings
+   :header-rows: 1
+   :widths: 6 34 9 30 21
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Cover
+   * - J1
+     - A reference load stalls through a whole forward or inverse transform
+       and the peak search, with ``STATUS`` bit 3 set and ``pkt_in_ready``
+       held low inside the load, so a core reset meanwhile loses the words.
+     - serious
+     - A completed word goes to the broadcast bus whenever no broadcast or
+       readback holds it, with the guard against a following command kept.
+       The FFT unit asserts that no reference write meets a broadcast or
+       readback.
+     - Bench run ``refload``: loads during a forward transform, at the
+       forward start, during a readback and during an inverse transform,
+       each read back in ``STATUS`` and timed at the port
+   * - J2
+     - A core reset during a BIST run lowers every SRAM's ``BIST_EN`` in the
+       cycle of an access.
+     - serious
+     - The collar stops the access at once and lowers ``BIST_EN`` at the
+       next edge of the SRAM's clock.
+     - Bench runs ``bist`` and ``bist_fault``: core resets just after
+       accesses at points of the March run, judged by the SRAM models'
+       idle-cycle rules
+   * - J3
+     - A clear that meets the servo's step drops e*KI from the step, or
+       restarts the next epoch's integral while this epoch reports bit 2.
+     - serious
+     - The epoch controller holds a pending clear from the update until it
+       has taken the step's status, and asserts that no clear reaches the
+       servo inside the step.
+     - Bench run ``one_candidate``: a clear swept from 13 to 4 edges before
+       the result header, with both epochs' words and bits checked
+   * - J4
+     - ``MBIST_STATUS`` reads done with the fail flags cleared when a core
+       reset or a run's start falls near its capture, and done and running
+       can cross apart.
+     - serious
+     - Done, running and the flags cross as one value, taken on the test
+       clock only when two successive synchronized samples agree.
+     - Bench runs ``bist_fault``: captures across a core reset, the run's
+       end and the next run's start
+   * - J5
+     - With J4's agreement stage, a test reset leaves the compared samples
+       at their reset value for four edges, which reads as done low and
+       shows an earlier result again when the TAP leaves Test-Logic-Reset
+       early.
+     - moderate
+     - No result counts as seen after a test reset until both compared
+       samples are real.
+     - Not covered by the bench. A probe simulation outside the repository
+       read done and the flags as 0 for exits from Test-Logic-Reset 0 to 5
+       edges after the synchronizer's two, where the previous RTL showed the
+       earlier result at 1 to 3
+
 3 Partition mutants
 ===================
 
@@ -468,21 +533,25 @@ over a reference write and over a BIST write of the reference SRAM, and
 finds the old contents afterwards by a product and by a BIST compare; each
 window ends with a reset while ``scan_en`` is still high, so that a netlist,
 whose flip-flops shift meanwhile, continues as the RTL does. With it the
-partition's function sign-off (``make ci``) catches 30 of 30 and 20 of 20. A
-release counts the design's own bench alone, and its figures stay 29 of 30
-and 17 of 20.
+partition's function sign-off caught 30 of 30 and 20 of 20 on release
+1.3's RTL. On release 1.6's RTL (run R12) the own bench alone catches 28 of
+30 and 16 of 20, the figures a release counts, and with the directed bench
+29 of 30 and 19 of 20. Two survive both: 30 (``port_bist_en`` left out of
+the reset) and 109 (a collar's ``compare_loaded`` left out of the reset).
+Neither was analysed further or proved equivalent.
 
 4 Top mutants
 =============
 
-The top's mutant check leaves six survivors of its own bench (27 of 30 and
-17 of 20 with the draw of seed 0, which are the figures a release counts). A
+The top's mutant check on release 1.3's RTL left six survivors of its own
+bench (27 of 30 and 17 of 20 with the draw of seed 0, the figures a release
+counts), and on release 1.6's RTL seven (26 of 30 and 17 of 20, run R12). A
 second bench entry of the top's sign-off runs the ``workload`` run in
 capture mode (``+capture_mode``: ``test_mode`` high and ``scan_en`` low once
 the resets are released, so every clock gate is open and every reset
-synchronizer is bypassed) and catches two of them. The other four change no
-port, as far as the design shows; none is proved equivalent, and they are
-listed below with the reasoning.
+synchronizer is bypassed) and catches two of them. The others are listed
+below with the reasoning; none is proved equivalent. On release 1.3's RTL
+they were 11, 91, 97 and 99, and release 1.6's adds 13.
 
 .. list-table:: Top survivors of the top's bench
    :header-rows: 1
@@ -526,6 +595,14 @@ listed below with the reasoning.
        every cycle without a beat
      - Survives. A partition reads ``bc_addr`` only with ``bc_valid`` or
        ``bc_ref_wr``, so only the bus's toggling (power) changes
+   * - 13
+     - The parser's load-data state decoded as another state, so that
+       ``pkt_in_ready`` ignores ``data_space`` inside a load
+     - Survives on release 1.6's RTL. A completed word now waits at most the
+       guard of a command issued as it completes, so ``data_space`` falls
+       only in that case, which the bench does not drive. A test that
+       completes a word as a command issues would catch it
 
-With the capture-mode run the top's function sign-off (``make ci``) catches
-29 of 30 and 17 of 20.
+On release 1.6's RTL (run R12) the top's own bench catches 26 of 30 and 17
+of 20, the figures a release counts, and with the capture-mode run 28 of 30
+and 17 of 20.
