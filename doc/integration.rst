@@ -17,10 +17,9 @@ corner. Its function, ports and registers are given in the specification
 (*Carnarvon-CORR specification*) and the interface specification
 (*Carnarvon-CORR interface*).
 
-Figures taken from a layout or a report name their run. Run R9 is the whole
-sign-off of release 1.3's layouts, the routed partition and the routed top
-whose last stage is the routed repair, and the release run R10 repeats them
-exactly.
+Figures taken from a layout or a report name their run. Run R12 is the whole
+sign-off of release 1.6's layouts, the routed partition and the routed top
+whose last stage is the routed repair, and the release run R13 repeats them.
 ``make integration-figures`` prints the tables of sections 2, 3, 4.3, 6.1
 and 7 from the two sign-off runs, which are ``build/signoff/corr_top`` and
 ``build/signoff/corr_part`` unless ``VIEW_TOP_RUN`` and ``VIEW_PART_RUN``
@@ -76,25 +75,17 @@ latency of section 3.2 depends on the corner, so the functional and BIST
 files come for each corner. ``make views`` reads each file against the
 routed netlist at each corner and fails on any warning or error of the read.
 
-Release 1.5 changes the top in metal alone and reads the ``ID`` register as
-0xC043 (interface specification, section 2.6). Its die, pins, ports and
-every cell are those of release 1.3, so the outline, pins, supply taps,
-clocks and port budgets below hold for both revisions. ``make handoff``
-writes the changed top's views, under the same names, into
-``build/views/corr_top_eco``. The chip takes one revision's set of views
-whole.
-
 2 Outline and pins
 ==================
 
 2.1 Outline
 -----------
 
-The outlines of both levels are listed below (R9). The abstract
+The outlines of both levels are listed below (R12). The abstract
 blocks every layer from Metal1 to TopMetal2 over the whole die, so no wire of
 the chip may cross the block.
 
-.. list-table:: Outline (R9)
+.. list-table:: Outline (R12)
    :header-rows: 1
 
    * - Level
@@ -122,59 +113,58 @@ density deck are listed below.
 
    * - Layer
      - Minimum
-     - corr_part (R9)
-     - corr_top (X6)
+     - corr_part (R12)
+     - corr_top (R12)
    * - Activ
      - 35
-     - 43.25
-     - 42.65
+     - 43.23
+     - 42.62
    * - GatPoly
      - 15
-     - 22.98
-     - 22.46
+     - 22.99
+     - 22.45
    * - Metal1
      - 35
-     - 44.94
+     - 44.95
      - 44.63
    * - Metal2
      - 35
-     - 39.44
-     - 38.33
+     - 39.59
+     - 38.42
    * - Metal3
      - 35
-     - 43.68
-     - 41.40
+     - 43.86
+     - 41.62
    * - Metal4
      - 35
-     - 44.70
-     - 42.61
+     - 45.05
+     - 42.92
    * - Metal5
      - 35
-     - 52.34
-     - 47.70
+     - 52.70
+     - 47.97
    * - TopMetal1
      - 25
-     - 43.48
-     - 45.17
+     - 43.46
+     - 45.11
    * - TopMetal2
      - 25
      - 26.50
      - 61.01
 
-The figures come from the kit's density deck, in the partition's own
-sign-off run R9 and in the extra-rule run X6 on R9's top GDS. The decap
-cells add Activ, GatPoly and Metal1 of their own, and the fill then adds
-what the layers still need. The fill's effect on timing is estimated in
-section 9.
+The figures come from the kit's density deck in the sign-off run of each
+level (R12). The decap cells add Activ, GatPoly and Metal1 of their own, and
+the fill then adds what the layers still need. The fill's effect on timing
+is estimated in section 9.
 
-The partitions are placed inside the top as listed below (R9). The spine
+The partitions are placed inside the top as listed below (R12). The spine
 between the two rows, 487.18 um high from y = 812.70 to 1,299.88 um, holds
 the logic and SRAMs of the top. Its two FFT banks stand side by side across
 the centre line, bank 0 to the west against the north row and bank 1 to the
 east against the south row, and the capture SRAMs are stacked at its west
 end.
 
-.. list-table:: Partition placement (R9)
+.. list-table:: Partition placement (R12)
    :header-rows: 1
 
    * - Instance
@@ -196,13 +186,13 @@ end.
 2.2 Signal pins
 ---------------
 
-The signal pins are listed below by group (R9). Positions are pin centres
+The signal pins are listed below by group (R12). Positions are pin centres
 in the block's frame, x on the south edge and y on the west and east edges.
 The pins on the south edge alternate between Metal2 and Metal4, and pins on
 the two layers may share a position. All others are on Metal3. The abstract
 gives the pin shapes.
 
-.. list-table:: Signal pins (R9)
+.. list-table:: Signal pins (R12)
    :header-rows: 1
 
    * - Ports
@@ -213,8 +203,8 @@ gives the pin shapes.
    * - ``core_clk``
      - 1
      - south
-     - Metal2
-     - 1,665.12
+     - Metal4
+     - 1,656.00
    * - ``core_rst_n``
      - 1
      - south
@@ -224,52 +214,52 @@ gives the pin shapes.
      - 19
      - south
      - Metal2, Metal4
-     - 1,656.00 to 1,662.72
+     - 1,661.28 to 1,680.96
    * - ``pkt_out_*``
      - 19
      - south
      - Metal2, Metal4
-     - 1,660.32 to 1,678.56
+     - 1,673.76 to 1,678.08
    * - ``sample_clk``
      - 1
      - west
      - Metal3
-     - 1,045.38
+     - 1,057.14
    * - ``sample_rst_n``
      - 1
      - west
      - Metal3
-     - 1,215.06
+     - 1,227.24
    * - ``smp_*``
      - 25
      - west
      - Metal3
-     - 1,021.86 to 1,202.88
+     - 1,034.88 to 1,213.80
    * - ``synth_*``
      - 49
      - east
      - Metal3
-     - 833.70 to 974.82
+     - 1,026.90 to 1,095.36
    * - ``tap_tck``
      - 1
      - west
      - Metal3
-     - 875.70
+     - 1,094.10
    * - ``tap_trst_n``
      - 1
      - west
      - Metal3
-     - 842.94
+     - 1,163.40
    * - ``tap_tms, tap_tdi, tap_tdo``
      - 3
      - west
      - Metal3
-     - 834.54 to 861.84
+     - 1,076.46 to 1,093.68
    * - ``scan_en, test_mode``
      - 2
      - west
      - Metal3
-     - 1,048.74 to 1,224.30
+     - 1,076.88 to 1,155.42
    * - ``scan_in, scan_out``
      - 12
      - west
@@ -286,14 +276,14 @@ the kit's extra rules want a slit in any TopMetal2 wider than 30 um. Supply
 enters through five taps a rail on the outermost north and south straps.
 Each tap is a TopMetal2 pin on the outer strap of its pair.
 
-The taps, their size and the current that the static drop analysis of R9
+The taps, their size and the current that the static drop analysis of R12
 feeds in at each of them are listed below. The analysis places its source at
 the centre of each pin, on a square of 22 by 22 um, and the current is the
 sum over the grid's resistors that leave that square. It carries the block's
-whole power in the four-product window (174.7 mW), in which each partition
-copy counts at the 36.06 mW of the partition's own run in R9.
+whole power in the four-product window (174.3 mW), in which each partition
+copy counts at the 35.88 mW of the partition's own run in R12.
 
-.. list-table:: Supply taps (R9)
+.. list-table:: Supply taps (R12)
    :header-rows: 1
 
    * - Rail
@@ -310,12 +300,12 @@ copy counts at the 36.06 mW of the partition's own run in R9.
      - TopMetal2
      - (1,668.48, 16.78)
      - 50 x 22
-     - 26.3
+     - 26.2
    * - VDD
      - TopMetal2
      - (3,307.20, 16.78)
      - 50 x 22
-     - 21.1
+     - 21.0
    * - VDD
      - TopMetal2
      - (856.80, 1,987.88)
@@ -325,7 +315,7 @@ copy counts at the 36.06 mW of the partition's own run in R9.
      - TopMetal2
      - (2,480.16, 1,987.88)
      - 50 x 22
-     - 38.4
+     - 38.3
    * - VSS
      - TopMetal2
      - (30.00, 2,095.83)
@@ -335,17 +325,17 @@ copy counts at the 36.06 mW of the partition's own run in R9.
      - TopMetal2
      - (1,668.48, 2,095.83)
      - 50 x 22
-     - 27.5
+     - 27.4
    * - VSS
      - TopMetal2
      - (3,307.20, 2,095.83)
      - 50 x 22
-     - 24.3
+     - 24.2
    * - VSS
      - TopMetal2
      - (856.80, 124.73)
      - 50 x 22
-     - 34.9
+     - 34.8
    * - VSS
      - TopMetal2
      - (2,480.16, 124.73)
@@ -353,10 +343,10 @@ copy counts at the 36.06 mW of the partition's own run in R9.
      - 34.5
 
 The current of each rail in the four-product window is split below by
-load (R9). The partitions' share is their window power over 1.2 V,
-and the top's own share is the rest of the block's 174.7 mW.
+load (R12). The partitions' share is their window power over 1.2 V,
+and the top's own share is the rest of the block's 174.3 mW.
 
-.. list-table:: Rail current in the four-product window (R9)
+.. list-table:: Rail current in the four-product window (R12)
    :header-rows: 1
 
    * - Rail
@@ -364,13 +354,13 @@ and the top's own share is the rest of the block's 174.7 mW.
      - Four partitions (mA)
      - Block, through the taps (mA)
    * - VDD
-     - 25.4
-     - 120.2
-     - 145.6
+     - 25.6
+     - 119.6
+     - 145.2
    * - VSS
-     - 25.4
-     - 120.2
-     - 145.6
+     - 25.6
+     - 119.6
+     - 145.2
 
 3 Clocks
 ========
@@ -379,10 +369,10 @@ and the top's own share is the rest of the block's 174.7 mW.
 --------------
 
 The clock pins and the mean clock arrival at each clock's registers are
-listed below (R9). The arrival is the mean of early and late arrival with
+listed below (R12). The arrival is the mean of early and late arrival with
 the 5% derates, over the registers of the top, as sign-off measures it.
 
-.. list-table:: Clocks (R9)
+.. list-table:: Clocks (R12)
    :header-rows: 1
 
    * - Clock
@@ -394,21 +384,21 @@ the 5% derates, over the registers of the top, as sign-off measures it.
    * - ``core_clk``
      - 8.695
      - south, Metal4
-     - 3.522
-     - 2.191
-     - 1.461
+     - 3.225
+     - 1.999
+     - 1.319
    * - ``sample_clk``
      - 32.552
      - west, Metal3
-     - 3.557
-     - 2.236
-     - 1.527
+     - 3.280
+     - 2.064
+     - 1.411
    * - ``tap_tck``
      - 40.0
      - west, Metal3
-     - 0.696
-     - 0.447
-     - 0.313
+     - 1.112
+     - 0.709
+     - 0.487
 
 ``sample_clk`` and ``tap_tck`` are asynchronous to ``core_clk`` and to each
 other. In scan shift the tester drives all three at 25 MHz in step.
@@ -422,17 +412,17 @@ and synthesizer port paths are clocked late towards that figure. The layout
 flow clocks them at a target of 4.65 ns, in late arrival at the slow corner
 on its own parasitics. Timed flat at the slow corner with sign-off's parasitics of both
 levels, none of them may be reached later than 4.95 ns (*Carnarvon-CORR
-specification*, section 7). The latest is reached at 4.784 ns
-(``u_servo.synth_phase[3]``), 0.316 ns below the 5.1 ns cap (R9,
+specification*, section 7). The latest is reached at 4.743 ns
+(``u_servo.synth_fcw[4]``), 0.357 ns below the 5.1 ns cap (R12,
 ``make own-insertion_delay``).
 
-The insertion delay of these registers at each corner is listed below (R9,
+The insertion delay of these registers at each corner is listed below (R12,
 with sign-off's parasitics). It is the mean of early and late arrival, as in
 section 3.1, which lies 5% below the late arrival that the target and the
 flat limit refer to. A register that serves an input and an output counts in
 both rows.
 
-.. list-table:: Port register insertion delay (R9)
+.. list-table:: Port register insertion delay (R12)
    :header-rows: 1
 
    * - Ports
@@ -442,23 +432,23 @@ both rows.
      - Fast (ns)
    * - packet_in
      - 48
-     - 4.399 to 4.523
-     - 2.760 to 2.830
-     - 1.875 to 1.920
+     - 4.324 to 4.513
+     - 2.708 to 2.845
+     - 1.819 to 1.940
    * - packet_out
      - 19
-     - 4.399 to 4.488
-     - 2.760 to 2.815
-     - 1.875 to 1.910
+     - 4.324 to 4.513
+     - 2.707 to 2.845
+     - 1.828 to 1.940
    * - synth_out
      - 49
-     - 4.426 to 4.556
-     - 2.780 to 2.857
-     - 1.885 to 1.937
+     - 4.478 to 4.517
+     - 2.749 to 2.773
+     - 1.803 to 1.820
 
 The constraints take the neighbours' latency at the typical and fast corners
 as 5.1 ns scaled by the ratio of the mean ``core_clk`` arrival of the top to
-its slow-corner value, as listed below. R9 gives ratios of 0.622 and 0.415.
+its slow-corner value, as listed below. R12 gives ratios of 0.620 and 0.409.
 A neighbour whose tree scales differently changes the hold budget of these
 ports (section 9).
 
@@ -558,11 +548,11 @@ The budgets assume the drivers and loads listed below.
 4.3 Sign-off slack
 ------------------
 
-The worst slack of the block in each mode and corner is listed below (R9).
+The worst slack of the block in each mode and corner is listed below (R12).
 It covers the paths of the top and its paths into the timing models of the
 partitions, with each port at its budget.
 
-.. list-table:: Worst slack of corr_top (R9)
+.. list-table:: Worst slack of corr_top (R12)
    :header-rows: 1
 
    * - Mode
@@ -571,48 +561,49 @@ partitions, with each port at its budget.
      - Hold (ns)
    * - func
      - slow
-     - +0.250
-     - +0.179
+     - +0.173
+     - +0.095
    * - func
      - typ
-     - +2.206
-     - +0.140
+     - +1.933
+     - +0.091
    * - func
      - fast
-     - +3.007
-     - +0.089
+     - +2.911
+     - +0.035
    * - shift
      - slow
-     - +6.599
-     - +0.179
+     - +7.019
+     - +0.095
    * - shift
      - typ
-     - +7.459
-     - +0.140
+     - +7.684
+     - +0.091
    * - shift
      - fast
-     - +7.937
-     - +0.090
+     - +8.062
+     - +0.035
    * - bist
      - slow
-     - +0.250
-     - +0.179
+     - +0.173
+     - +0.095
    * - bist
      - typ
-     - +2.206
-     - +0.140
+     - +1.933
+     - +0.091
    * - bist
      - fast
-     - +3.007
-     - +0.089
+     - +2.911
+     - +0.035
 
 Timed flat, with the netlists and sign-off parasitics of both levels at the
 slow and fast corners, every mode meets setup and hold, and the worst
-slacks lie within 0.1 ns of those above. The worst are +0.249 ns of setup
-and +0.030 ns of hold (R9, ``make own-flat_timing``), the hold on the
-partition's removal check of section 9. Output hold against the neighbours'
-clock of section 3.2 is +0.169 ns at the fast corner and +0.240 ns at the
-typical corner (R9).
+slacks lie within 0.1 ns of those above. The worst are +0.173 ns of setup
+and +0.035 ns of hold (R12, ``make own-flat_timing``), the hold on the
+removal check of ``sample_rst_n`` at the capture FIFO's write reset
+synchronizer in ``shift`` at the fast corner. Output hold against the
+neighbours' clock of section 3.2 is +0.112 ns at the fast corner and
++0.238 ns at the typical corner (R12).
 
 5 Resets
 ========
@@ -638,13 +629,14 @@ taken, and a sample offered in the first sample cycle counts as sample 0.
    * - ``sample_rst_n``
      - The sample input and both sides of the FIFO are cleared, and the
        sample count restarts at the first sample after the release, which
-       moves the capture grid. A running epoch is aborted, completes the
-       transform or broadcast under way, skips its readbacks and servo
-       update, and reports the aborted flag in its result.
+       moves the capture grid. An epoch whose last inverse transform has not
+       ended is aborted, completes the transform or broadcast under way,
+       skips its readbacks and servo update, and reports the aborted flag in
+       its result.
    * - ``tap_trst_n``
      - The test access port goes to Test-Logic-Reset with ``IDCODE``
-       selected, and a BIST run stops at its next command with done and the
-       fail flags cleared. Epochs run on.
+       selected, and a BIST run stops at its next command (interface
+       specification, section 6). Epochs run on.
 
 6 Test modes
 ============
@@ -659,10 +651,10 @@ has a lockup latch. Chains 0 to 3 pass through the chain of the same number
 in ``u_part0``, ``u_part1``, ``u_part2`` and ``u_part3`` in turn and end on
 a segment of the top's own flops. Chains 4 and 5 hold flops of the top only.
 The six chains are listed below, with the flop counts traced in the final
-netlists of R9. The spare flops, whose scan enable is tied low, lie on no
+netlists of R12. The spare flops, whose scan enable is tied low, lie on no
 chain.
 
-.. list-table:: Scan chains (R9)
+.. list-table:: Scan chains (R12)
    :header-rows: 1
 
    * - Chain
@@ -671,16 +663,16 @@ chain.
      - Flops
    * - 0
      - ``core_clk``
-     - ``u_part0`` to ``u_part3`` (276 each), top (784)
-     - 1,888
+     - ``u_part0`` to ``u_part3`` (276 each), top (785)
+     - 1,889
    * - 1
      - ``core_clk``
      - ``u_part0`` to ``u_part3`` (277 each), top (785)
      - 1,893
    * - 2
      - ``core_clk``
-     - ``u_part0`` to ``u_part3`` (276 each), top (784)
-     - 1,888
+     - ``u_part0`` to ``u_part3`` (276 each), top (785)
+     - 1,889
    * - 3
      - ``core_clk``
      - ``u_part0`` to ``u_part3`` (277 each), top (785)
@@ -691,8 +683,8 @@ chain.
      - 260
    * - 5
      - ``tap_tck``
-     - top (53)
-     - 53
+     - top (124)
+     - 124
 
 Chain *i* runs from ``scan_in[i]`` to ``scan_out[i]``. Inside each partition
 chain *i* runs from its ``scan_in[i]`` to its ``scan_out[i]``, for *i* of 0 to
@@ -726,8 +718,9 @@ instructions are listed below. Any other code selects BYPASS.
      - 1 bit
 
 The fail flags are numbered as listed below. Done and the flags hold until
-the next run starts or a reset clears them. While the run bit is set, epochs
-are held, and a run requested during an epoch starts when the epoch ends.
+the next run starts or a reset clears them. While a BIST run is in progress,
+epochs are held, and a run requested during an epoch starts when the epoch
+ends.
 
 .. list-table:: BIST fail flags
    :header-rows: 1
@@ -753,14 +746,14 @@ The power of both levels by load is given below.
 .. include:: generated/power_table.rst
 
 The four-product window of the bench's workload run lies from 845,888.7 to
-850,410.1 ns at both levels (R9). The static IR drop of each level is judged
-at the power of that window, which is 174.7 mW for the block and 36.06 mW
-for the partition. The drop of each level is listed below (R9). Each level's
+850,410.1 ns at both levels (R12). The static IR drop of each level is judged
+at the power of that window, which is 174.3 mW for the block and 35.88 mW
+for the partition. The drop of each level is listed below (R12). Each level's
 share in the specification applies at the window's power, and the sum of
-both levels at 1.25 times that power, which comes to 1.406% against 2.0%
-(R9, ``make own-ir_sum``).
+both levels at 1.25 times that power, which comes to 1.2965% against 2.0%
+(R12, ``make own-ir_sum``).
 
-.. list-table:: Static IR drop in the four-product window (R9)
+.. list-table:: Static IR drop in the four-product window (R12)
    :header-rows: 1
 
    * - Level
@@ -771,38 +764,39 @@ both levels at 1.25 times that power, which comes to 1.406% against 2.0%
      - Limit at the window's power (%)
    * - ``corr_top``
      - VDD
-     - 0.920
-     - 11.0
-     - 1.150
+     - 0.902
+     - 10.8
+     - 1.128
      - 1.0
    * - ``corr_top``
      - VSS
-     - 0.781
-     - 9.37
-     - 0.976
+     - 0.737
+     - 8.84
+     - 0.921
      - 1.0
    * - ``corr_part``
      - VDD
-     - 0.204
-     - 2.45
-     - 0.255
+     - 0.135
+     - 1.62
+     - 0.168
      - 0.6
    * - ``corr_part``
      - VSS
-     - 0.085
-     - 1.02
-     - 0.106
+     - 0.093
+     - 1.11
+     - 0.116
      - 0.6
 
-The supply droop within a cycle was analysed on both levels' extracted
-grids (specification, section 8.2.1, run G1). The worst fall of VDD minus
-VSS at a standard cell, static drop included, is 79.6 mV in the partitions
-and 53.2 mV in the top's own rows, against the budget of 108 mV. The
-analysis takes the five supply taps a rail as ideal sources, so the chip's
-package, bumps and pad ring, whose resistance and inductance it leaves out,
-must fit in the 28 mV that the partitions' worst cell keeps of the budget.
-The busiest cycles of the workload lie in the broadcast of the four
-products.
+The supply droop within a cycle was analysed on both levels' extracted grids
+of release 1.3's layout (specification, section 8.2.1, run G1) and was not
+analysed on release 1.6's layout, so its figures are release 1.3's. On that
+layout the worst fall of VDD minus VSS at a standard cell, static drop
+included, is 79.6 mV in the partitions and 53.2 mV in the top's own rows,
+against the budget of 108 mV. The analysis takes the five supply taps a rail
+as ideal sources, so the chip's package, bumps and pad ring, whose
+resistance and inductance it leaves out, must fit in the 28 mV that the
+partitions' worst cell keeps of the budget. The busiest cycles of the
+workload lie in the broadcast of the four products.
 
 8 Spare cells, decap and metal-only changes
 ===========================================
@@ -811,14 +805,19 @@ Both levels carry spare groups and decap in their base layers (specification,
 sections 6.3 and 8.2). Each group holds a scan flop, two inverters, a NAND2,
 a NOR2, an AOI21, an OAI21, a 2:1 mux, a buffer and three tie cells, with
 every input tied and every output open. The partition holds 21 groups, so
-the block holds 84 in its partition copies and 43 of its own along the
-spine. Every logic cell has a group within 150 um. The decap fills every free
-site of both levels: 34,907 decap cells (1.138 nF at the slow corner) in each partition copy and 46,245 (1.472 nF) in the top's own rows.
+the block holds 84 in its partition copies and 44 of its own along the
+spine (R12). Every logic cell has a group within 150 um, the farthest at
+140.1 um in the partition and 144.7 um at the top on the routed layouts of
+R12. The decap fills the free sites of both levels, with 34,940 decap cells
+(1.140 nF at the slow corner) in each partition copy and 45,870 (1.458 nF)
+in the top's own rows (R12).
 
-A logic fix after release 1.3 is made in metal alone with these groups. The
-block owner needs the change as RTL, with the test that shows it. The RTL
-and the test change go into ``eco/`` as patches that the build applies to a
-copy, so the frozen design's sources stay as released. The owner then
+A logic fix to a released layout is made in metal alone with these groups
+where they can carry it, and otherwise by a new run of both levels from the
+RTL (specification, section 10). For a metal-only change the block owner
+needs the change as RTL, with the test that shows it. The RTL and the test
+change go into ``eco/`` as patches that the build applies to a copy, so the
+frozen design's sources stay as released. The owner then
 
 - synthesizes the patched RTL and picks the spare group nearest the logic
   that changes,
@@ -827,7 +826,7 @@ copy, so the frozen design's sources stay as released. The owner then
   or ``corr_part``), which routes the touched nets and writes the
   extraction, netlist and filled GDS again,
 - and signs the result off with a configuration of its own that keeps the
-  base layers, pins and outline of the release 1.3 database frozen, with the
+  base layers, pins and outline of the released database frozen, with the
   same limits.
 
 A change in the partition changes all four copies. The partition's views
@@ -835,15 +834,15 @@ are then written again and the top is checked against them. A used spare
 flop takes its clock from the region's gated clock it already has, and its
 reset from a neighbouring reset net with fewer than eight loads. A change
 that needs more than a group's cells, or a cell kind that the group lacks,
-cannot be made in metal alone. The stage was tried once on a scratch copy
-of the release 1.3 top (run record: ECO trial on release 1.3).
+cannot be made in metal alone. The stage has run on release 1.3's top only
+(section 9).
 
 9 Open items and estimates
 ==========================
 
-The items below are open at release 1.4, whose layout is release 1.3's (R9
-and R10), each with its figure. Every check of both sign-off runs passed, so the items come from
-what the runs left out, estimated or met with little margin.
+The items below are open at release 1.6 (R12), each with its figure. Every
+check of both sign-off runs passed, so the items come from what the runs
+left out, estimated or met with little margin.
 
 .. list-table:: Open items
    :header-rows: 1
@@ -852,45 +851,63 @@ what the runs left out, estimated or met with little margin.
      - Figure
      - State
    * - Supply droop on the grid
-     - 79.6 mV in the partitions and 53.2 mV at the top against 108 mV
+     - Not analysed on release 1.6's layout. On release 1.3's layout,
+       79.6 mV in the partitions and 53.2 mV at the top against 108 mV
        (specification, section 8.2.1, run G1)
-     - Met with ideal taps. A package model would add to it. The
-       extractor's narrow pin strips make both figures pessimistic by about
-       20 and 10 mV (run G2). With every charge drawn in half of its timing
-       window the partition's worst cell reaches 127.3 mV, above the budget,
-       and the top's 79.0 mV (G1's sensitivity).
+     - Open for release 1.6. On release 1.3's layout the budget is met with
+       ideal taps, and a package model would add to it. The extractor's
+       narrow pin strips make both figures pessimistic by about 20 and 10 mV
+       (run G2). With every charge drawn in half of its timing window the
+       partition's worst cell reaches 127.3 mV, above the budget, and the
+       top's 79.0 mV (G1's sensitivity).
    * - Markers inside the partitions in the top's DRC report
-     - 2 of M2.a and M2.b inside ``u_part1`` in R9's and X6's reports,
-       uncounted by the sign-off, which judges the partitions as black boxes
-     - Its copy of the layout holds some partition wires without the vias
-       that join them. The own check ``macro_edge_width`` finds both places
-       clean on the whole geometry, and the partition's own deck passes it.
+     - 2, of M2.a and M2.b, inside ``u_part3`` at (2,236.2, 800.3) um in
+       R12's report, uncounted by the sign-off, which judges the partitions
+       as black boxes
+     - The sign-off's copy of the layout holds some partition wires without
+       the vias that join them. The own check ``macro_edge_width`` finds
+       both places clean on the whole geometry of R12's top GDS, and the
+       partition's own deck passes it.
+   * - The kit's extra DRC rules at the top
+     - Not run on release 1.6's top GDS. R12 runs them in the partition
+       only.
+     - Open. The top's sign-off leaves them out for a design of over 10,000
+       cells.
    * - Fill's effect on timing
-     - At most 0.008 ns of setup on the 20 worst endpoints of the top and
-       0.068 ns of the partition (F3, against +0.250 and +1.023 ns)
+     - At most 0.010 ns of setup on the 20 worst endpoints of the top and
+       0.057 ns of the partition (F4, against +0.173 and +1.068 ns)
      - An estimate only, since sign-off extracts without fill. It takes
        every metal fill tile as a grounded conductor, which bounds the added
-       capacitance from above, and hold improves at the fast corner.
-   * - Hold of the partition at the fast corner
-     - +0.030 ns, a removal check from the reset synchronizer (R9)
-     - Met, with 0.010 ns beyond the +0.02 ns kept for a later metal-only
-       change.
+       capacitance from above, and hold does not get worse at the fast
+       corner.
+   * - Hold at the fast corner
+     - +0.037 ns in the partition, on the reference SRAM's address from
+       ``stage_addr[3][5]``, and +0.035 ns at the top, from
+       ``pkt_out_ready`` into the packet output register (R12)
+     - Met, with 0.017 and 0.015 ns beyond the +0.02 ns kept for a later
+       metal-only change.
    * - Static IR drop of the top
-     - 0.920% of 1.0% on VDD in the four-product window (R9)
-     - Met. The sum of both levels at 1.25 times the power is 1.406% of
+     - 0.902% of 1.0% on VDD in the four-product window (R12)
+     - Met. The sum of both levels at 1.25 times the power is 1.2965% of
        2.0%.
    * - Equivalence of the netlists to the RTL
-     - 269 of 3,456 register next states of the top and 408 of 1,110 of the
-       partition rest on 20,000 random cycles with no difference (R9
+     - 264 of 3,529 register next states of the top and 408 of 1,110 of the
+       partition rest on 20,000 random cycles with no difference (R12
        sign-off reports, RTL check)
      - Both RTL checks pass, and every other next state is proved. The
        butterfly's and the lanes' products are checked by simulation only.
    * - Mutants that survive each level's own bench
-     - The own benches kill 29 of 30 mutants and 17 of 20 control mutants
-       of the partition, and 27 of 30 and 17 of 20 of the top
+     - The own benches kill 28 of 30 mutants and 16 of 20 control mutants
+       of the partition, and 26 of 30 and 17 of 20 of the top (R12)
      - The bars are met. With the partition's directed bench and the top's
-       capture-mode run, which a release does not count, every survivor of
-       the partition is killed and four of the top's remain (R9).
+       capture-mode run, which a release does not count, two of the
+       partition's survivors and five of the top's remain (R12).
+   * - Metal-only change on release 1.6's layouts
+     - Not tried
+     - The stage has run on release 1.3's top only (run record: ECO trial
+       on release 1.3). The committed base fingerprint and the changed top's
+       sign-off configuration are that top's, so a change to release 1.6
+       needs both written from its own base first.
    * - ``BINS_PER_CYCLE`` = 1
      - Simulated only, with every bench run passing
      - The block is built and signed off at 2, the planned value. At 1 it
@@ -903,9 +920,9 @@ The figures below are estimates, each with what it rests on.
 
    * - Figure
      - Basis
-   * - Partitions' share of the block's power and drop (36.06 mW a copy,
-       120.2 mA a rail for the four)
-     - Each copy at the window power of the partition's own run in R9, with
+   * - Partitions' share of the block's power and drop (35.88 mW a copy,
+       119.6 mA a rail for the four)
+     - Each copy at the window power of the partition's own run in R12, with
        its own activity, in place of the activity of that copy inside the
        block.
    * - Neighbours' latency at typical and fast (3.16 and 2.09 ns)

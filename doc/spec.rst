@@ -272,9 +272,13 @@ and L_c otherwise. Then:
 * ``synth_phase`` is the phase of the lowest-numbered selected candidate.
 
 KP and KI are signed 16-bit values. The integrator is cleared by the core
-reset and by ``SERVO_CTRL.CLEAR``. The two words change together in the cycle
-in which ``synth_strobe`` is high for one cycle, and hold until the next
-update. After reset both words are 0.
+reset and by ``SERVO_CTRL.CLEAR``. A clear is held while the servo takes its
+step, from the cycle after the update until the epoch has taken the step's
+status, so it acts wholly before or wholly after the step (interface
+specification, section 2.6). ``synth_strobe`` is high for one cycle at every
+update, in the cycle in which the two words take their new values, also when
+they equal the old ones. The words hold until the next update. After reset
+both words are 0.
 
 2.11 Memory BIST
 ----------------
@@ -388,7 +392,11 @@ net of its ``*_CLK``, its bit masks are all ones, and its memory enables are
 forced low while ``scan_en`` is high. The wrapper holds the SRAM's clock gate,
 which opens only in cycles in which the SRAM is enabled or in BIST. Around a
 change of ``*_BIST_EN`` there is one idle cycle before and one after in which
-no read or write is issued, as the SRAM datasheet requires.
+no read or write is issued, as the SRAM datasheet requires. A core reset
+during a BIST run stops the collar's read and write at once and lowers
+``*_BIST_EN`` at the SRAM's next clock edge, which keeps the idle cycle
+before the change. In a partition, whose root gate closes during the reset,
+that edge is the first after the release.
 
 At the slow corner the access time is 6.4 to 6.7 ns at a realistic clock
 slew. After a 5% derate, 0.26 ns of setup uncertainty and about 0.25 ns of
@@ -472,13 +480,9 @@ The crossings are listed below. Every other signal stays in its domain.
      - two-stage synchronizer, level
    * - ``core_clk``
      - ``tap_tck``
-     - BIST done and running
-     - two-stage synchronizer, level
-   * - ``core_clk``
-     - ``tap_tck``
-     - BIST fail flags
-     - held stable while done is high, read only behind the synchronized
-       done
+     - BIST done, running and fail flags
+     - one 18-bit value through a two-stage synchronizer, taken only when
+       two successive samples agree
 
 5.3 Resets
 ----------
@@ -613,9 +617,11 @@ The groups stand on a grid and are dropped where no logic cell lies within
 reach. Logic cells left farther than the reach from every group then get a
 group at their own place. The groups are placed for a reach of 140 um, so that
 the cells that legalization and the clock tree move later stay within
-150 um. The figures of release 1.3 are given below.
+150 um. The figures of release 1.6 are given below, from the layouts of
+R12. The farthest logic cell is measured by the floorplan rules on the
+routed databases.
 
-.. list-table:: Spare groups of release 1.3
+.. list-table:: Spare groups of release 1.6 (R12)
    :header-rows: 1
 
    * - Level
@@ -628,17 +634,17 @@ the cells that legalization and the clock tree move later stay within
      - 200 x 196.56 um over the core
      - 21
      - 252
-     - 1.54% of 16,320
-     - 139.9 um
+     - 1.54% of 16,335
+     - 140.1 um
    * - ``corr_top``
      - three rows 162.39 um apart along the spine, 222.50 um pitch
-     - 43
-     - 516
-     - 1.52% of 34,028
-     - 148.8 um
+     - 44
+     - 528
+     - 1.54% of 34,354
+     - 144.7 um
 
 The partition's groups are part of its hardened layout, so the top holds
-four copies of them besides its own 43. The floorplan rules of each level
+four copies of them besides its own 44. The floorplan rules of each level
 check the make-up, ties and open outputs of every group, the flop's clock,
 and the reach from every logic cell.
 
@@ -743,20 +749,23 @@ The sign-off's static drop comes from OpenROAD's power-grid analysis, which
 merges the cells' Metal1 supply pins with the rail and cuts the merged shape
 into upright strips. Where the pin edges of neighbouring cells lie 5 to 25 nm
 apart, a strip is that narrow, and its resistance is taken along its height
-(up to 47 ohm, against about 1 mOhm across it). The decap cells of release
-1.3, whose supply pins have several fingers, raise the count of such
-resistors on the partition's VDD from 1,648 to 6,251. Three of them (38.3,
-18.2 and 13.5 ohm) lie in series on the worst rail, the Metal1 rail at
-y = 211.68 um from x = 834.7 to 893.1 um, which one via stack at x = 893.08 um
-feeds. They account for the rise of the partition's figure from 0.139%
-(release 1.2) to 0.204% (release 1.3) at the same place. The layout's grid
-is unchanged between the releases (identical special nets), no strap, via or
-source point is missing, and no current is counted twice. The real changes
-(clock tree, spare cells and 0.6% more power to the solver) lower the drop at that place by
-0.42 mV. With the strips taken at the pin links' 1 mOhm, the partition's VDD
-drop is 0.994 mV (0.083%) against the sign-off's 2.450 mV (run I1 and the
-grid model's sensitivity run G2). The sign-off's figure stands as the
-judged one, and is pessimistic by that margin.
+(up to 47 ohm, against about 1 mOhm across it). The decap cells, whose
+supply pins have several fingers, add many such resistors. Their effect is
+analysed on release 1.3's layout only (runs I1 and G2). There the decap
+raises the count on the partition's VDD from 1,648 to 6,251, and three of them
+(38.3, 18.2 and 13.5 ohm) lie in series on the worst rail, the Metal1 rail
+at y = 211.68 um from x = 834.7 to 893.1 um, which one via stack at
+x = 893.08 um feeds. No strap, via or source point is missing, and no
+current is counted twice. With the strips taken at the pin links' 1 mOhm,
+that partition's VDD drop is 0.994 mV (0.083%) against its sign-off's
+2.450 mV (0.204%).
+
+The sign-off of release 1.6 (R12) gives a partition drop of 1.62 mV
+(0.135%) on VDD, at (841.47, 189.17) um, and 1.11 mV (0.093%) on VSS, and a
+top drop of 10.8 mV (0.902%) on VDD and 8.84 mV (0.737%) on VSS. The strips'
+share of these figures was not analysed on release 1.6's layout. The
+sign-off's figures stand as the judged ones, and the strips can only make
+them pessimistic.
 
 8.1 Figures of the routed netlists
 ----------------------------------
@@ -805,9 +814,10 @@ typical) and a decap_4 17.07 fF (17.92 fF), about 74% of the oxide limit of
 their gate area. The same analysis gives every placed logic cell's own
 capacitance with its inputs held low and high (the mean is used), 0.42 to
 0.88 fF per um2 of cell area at the slow corner. The decap of each level at
-release 1.3 is given below.
+release 1.6 is given below. The leakage is each cell's leakage in the
+kit's typical Liberty file times its count.
 
-.. list-table:: Decap of release 1.3 (final databases of run R9)
+.. list-table:: Decap of release 1.6 (final databases of run R12)
    :header-rows: 1
 
    * - Level
@@ -818,19 +828,19 @@ release 1.3 is given below.
      - Capacitance, typical (nF)
      - Leakage, typical (uW)
    * - ``corr_part`` (each copy)
-     - 32,476
-     - 2,431
-     - 430,114
-     - 1.138
-     - 1.196
-     - 26.66
+     - 32,537
+     - 2,403
+     - 430,686
+     - 1.140
+     - 1.197
+     - 26.69
    * - ``corr_top`` (own rows)
-     - 40,870
-     - 5,375
-     - 558,091
-     - 1.472
-     - 1.546
-     - 34.46
+     - 40,408
+     - 5,462
+     - 552,855
+     - 1.458
+     - 1.532
+     - 34.13
 
 The supply droop is estimated to first order for the densest 100 um square
 of standard logic cells at each level, and for the FFT butterfly's square at
@@ -848,8 +858,10 @@ charge from the grid within the cycle, and leaves out the SRAMs, whose own
 decoupling lies inside the macros and which their views do not give. The
 budget is at most 10% of 1.08 V (108 mV). The squares are listed below.
 
-The figures below come from run D1 (``make supply-droop`` on the databases
-and netlists of run R9), at the slow corner. The full tables are in
+Every droop figure of this section and of section 8.2.1 comes from release
+1.3's layout. The droop was not analysed on release 1.6's layout. The figures
+below come from run D1 (``make supply-droop`` on the databases and netlists
+of run R9), at the slow corner. The full tables are in
 ``doc/generated/supply_droop_corr_part.rst``, ``supply_droop_corr_top.rst``
 and ``supply_droop_corr_top_fft.rst``. The butterfly's square is the 100 um
 square that holds most of its registers (46 of 340), since its gates carry
@@ -935,13 +947,14 @@ grid to its feed. A joined run of the top's worst cycle, with the top's grid
 and the four copies' grids in one network joined at the top's TopVia2
 landings, checks this split.
 
-*Capacitance.* Each cell's supply capacitance from section 8.2's table
-(decap and the cells' own, slow corner) is placed between its VDD and VSS pin
-nodes, so that both rails are solved as one linear system. Each SRAM carries
-a lower bound of its own capacitance from the PDK's SRAM netlists, the sum of
-its leaf cells simulated as the standard cells are (array and periphery, no
-wiring or well capacitance): 53.8 pF for ``RM_IHPSG13_1P_512x32_c2_bm_bist``,
-100.2 pF for ``RM_IHPSG13_1P_512x64_c2_bm_bist`` and 97.6 pF for
+*Capacitance.* Each cell's supply capacitance from section 8.2's per-cell
+figures (decap and the cells' own, slow corner) is placed between its VDD and
+VSS pin nodes, so that both rails are solved as one linear system. Each SRAM
+carries a lower bound of its own capacitance from the PDK's SRAM netlists, the
+sum of its leaf cells simulated as the standard cells are (array and
+periphery, no wiring or well capacitance): 53.8 pF for
+``RM_IHPSG13_1P_512x32_c2_bm_bist``, 100.2 pF for
+``RM_IHPSG13_1P_512x64_c2_bm_bist`` and 97.6 pF for
 ``RM_IHPSG13_2P_512x32_c2_bm_bist`` (``doc/generated/sram_supply.csv``,
 ``make sram-supply``).
 
@@ -1007,16 +1020,16 @@ squares and 2,614 of the top's 3,511 exceed the budget.
      - ``load_slew2131`` at (1,594.1, 1,035.7) um
      - 11262, 4.54 ns after its rising edge
 
-Both levels meet the budget. The partition's worst cell is an SRAM read-data
-register of ``u_reference`` just above that SRAM, on the Metal1 rail that a
-single via stack at x = 893.08 um feeds and on which the extractor's narrow
-pin strips add about 70 ohm in series (section 8). Its figure is 42.1 mV
-of the copy's own grid and 37.5 mV of the top's drop at the copy's feed
-points. With those strips at the pin links' resistance (run G2, a
+On release 1.3's layout both levels meet the budget. The partition's worst
+cell is an SRAM read-data register of ``u_reference`` just above that SRAM, on
+the Metal1 rail that a single via stack at x = 893.08 um feeds and on which
+the extractor's narrow pin strips add about 70 ohm in series (section 8). Its
+figure is 42.1 mV of the copy's own grid and 37.5 mV of the top's drop at the
+copy's feed points. With those strips at the pin links' resistance (run G2, a
 sensitivity) the worst partition and top figures of the same cycles fall to
-59.9 and 42.8 mV. With every pulse at half its width the figures are
-127.3 mV (partition) and 79.0 mV (top), so the partition would miss the
-budget if every charge were drawn in half of its timing window.
+59.9 and 42.8 mV. With every pulse at half its width the figures are 127.3 mV
+(partition) and 79.0 mV (top), so the partition would miss the budget if every
+charge were drawn in half of its timing window.
 
 The checks of the analysis gave the following. At DC, with the sign-off's
 sources and window power, the model reproduces the sign-off's static drops
@@ -1038,12 +1051,12 @@ products.
 The analysis is seen to fail on bad inputs, each of which is a case of its
 tests and of run G1. With the D1 partition square's 235 decap cells removed,
 that square's own droop in its busiest cycle rises from 17.209 to 17.223 mV,
-and to 17.29 mV with every one of the partition's 34,907 decap cells
-removed. The rise is small because the grid, fed at 84 points a rail, carries
-the pulse through its resistance within the pulse. A TopMetal2 tap cut at
-the top, and the straps over one of the partition's SRAMs opened, are each
-reported as an open grid by the extraction (2 and 73 unconnected shapes or
-pins) and are not solved.
+and to 17.29 mV with every one of the 34,907 decap cells of release 1.3's
+partition removed. The rise is small because the grid, fed at 84 points a
+rail, carries the pulse through its resistance within the pulse. A TopMetal2
+tap cut at the top, and the straps over one of the partition's SRAMs opened,
+are each reported as an open grid by the extraction (2 and 73 unconnected
+shapes or pins) and are not solved.
 
 9 Derived sizes and margins
 ===========================
@@ -1191,14 +1204,56 @@ Sign-off's setup less the largest change leaves +0.955 ns in the partition
 and +0.242 ns at the top, against the +0.10 ns that release 1.3 keeps for a
 later metal-only change.
 
+Release 1.6's layouts are estimated in the same way (run F4,
+``make part-fill-timing top-fill-timing`` on the final databases of release
+1.6, which are those of run R12), as listed below. The fill's columns are
+given to 0.1 ps, as the script prints them.
+
+.. list-table:: Fill's effect on timing of release 1.6 (F4, grounded fill)
+   :header-rows: 1
+
+   * - Level and check
+     - Worst slack without fill (ns)
+     - With fill (ns)
+     - Largest change among the 20 worst endpoints (ns)
+     - Sign-off slack (R12, ns)
+   * - corr_part setup and recovery, slow
+     - +1.0811
+     - +1.0588
+     - -0.0566
+     - +1.068
+   * - corr_part hold, fast
+     - +0.0485
+     - +0.0545
+     - none worse
+     - +0.037
+   * - corr_top setup and recovery, slow
+     - +0.0201
+     - +0.0158
+     - -0.0100
+     - +0.173
+   * - corr_top hold, fast
+     - +0.0519
+     - +0.0533
+     - none worse
+     - +0.035
+
+Sign-off's setup less the largest change leaves +1.011 ns in the partition
+and +0.163 ns at the top, against the +0.10 ns kept for a later metal-only
+change. The worst setup endpoint of each level loses 0.0224 ns in the
+partition and 0.0042 ns at the top. Hold improves at every listed endpoint
+of the partition, and no listed endpoint of the top loses more than
+0.05 ps.
+
 10 Metal-only changes
 =====================
 
 10.1 Rule
 ---------
 
-From release 1.3 a logic fix is made in metal alone on the released base
-layers. The cells, fill and decap stay where they are, and the change uses
+A logic fix to a released layout is made in metal alone on its base layers
+where the spare groups can carry it, and otherwise by a new run of both
+levels from the RTL. In a metal-only change the cells, fill and decap stay where they are, and the change uses
 the spare groups of section 6.3 and the released wiring. The RTL and test
 changes go into ``eco/`` as a patch that the build applies to a copy of the
 sources under ``build/eco/src``, so that ``rtl/`` and ``tb/`` stay as
@@ -1207,15 +1262,18 @@ list of new nets, connections and disconnections. It names cells by the
 RTL's registers, the top's ports and the spare groups, and finds every net
 that it reads by a query on the base netlist, never by a generated name.
 
-``make metal-eco`` takes these steps on the rebuilt top:
+A change takes the steps below on the rebuilt level. The first two are the
+change's own make rules (release 1.5's are in ``eco/eco.mk``), and ``make
+metal-eco`` runs the others on the resolved list.
 
-1. The rebuilt base is compared, cell for cell, with the committed
-   fingerprint of release 1.3's top (``eco/base_fingerprint.txt``), which
-   gives each placement row's count and digest of every cell's master, place
-   and orientation, fill and decap included. Any difference stops the stage.
+1. The rebuilt base is compared, cell for cell, with a committed
+   fingerprint of the released base (``eco/base_fingerprint.txt`` holds
+   release 1.3's top), which gives each placement row's count and digest of
+   every cell's master, place and orientation, fill and decap included. Any
+   difference stops the stage.
 2. The change list is resolved on the base netlist and placement
    (``scripts/eco/resolve.py``), which writes the plain list and a record of
-   every choice (``build/eco/servo_restart_queries.txt``).
+   every choice.
 3. The list is applied to the routed database. The touched nets lose their
    wires and are routed again incrementally, with antennas cured by metal
    jumpers alone, and the stage fails on any placed, removed, moved or
@@ -1244,65 +1302,14 @@ the changed layout with the synthesis of the patched RTL. Every own check of
 the top runs on it as well. The stage was first tried on a scratch copy of
 the release 1.3 top (run record: ECO trial on release 1.3).
 
-10.2 Servo restart change
--------------------------
+10.2 Changes made
+-----------------
 
-Release 1.5 adds status bit 2 of the result packet and the revision 0xC043
-(interface specification, section 2.6), as two flops and 16 gates of three
-spare groups of the release 1.3 top. The registers that the patched RTL
-adds to the epoch controller are listed below with the cells that hold
-them.
-
-.. list-table:: Registers of the change
-   :header-rows: 1
-
-   * - RTL register
-     - Cell
-     - Clock and reset
-     - Function
-   * - ``u_epoch.restart_pending_n``
-     - ``spare_26_flop``
-     - free ``core_clk`` leaf, core reset
-     - pending restart, stored inverted so that it resets to pending
-   * - ``u_epoch.servo_restarted``
-     - ``spare_10_flop``
-     - free ``core_clk`` leaf, core reset
-     - reported bit, taken when the servo status is taken, zero at the
-       epoch's start
-
-Both flops hang on an ungated leaf, because no gated leaf is open both when
-a clear reaches the integrator with the sequencer idle and at the epoch's
-end. The pending flag is cleared by an update of the servo and set by the
-clear, which wins in the same cycle. The status bit enters output register
-bit 2 only when the status beat is loaded, through an AND-OR term with the
-formatter's own load of that beat, so a held beat keeps its value. The
-identification bit 0 enters output register bit 0 through a multiplexer
-selected by the load of a read response to address 0x00. The gates and the
-nets that the queries found are listed below.
-
-.. list-table:: Gates of the change
-   :header-rows: 1
-
-   * - Group
-     - Cells used
-     - Function
-   * - ``spare_26`` (pending flag)
-     - flop, inv0, inv1, oai21, mux2
-     - next pending flag ``clear ? 0 : (capture and updated) or not pending``
-   * - ``spare_10`` (reported bit)
-     - flop, mux2, inv0, nor2, buf
-     - next reported bit ``start ? 0 : (capture ? pending : reported)``
-   * - ``spare_11`` (output beat)
-     - aoi21, inv0, nor2, inv1, mux2, buf
-     - output register bits 2 and 0
-   * - ``spare_26``
-     - nand2, buf
-     - delay on the identification select and the reported bit
-
-Both output registers are clocked about 0.56 ns after the free leaf at the
-fast corner, because they are port registers. The reported bit therefore
-passes three spare buffers and the identification select an inverter pair
-on their way, to hold there. The flops join the core scan chain by metal
-ahead of ``u_capture.buffer_held`` on the same leaf, with the local
-``scan_en`` net on their enable.
-
+Release 1.5 made the servo restart change (interface specification,
+section 2.6) this way on release 1.3's top, with two flops and 16 gates of
+three spare groups. Its patch, change list, base fingerprint and sign-off
+configuration (``eco/``, ``signoff/corr_top_eco.toml``) apply to the RTL and
+layout of commit cb11c30, and the Makefile does not include them (run
+record: Servo restart change in metal, release 1.5). Release 1.6 is a new
+run of both levels from the RTL, which holds the servo restart change,
+because its changes reach the BIST collar of every SRAM.

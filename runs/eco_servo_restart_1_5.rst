@@ -273,3 +273,65 @@ change was made. The restart bit of an epoch aborted in the cycle in which
 its last inverse transform ends was not simulated. The RTL mutants of the
 draw did not fall in the new logic apart from one, so the hand-made
 variants of section 3 stand for it.
+
+6 Cells of the change
+=====================
+
+The change adds status bit 2 of the result packet and the revision 0xC043
+(interface specification, section 2.6) as two flops and 16 gates of three
+spare groups of the release 1.3 top. The registers that the patched RTL
+adds to the epoch controller are listed below with the cells that hold
+them.
+
+.. list-table:: Registers of the change
+   :header-rows: 1
+
+   * - RTL register
+     - Cell
+     - Clock and reset
+     - Function
+   * - ``u_epoch.restart_pending_n``
+     - ``spare_26_flop``
+     - free ``core_clk`` leaf, core reset
+     - pending restart, stored inverted so that it resets to pending
+   * - ``u_epoch.servo_restarted``
+     - ``spare_10_flop``
+     - free ``core_clk`` leaf, core reset
+     - reported bit, taken when the servo status is taken, zero at the
+       epoch's start
+
+Both flops hang on an ungated leaf, because no gated leaf is open both when
+a clear reaches the integrator with the sequencer idle and at the epoch's
+end. The pending flag is cleared by an update of the servo and set by the
+clear, which wins in the same cycle. The status bit enters output register
+bit 2 only when the status beat is loaded, through an AND-OR term with the
+formatter's own load of that beat, so a held beat keeps its value. The
+identification bit 0 enters output register bit 0 through a multiplexer
+selected by the load of a read response to address 0x00. The gates and the
+nets that the queries found are listed below.
+
+.. list-table:: Gates of the change
+   :header-rows: 1
+
+   * - Group
+     - Cells used
+     - Function
+   * - ``spare_26`` (pending flag)
+     - flop, inv0, inv1, oai21, mux2
+     - next pending flag ``clear ? 0 : (capture and updated) or not pending``
+   * - ``spare_10`` (reported bit)
+     - flop, mux2, inv0, nor2, buf
+     - next reported bit ``start ? 0 : (capture ? pending : reported)``
+   * - ``spare_11`` (output beat)
+     - aoi21, inv0, nor2, inv1, mux2, buf
+     - output register bits 2 and 0
+   * - ``spare_26``
+     - nand2, buf
+     - delay on the identification select and the reported bit
+
+Both output registers are clocked about 0.56 ns after the free leaf at the
+fast corner, because they are port registers. The reported bit therefore
+passes three spare buffers and the identification select an inverter pair
+on their way, to hold there. The flops join the core scan chain by metal
+ahead of ``u_capture.buffer_held`` on the same leaf, with the local
+``scan_en`` net on their enable.
