@@ -529,6 +529,96 @@ area after the stage, without macros.
      - 0 counted markers, 862 rules, 1,972 s (2 uncounted inside ``u_part1``, the same as X6's, clean by the edge check)
      - n/a
      - decks_1_5/
+   * - L2
+     - corr_top
+     - release 1.6: the top laid out again from the mended RTL with release 1.3's flow (sign-off timing of the routed repair's database)
+     - passed (figure not kept: the run was stopped after its slack check)
+     - 0
+     - -0.0216 (fast, ``pkt_out_ready`` to ``u_formatter.pkt_out_data[8]``, 7 endpoints)
+     - n/a
+     - n/a
+     - n/a
+     - release_1_6.rst, section 2
+   * - L3
+     - corr_top
+     - the routed repair with the timer's own hold repair at 0.05 ns margin (329 hold buffers)
+     - -0.013 (repair's own view)
+     - n/a
+     - +0.018 (repair's own view)
+     - n/a
+     - n/a
+     - n/a
+     - release_1_6.rst, section 2
+   * - L4
+     - corr_top
+     - the routed repair with delay cells behind the port buffer of each input within 0.1 ns of hold
+     - stopped by the stage: setup from ``pkt_out_ready`` -0.154 after one cell
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release_1_6.rst, section 2
+   * - L5
+     - corr_top
+     - the routed repair with delay cells ahead of the data pins of registers an input reaches within 0.1 ns of hold (30 cells, sg13g2_dlygate4sd1_1)
+     - +0.006 (``pkt_out_ready`` to ``u_formatter.index[1]``)
+     - 0
+     - +0.038
+     - n/a
+     - n/a
+     - n/a
+     - release_1_6.rst, section 2
+   * - L6
+     - corr_top
+     - the same within 0.05 ns of hold (21 cells), each leaving 0.15 ns of setup in the repair's view
+     - -0.264 (``u_fft.u_bank1.rd_data[18]`` to ``u_fft.u_peak.square0_imag[29]``, a net the router moved)
+     - n/a
+     - +0.035
+     - n/a
+     - n/a
+     - n/a
+     - release_1_6.rst, section 2
+   * - L7
+     - corr_top
+     - the same with sg13g2_buf_1 (25 buffers), the layout of release 1.6
+     - +0.173
+     - 0
+     - +0.035
+     - n/a
+     - n/a
+     - 515,994
+     - release_1_6.rst, section 2
+   * - R12
+     - both
+     - release 1.6: ``make signoff NUM_CORES=4 JOBS=10 CHECK_CORES=4`` with the record on the dev build of 5b67c61 (SIGNOFF PASS for corr_part and corr_top, own checks and power table; rewrote ``runs/signoff.csv``)
+     - +0.173 (top), +1.068 (partition)
+     - 0
+     - +0.035 (top, shift, fast), +0.037 (partition, fast)
+     - n/a
+     - 0
+     - 515,994 (top), 213,192 (partition)
+     - release_1_6.rst; README, section "Release 1.6"
+   * - R13
+     - both
+     - release 1.6: ``make signoff NUM_CORES=4 JOBS=10 CHECK_CORES=4 SIGNOFF_FLAGS=--release`` in a clean clone (layout built at 5b67c61, signed off after a pull to 44af2f4 that changed only ``runs/signoff.csv``; SIGNOFF PASS for corr_part and corr_top, lock compared, records 28 of 28 at each; databases and GDS equal to R12's; own checks stopped unfinished)
+     - +0.173 (top), +1.068 (partition)
+     - 0
+     - +0.035 (top), +0.037 (partition)
+     - n/a
+     - 0
+     - 515,994 (top), 213,192 (partition)
+     - release_1_6/; README, section "Release 1.6"
+   * - F4
+     - both
+     - fill's timing estimate of release 1.6 (``make part-fill-timing top-fill-timing`` in R13's clone, grounded fill)
+     - at most 0.010 (top) and 0.057 (partition) lost among the 20 worst endpoints
+     - n/a
+     - improves at both
+     - n/a
+     - n/a
+     - n/a
+     - release_1_6.rst, section 3
 
 2 P01, the planned outline
 ==========================

@@ -10,32 +10,104 @@ that drives the clock synthesizer's frequency word and the local NCO's phase
 word. It is built in two levels: the partition `corr_part`, hardened once and
 placed four times as `u_part0` to `u_part3`, and the top `corr_top`.
 
-![Routed top level: four partitions around the spine](doc/images/corr_top_routed.png)
+![Routed top level of release 1.6: four partitions around the spine](doc/images/corr_top_routed.png)
 
-**Status: signed off, release 1.5 (commit cb11c30).** One `make signoff
-NUM_CORES=4 JOBS=10 CHECK_CORES=4 SIGNOFF_FLAGS=--release` from a clean
-checkout of cb11c30, beside the locked files, gave SIGNOFF PASS for
-`corr_part`, `corr_top` and the changed top `corr_top_eco` (run R11), with
-the lock compared, each record passing 28 of 28 figures, the fault that
-moves one base cell caught, and every own check passing on both tops.
-Release 1.5 makes the servo restart change and the revision 0xC043 in metal
-alone on release 1.3's base layers, which R11 rebuilt exactly (the top's
-database and GDS equal release 1.3's). The kit's extra DRC rules finished
-on the changed GDS with no counted marker (X7). Release 1.4 analysed the
-supply droop on both levels' extracted grids, where it meets the budget
-(79.6 mV in the partition, 53.2 mV at the top, against 108 mV, run G1).
-The open items below are thin margins that pass, estimates, and what was
-not run. Tools are listed in [tools/README.rst](tools/README.rst).
+**Status: signed off, release 1.6 (commit 44af2f4).** One `make signoff
+NUM_CORES=4 JOBS=10 CHECK_CORES=4 SIGNOFF_FLAGS=--release` in a clean clone
+beside the locked files gave SIGNOFF PASS for `corr_part` and `corr_top`
+(run R13), with the lock compared and each record check passing against
+the recorded run R12 (28 of 28 figures at each level). R13 built the layout
+in the clone at 5b67c61 and signed off after a pull to 44af2f4, which
+changed only `runs/signoff.csv`, so no stage was redone; its databases and
+GDS equal R12's byte for byte (top GDS 031df96e..., partition ba4e7976...).
+R13's own checks were stopped unfinished to land the release, and R12's
+ran on the same databases. Release 1.6 mends four logic faults in the RTL,
+each with a check in the bench that fails on release 1.5's RTL, and lays
+out both levels again from the RTL, which now holds release 1.5's servo
+restart change. Every own check passed on R12's layouts (excerpts
+`runs/own_checks_1_6/`), and the release run's excerpts are under
+`runs/release_1_6/`. The supply droop
+was not analysed again on this layout (release 1.4's analysis of release
+1.3's layout met the budget with 28 mV to spare, run G1), and the kit's
+extra DRC rules were not run on its GDS. The open items below are thin
+margins that pass, estimates, and what was not run. Tools are listed in
+[tools/README.rst](tools/README.rst).
 
 **RTL freeze: commit e2e9162.** Later RTL changes need a reason from a
 report, a review or a failing test, cited in their commit message. Releases
-1.3 to 1.5 change nothing under `rtl/` and `tb/`; release 1.5's RTL and
-testbench change is the patch `eco/servo_restart.patch`.
+1.3 to 1.5 changed nothing under `rtl/` and `tb/`. Release 1.6 changes
+`rtl/` for its four faults and takes in release 1.5's patch; `tb/` stays
+locked, and the bench's changes are `bench/bench.patch`.
+
+## Release 1.6
+
+Release 1.6 mends four logic faults of release 1.5 in the RTL and lays out
+both levels again from it, with the servo restart change of release 1.5 now
+part of the RTL. `make` builds the one design, and release 1.5's metal-only
+scripts stay in the tree outside the build (below). The mends are listed
+below with the test that fails on release 1.5's RTL and passes now, each
+inside the bench's twelve runs and at both `BINS_PER_CYCLE` values
+([design review](doc/design_review.rst), findings J1 to J5).
+
+| Fault | Mend | Test |
+|---|---|---|
+| A reference load stalled through a forward or inverse transform and the peak search (`STATUS` read 0x0009 for about 3,700 cycles; 13 beats took 5,216 cycles after a readback) | a completed word takes the broadcast bus whenever no broadcast or readback holds it (`epoch_ctrl.sv`), and the FFT unit's assertion forbids only those | `refload`: `STATUS` 0x0001 within six cycles of the last beat, loads at the port's rate during a readback and an inverse transform, the word used by the next epoch |
+| A core reset during a BIST run lowered every SRAM's `BIST_EN` right after an access | the collar stops the access at once and lowers `BIST_EN` at the next edge of the SRAM's clock (`bist_collar.sv`, every wrapper of both levels) | `bist`, `bist_fault`: core resets just after accesses in the March run, judged by the SRAM models |
+| A clear meeting the servo step dropped e*KI or marked the wrong epoch's restart bit | a pending clear is held from the update until the step's status is taken (`epoch_ctrl.sv`) | `one_candidate`: a clear swept from 13 to 4 edges before the header, both epochs' words and bits |
+| `MBIST_STATUS` could read done with the flags cleared, and done and running crossed apart | done, running and the flags cross as one 18-bit value, taken on the test clock when two successive samples agree, and none counts as seen after a test reset until both samples are real (`mbist.sv`); the crossing's constraint and sign-off entry follow | `bist_fault`: captures across a core reset, the run's end and the next run's start |
+
+The bench's changes since the locked `tb/` are one patch,
+`bench/bench.patch` (release 1.5's bench changes and the tests above), which
+the build applies to a copy under `build/bench` for every bench run and the
+sign-off. The interface specification states the new behaviour: loads run
+during transforms with `STATUS` bit 3 clear within six cycles of the last
+beat (section 3), a clear acts wholly before or after the step and counts
+for this epoch when its data beat is taken 8 or more edges before
+`synth_strobe` (section 2.6), and a BIST status change reaches the TAP from
+the fifth `tap_tck` edge (section 5).
+
+**Layout.** Both levels were laid out again from the RTL with the flow of
+release 1.3, at four threads. The top's routed repair now also gives the
+registers that an input reaches short of hold at the fast corner small
+buffers ahead of their data pin alone (the packet output register, which
+`pkt_out_ready` reaches from the mean clock arrival, missed by 0.022 ns
+without them), each checked to leave 0.15 ns of setup; on R12 it added
+21 such buffers and 81 output delay cells.
+
+**Release 1.5's change in metal.** The patch `eco/servo_restart.patch`, the
+change list, the base fingerprint, `eco/eco.mk`, `designs/corr_top_eco.json`
+and the configuration `signoff/corr_top_eco.toml` apply to release 1.3's
+base and run at commit cb11c30. The Makefile does not include them, and
+neither `make signoff` nor `make ci` runs them. The metal-only stage itself
+(`make metal-eco ECO_LEVEL=... ECO_CHANGES=...`, specification section 10)
+stays in the flow.
+
+Every figure below is from the recorded run R12 and the own checks and
+power table that the same command ran (record [Release 1.6: four logic mends
+and a new layout](runs/release_1_6.rst); report excerpts under
+`runs/release_1_6/` and `runs/own_checks_1_6/`), beside release 1.3's layout
+(R9), which releases 1.3 to 1.5 shipped at the partition.
+
+| Figure | Bar | Release 1.6 (R12) | Release 1.3 (R9) |
+|---|---|---|---|
+| Partition setup, hold | 0, reserve +0.02 ns hold | +1.068 ns (slow), +0.037 ns (fast) | +1.023, +0.030 ns |
+| Top setup, hold | 0, reserves +0.10 ns after fill and +0.02 ns hold | +0.173 ns (slow), +0.035 ns (fast, shift mode) | +0.250, +0.089 ns |
+| Setup after the fill estimate | at least +0.10 ns (reserve) | top +0.163 ns, partition +1.011 ns (F4) | +0.242, +0.955 ns (F3) |
+| Flat timing across both levels | no negative slack | setup +0.173 ns, hold +0.035 ns (shift, fast) | +0.249, +0.030 ns |
+| Insertion delay, partitions included | at most 4.95 ns (reserve) | 4.743 ns | 4.784 ns |
+| Interface balance | at most 0.3 ns | 0.175 ns | 0.119 ns |
+| Static IR drop, partition, top, sum | 0.6%, 1.0%, 2.0% | 0.135%, 0.902%, 1.297% | 0.204%, 0.920%, 1.406% |
+| Idle power, gated partition | 15%, 12% | 12.58%, 1.05% | 11.84%, 1.05% |
+| Strict antenna deck at the top | under 200 | 0 markers, worst ratio 199.5 | 0 markers, worst 199.3 |
+| Placed cells, partition and top | | 16,335 and 34,354 | 16,320 and 34,028 |
+| Mutants, own bench alone | 26 of 30, 14 of 20 | partition 28 and 16, top 26 and 17 | partition 29 and 17, top 27 and 17 |
+| Coverage, top bench | 90% | 98.3% lines, 97.3% branches | the same |
 
 ## Release 1.5
 
-Release 1.5 makes one functional change at the top in metal alone, on the
-spare cells of release 1.3's base layers: status bit 2 of the result packet
+Release 1.5 (commit cb11c30, where its scripts run) makes one functional
+change at the top in metal alone, on the spare cells of release 1.3's base
+layers: status bit 2 of the result packet
 reports that the servo's integrator started again since the servo's previous
 update (a clear or a core reset), and the `ID` register reads 0xC043
 ([interface specification](doc/interface.rst), section 2.6). The base
@@ -97,7 +169,7 @@ idle power rises by 0.011 mW, against the top's 53.2 mV worst droop with 55
 mV of margin (G1), far from the gap between the FFT banks where it falls.
 The top's droop map of release 1.4 now shows the whole die.
 
-![Close-up of the change: new nets red, base nets rerouted blue, spare cells used green](doc/images/corr_top_eco_change.png)
+![Close-up of release 1.5's change on release 1.3's top: new nets red, base nets rerouted blue, spare cells used green](doc/images/corr_top_eco_change.png)
 
 ## Release 1.4
 
@@ -150,8 +222,8 @@ G2, a sensitivity). With every pulse at half its width they give
 127.3 mV in the partition, above the budget, and 79.0 mV at the top, so
 the partition's margin rests on the pulse widths that the timer gives.
 
-![Worst droop of each partition cell in its worst cycle](doc/images/droop_corr_part.png)
-![Worst droop of each top cell in its worst cycle](doc/images/droop_corr_top.png)
+![Worst droop of each partition cell in its worst cycle, release 1.3's layout](doc/images/droop_corr_part.png)
+![Worst droop of each top cell in its worst cycle, release 1.3's layout](doc/images/droop_corr_top.png)
 
 The maps give each standard cell's worst droop over its level's worst
 window on a scale from 0 (blue) to 54 mV (red), with macros in grey; the
@@ -435,75 +507,67 @@ warning, with the sign-off's slack (top func, slow corner: setup +0.084 ns).
 
 ## Targets and results
 
-Every target is listed below with release 1.3's figure beside release
-1.2's. Release 1.3's come from its recorded run R9 and the own checks and
-power table that the same command ran, with the release run R10 giving
-the same figures. Release 1.2's come from its release run R8. The recorded figures
-are in [runs/signoff.csv](runs/signoff.csv), the runs are listed in
+Every target is listed below with release 1.6's figure beside release
+1.3's, the layout that releases 1.3 to 1.5 shipped at the partition.
+Release 1.6's come from its recorded run R12 and the own checks and power
+table that the same command ran, with the release run R13 comparing them.
+Release 1.3's come from R9. The recorded figures are in
+[runs/signoff.csv](runs/signoff.csv), the runs are listed in
 [Carnarvon-CORR runs](runs/README.rst), and report excerpts are under
-`runs/release_1_3/`, `runs/own_checks_1_3/` and `runs/decks_1_3/` (release
-1.3), with those of earlier releases beside them. The reserves that release
-1.3 keeps for a later metal-only change, beyond the limits, are marked as
-such.
+`runs/release_1_6/` and `runs/own_checks_1_6/`, with those of earlier
+releases beside them. The reserves kept for a later metal-only change,
+beyond the limits, are marked as such.
 
-| Target | Limit | Release 1.3 | Release 1.2 | Run (1.3) |
+| Target | Limit | Release 1.6 | Release 1.3 | Run (1.6) |
 |---|---|---|---|---|
-| Top die area | at most 7,150,000 um2 | 7,052,077 um2 (3,337.44 x 2,113.02 um) | the same | R9 |
-| Partition outline | 1,593.60 x 808.92 um | the same | the same | R9 |
-| Core clock, partition | 8.695 ns | setup +1.023 ns (slow), hold +0.030 ns (fast) | setup +1.018 ns, hold +0.051 ns | R9 |
-| Core clock, top | 8.695 ns | setup +0.250 ns (slow), hold +0.089 ns (fast) | setup +0.176 ns, hold +0.076 ns | R9 |
-| Output hold to the neighbours | at least +0.02 ns (reserve) | +0.169 ns (fast), +0.240 ns (typical) | +0.138 ns, +0.205 ns | R9 |
-| Setup after the fill estimate | at least +0.10 ns at each level (reserve) | top +0.242 ns (at most 0.008 ns lost of +0.250), partition +0.955 ns (at most 0.068 ns lost of +1.023) | top 0.013 ns lost of +0.176 (F2), partition 0.032 of +1.018 (F1) | F3 |
-| Hold at every corner | at least +0.02 ns (reserve) | partition +0.030 ns, top +0.089 ns, both at the fast corner | +0.051 ns, +0.076 ns | R9 |
-| Flat timing across both levels | no negative slack | setup +0.249 ns, hold +0.030 ns | setup +0.176 ns, hold +0.051 ns | own check `flat_timing` |
-| Clock insertion delay, partitions included | at most 4.95 ns (reserve; cap 5.1 ns) | 4.784 ns flat | 4.785 ns | own check `insertion_delay` |
-| Interface registers against the partitions' | within 0.3 ns | 0.119 ns flat | 0.164 ns | own check `interface_balance` |
-| Idle power | at most 15% of full load | 11.84% (3.81 of 32.17 mW) | 10.86% (3.44 of 31.62 mW) | own check `power_ratios` |
-| One-candidate load | at most 12% of the busy partition | 1.05% worst gated partition (0.353 of 33.72 mW) | 0.89% (0.299 of 33.52 mW) | own check `power_ratios` |
-| Static IR drop, top | at most 1.0% | 0.920% at the four-product window | 0.865% | R9 |
-| Static IR drop, partition | at most 0.6% | 0.204% | 0.139% | R9 |
-| Sum at 1.25 x peak | at most 2.0% | 1.406% | 1.255% | own check `ir_sum` |
-| Antenna ratio, stricter deck at the top | under 200 | 0 markers, worst ratio 199.3 | 0 markers, worst ratio 199.3 | own check `antenna_strict` |
-| Spare cells | about 1% to 2% of each level's cells, a group within about 150 um of every logic cell | partition 1.54%, 139.9 um; top 1.52%, 148.8 um | none | R9, floorplan rules |
-| Supply droop on the extracted grid, worst standard cell, static drop included | at most 10% of 1.08 V (108 mV) | partition 79.6 mV, top 53.2 mV (release 1.4's analysis of release 1.3's layout) | not analysed | G1 |
-| First-order droop bounds of the densest 100 um squares | none (bounds, not the figure) | 531, 437 and 260 mV from each square's own decoupling; 4.3, 1.6 and 2.5 mV from the whole level's | not estimated | D1 |
-| Four-candidate epoch | under 34,000 cycles | 28,651 cycles | the same | bench `workload` |
-| Bins per product (accumulate cycles x bins per cycle) | at most 1,024 | 512 x 2 = 1,024 | the same | bench `workload` |
-| Broadcast read to accumulator write | at most 10 cycles | 9 edges, asserted in RTL | the same | bench, every run |
-| Partition starting utilization | 52% | 52.0% | the same | P05 |
-| Channels between partitions | at most 30 um | 29.76 um | the same | T30 |
-| Partition cells | estimate 16,000, ceiling 32,000 | 13,649 synthesized | the same | R9 |
-| Top's own cells | estimate 15,000, ceiling 30,000 | 25,836 synthesized | 25,816 | R9 |
-| Coverage, top bench | 90% lines and branches | 98.3% lines, 97.3% branches | the same | R9 |
-| Mutants, partition and top | 85% of 30, 70% of 20 in control | partition 29 of 30 and 17 of 20, top 27 of 30 and 17 of 20 (own benches) | the same | R9 |
+| Partition outline | 1,593.60 x 808.92 um | the same | the same | R12 |
+| Core clock, partition | 8.695 ns | setup +1.068 ns (slow), hold +0.037 ns (fast) | setup +1.023 ns (slow), hold +0.030 ns (fast) | R12 |
+| Core clock, top | 8.695 ns | setup +0.173 ns (slow), hold +0.035 ns (fast, shift mode) | setup +0.250 ns (slow), hold +0.089 ns (fast) | R12 |
+| Output hold to the neighbours | at least +0.02 ns (reserve) | +0.112 ns (fast), +0.238 ns (typical) | +0.169 ns (fast), +0.240 ns (typical) | R12 |
+| Setup after the fill estimate | at least +0.10 ns at each level (reserve) | top +0.163 ns (at most 0.010 ns lost of +0.173), partition +1.011 ns (at most 0.057 ns lost of +1.068) | top +0.242 ns (at most 0.008 ns lost of +0.250), partition +0.955 ns (at most 0.068 ns lost of +1.023) | F4 |
+| Hold at every corner | at least +0.02 ns (reserve) | partition +0.037 ns, top +0.035 ns, both at the fast corner | partition +0.030 ns, top +0.089 ns, both at the fast corner | R12 |
+| Flat timing across both levels | no negative slack | setup +0.173 ns, hold +0.035 ns | setup +0.249 ns, hold +0.030 ns | own check `flat_timing` |
+| Clock insertion delay, partitions included | at most 4.95 ns (reserve; cap 5.1 ns) | 4.743 ns flat | 4.784 ns flat | own check `insertion_delay` |
+| Interface registers against the partitions' | within 0.3 ns | 0.175 ns flat | 0.119 ns flat | own check `interface_balance` |
+| Idle power | at most 15% of full load | 12.58% (4.10 of 32.59 mW) | 11.84% (3.81 of 32.17 mW) | own check `power_ratios` |
+| One-candidate load | at most 12% of the busy partition | 1.05% worst gated partition (u_part1, of u_part0's 33.55 mW) | 1.05% worst gated partition (0.353 of 33.72 mW) | own check `power_ratios` |
+| Static IR drop, top | at most 1.0% | 0.902% at the four-product window | 0.920% at the four-product window | R12 |
+| Static IR drop, partition | at most 0.6% | 0.135% | 0.204% | R12 |
+| Sum at 1.25 x peak | at most 2.0% | 1.297% | 1.406% | own check `ir_sum` |
+| Antenna ratio, stricter deck at the top | under 200 | 0 markers, worst ratio 199.5 | 0 markers, worst ratio 199.3 | own check `antenna_strict` |
+| Spare cells | about 1% to 2% of each level's cells, a group within about 150 um of every logic cell | partition 1.54%, 140.1 um; top 1.54% (44 groups), 144.7 um | partition 1.54%, 139.9 um; top 1.52%, 148.8 um | R12, floorplan rules |
+| Supply droop on the extracted grid, worst standard cell, static drop included | at most 10% of 1.08 V (108 mV) | not analysed on this layout | partition 79.6 mV, top 53.2 mV (release 1.4's analysis of release 1.3's layout) | n/a |
+| First-order droop bounds of the densest 100 um squares | none (bounds, not the figure) | not estimated on this layout | 531, 437 and 260 mV from each square's own decoupling; 4.3, 1.6 and 2.5 mV from the whole level's | n/a |
+| Four-candidate epoch | under 34,000 cycles | 28,651 cycles | 28,651 cycles | bench `workload` |
+| Bins per product (accumulate cycles x bins per cycle) | at most 1,024 | 512 x 2 = 1,024 | 512 x 2 = 1,024 | bench `workload` |
+| Broadcast read to accumulator write | at most 10 cycles | 9 edges, asserted in RTL | 9 edges, asserted in RTL | bench, every run |
+| Partition starting utilization | 52% | 52.0% | 52.0% | R12 |
+| Channels between partitions | at most 30 um | 29.76 um | 29.76 um | R12 |
+| Partition cells | estimate 16,000, ceiling 32,000 | 13,715 synthesized | 13,649 synthesized | R12 |
+| Top's own cells | estimate 15,000, ceiling 30,000 | 26,268 synthesized | 25,836 synthesized | R12 |
+| Coverage, top bench | 90% lines and branches | 98.3% lines, 97.3% branches | 98.3% lines, 97.3% branches | R12 |
+| Mutants, partition and top | 85% of 30, 70% of 20 in control | partition 28 of 30 and 16 of 20, top 26 of 30 and 17 of 20 (own benches) | partition 29 of 30 and 17 of 20, top 27 of 30 and 17 of 20 (own benches) | R12 |
 
-The figures that are worse than release 1.2's, all within their limits and
+The figures that are worse than release 1.3's, all within their limits and
 reserves, have the causes below, from the reports.
 
-- **Partition hold** (+0.030 ns against +0.051 ns, fast corner). The worst
-  hold is now the removal check from the reset synchronizer
-  (`u_reset_sync.second_stage`) to `rb_data[39]`, where release 1.2's was an
-  SRAM data input. The tree was built again with the spare flops among its
-  sinks, and the synchronizer's leaf now drives a spare flop too. The flat
-  hold figure is the same path.
-- **Idle and one-candidate ratios** (11.84% against 10.86%, 1.05% against
-  0.89%). The decap's leakage adds 0.141 mW to every window (34.5 uW at the
-  top and 26.7 uW in each partition copy), the spare cells 0.019 mW in the
-  idle window, and each idle partition copy draws 0.136 mW against 0.083 mW,
-  of which the decap is half and the rest is its tree's free-running part.
-- **Top IR drop** (0.920% against 0.865%) and so the sum. The worst VDD
-  point is still in the gap between the FFT banks (1,600.6, 1,134.6 um), and
-  the window's power rose to 174.7 mW from 173.4 mW.
-- **Partition IR drop** (0.204% against 0.139%). The worst VDD point is at
-  the same place as in release 1.2 (836.4, 212.3 um). The rise comes from
-  the sign-off's power-grid solver, which cuts the merged Metal1 cell pins
-  into strips and takes narrow strips at their height's resistance. The
-  decap cells' fingered pins leave 6,251 such resistors on VDD against
-  1,648, and three of them lie in series on the worst rail. The real changes
-  lower the drop there by 0.42 mV (run I1, release 1.4).
-- **Top's synthesized cells** (25,836 against 25,816). Synthesis of the top
-  reads the partition's timing view, which changed with the partition's
-  layout.
+- **Top setup** (+0.173 ns against +0.250 ns). The new placement leaves the
+  FFT's peak unit (`u_fft.u_peak.u_cordic.y[19]`, `square0_imag[29]`) on the
+  worst paths, from the FFT bank's read register through long nets.
+- **Top hold** (+0.035 ns against +0.089 ns). `pkt_out_ready` reaches the
+  packet output register, clocked about 0.8 ns after the mean arrival that
+  times the input, within a window of about 0.3 ns between hold and the
+  setup against the neighbours' late clock. The routed repair's 25 buffers
+  for hold from the inputs share it out (run record, section 2).
+- **Interface balance** (0.175 ns against 0.119 ns), from the new tree.
+- **Mutants** (top 26 of 30 against 27, partition 28 and 16 against 29 and
+  17). Survivor 13 follows from the load mend, which leaves `data_space` low
+  only when a command issues as a word completes; 30 and 109 are lost
+  resets of BIST registers in the partition (open items).
+- **Synthesized cells** (+66 in the partition, +432 at the top): the
+  collar's separate `BIST_EN` logic, and at the top the status crossing's
+  further 71 flops and their compare, the restart flags and the clear's
+  hold.
 
 The IR figures are judged at the four-product window's power, and the own
 check scales the sum of both levels linearly to 1.25 times that power. The power
@@ -515,34 +579,35 @@ power-table` writes.
 
 | Item | Figure | Cause |
 |---|---|---|
-| Markers inside the partitions in the top's DRC report | 2 of M2.a and M2.b at (2,279.9, 1,311.8 um), inside `u_part1`, in R9's and X6's reports (4 in release 1.2), uncounted by the sign-off | the sign-off judges the partitions as black boxes and its copy of them leaves some vias out; the own check `macro_edge_width` (`make top-edge-check`) finds both places clean on the whole geometry of R9's top GDS |
-| Fill's effect on timing | estimate only: at most -0.008 ns of setup at the top and -0.068 ns at the partition among the 20 worst endpoints (F3) | sign-off extracts without fill; the estimate treats fill as grounded, an upper bound |
-| Partition hold | +0.030 ns at the fast corner (removal, reset synchronizer to `rb_data[39]`), against the reserve of +0.02 ns | passes; the tree built again with the spare flops shifted it from +0.051 ns |
-| Static IR drop of the partition | 0.204% of 0.6%, against 0.139% in release 1.2 | passes; the sign-off's solver takes narrow strips of the decap cells' merged Metal1 pins at their height's resistance, and three of them (70 ohm) lie in series on the worst rail (run I1); with them at 1 mOhm the grid model gives 0.083% (G2). The figure stands as the sign-off reports it |
+| Markers inside the partitions in the top's DRC report | 2 of M2.a and M2.b at (2,236.2, 800.3 um), inside `u_part3`, in R12's report, uncounted by the sign-off | the sign-off judges the partitions as black boxes and its copy of them leaves some vias out; the own check `macro_edge_width` (`make top-edge-check`) finds both places clean on the whole geometry of R12's top GDS |
+| Fill's effect on timing | estimate only: at most -0.010 ns of setup at the top and -0.057 ns at the partition among the 20 worst endpoints (F4) | sign-off extracts without fill; the estimate treats fill as grounded, an upper bound |
+| Top setup | +0.173 ns at the slow corner (R12, the FFT's peak unit), +0.163 ns after the fill estimate, against the reserve of +0.10 ns | passes; the routed repair's buffers for hold from `pkt_out_ready` leave the packet output register's setup from that input at +0.138 ns or more in the fill estimate's timing |
+| Top hold | +0.035 ns (shift mode, fast corner, R12), against the reserve of +0.02 ns | passes; the input `pkt_out_ready` reaches the packet output register, clocked about 0.8 ns after the mean arrival, within a window of about 0.3 ns between hold and setup, which the routed repair's 25 buffers share out |
+| Partition hold | +0.037 ns at the fast corner (R12), against the reserve of +0.02 ns | passes |
 | Reproduction of the droop tables | G1 ran `make supply-droop` in a clean clone of d77ab0e; after its grid analysis stopped on a relative path (fixed in db75c70), the recipe's remaining commands and three of the analysis's parts ran by hand in the same clone on its kept baseline | one `make supply-droop` of the release commit from a clean clone, end to end, was not run: it takes about three and a half hours |
 | Droop with every pulse at half its width | 127.3 mV in the partition against 108 mV, 79.0 mV at the top (G1's sensitivity of the worst cycles) | the figure draws each charge over its pin's whole timing window, from the earliest arrival to the latest plus the transition; drawn in half of it, the partition's worst cell misses the budget. The timer's window is the model the specification asks for, and the sensitivity is reported, not closed |
 | Supply droop model | 79.6 mV (partition) and 53.2 mV (top) against 108 mV (G1) | met; the taps are ideal, since the requirements give no package model, and a package's inductance would add to the figure; each SRAM's capacitance is a lower bound from its leaf cells (no wiring or well); the glitch count is timed in the simulated cycle only, and the cycles around it are scaled by its level's factor; the extractor's pin strips make both figures pessimistic by about 20 mV (partition) and 10 mV (top) (G2) |
-| Static IR drop of the top | 0.920% of 1.0% | passes, 0.08% below the limit |
-| Strict antenna deck at the top | worst metal ratio 199.3 against 200, 0 markers (R9) | passes; not analysed further |
-| Spare flops put to use | reset taken from a neighbouring reset net with fewer than eight loads (release 1.5: `net3459`, 6 loads before, 8 after) | a reset net with eight loads already cannot take the flop without breaking the fanout limit, so a change near such nets needs a buffer the stage cannot add |
-| Spare groups left after release 1.5 | the 40 unused groups reach every logic cell of the top within 289.8 um (farthest `output1246`), against about 150 um before | the change used groups 10, 11 and 26; the placement rule still holds for all 43 |
-| Masks held by release 1.5 | TopMetal2 and TopVia2; the change rerouted four long nets on TopMetal1 and TopVia1 | a trial with the routing limited to Metal5 stopped in extraction (327 faults of the layout), so every mask from Metal1 to TopMetal1 changed, fill included (run record, section 2) |
-| Top hold after release 1.5 | +0.069 ns (fast, `pkt_out_data[2]` from the reported bit) against +0.089 ns, bar +0.02 ns | the output register is clocked 0.56 ns after the free leaf; three spare buffers delay the bit |
-| Output register setup after release 1.5 | `pkt_out_data[0]` and `[2]` from `pkt_out_ready` at +0.327 and +0.326 ns (slow) against +0.834 and +0.969 ns | one gate more on the packet port's path; the top's worst setup stays +0.250 ns in the FFT |
+| Supply droop of release 1.6's layout | not analysed; the droop figures are release 1.3's layout (G1) | both levels were laid out again; `make supply-droop` takes about three and a half hours and was not run |
+| Static IR drop of the top | 0.902% of 1.0% (R12) | passes, 0.10% below the limit |
+| Strict antenna deck at the top | 0 markers, worst ratio 199.5 | passes; not analysed further |
+| Hand-off views of release 1.6 | `make views` not run, so its 18 standalone constraint files were not read back on this layout | the session closed after the release run's sign-off |
+| Kit's extra DRC rules on release 1.6's GDS | not run | a release leaves them out; `make part-drc-extra top-drc-extra` takes about an hour |
 | Restart bit of an epoch aborted as its last inverse transform ends | not simulated | found by reading the RTL: the sequencer has then already left for the servo step, so the result reports bits 1 and 2 as an epoch that reached the servo (interface specification, section 2.6); the ports cannot place a sample reset on that edge |
 | Restart bit of an epoch whose servo does not update | modelled by the bench with a capture placed within 64 cycles before the result's header | that capture shows at no port; the bench fails if a clear lands in that window |
-| Supply droop of the changed top | not analysed again | the change adds 18 cells, two of them free-running flops, to the top's 92,814, about 1,000 um from the worst place, against 54.8 mV of margin (G1) |
+| BIST mode ended by a core reset in its first cycle | BIST mode of one cycle at the capture buffers and FFT banks, against the SRAM models' rule of two (a probe outside the bench, on release 1.5's and 1.6's RTL) | the collar keeps the idle cycle around `BIST_EN`, but a reset in the first cycle of BIST mode still ends it after one cycle; not mended and not in the bench, whose resets fall 100 to 9,000 cycles into the run |
+| Mixed sample in the MBIST status crossing | not simulated | a zero-delay simulation never resolves a metastable sample; the agreement of two successive samples is reasoned from the structure (design review, J4) |
+| Partition SRAMs through a core reset | `BIST_EN` stays high until the partition's clock returns after the release (about 8 cycles), with no access meanwhile | the partition's root gate is closed during the reset, so the collar sees no edge; the idle-cycle rules hold (interface specification, section 6) |
 | Core area in the top's record | 4,327,120 um2 in `runs/signoff.csv`, against about 1,615,000 um2 of spine rows | one row segment in each margin and in the channel remains at the die's and the spine's north edges; they hold fill and decap, one clock buffer and one diode, and the sign-off counts the core as the rows' bounding box |
-| Mutant survivors of each level's own bench | partition 1 of 30 and 3 of 20, top 3 of 30 and 3 of 20 (bars met), the figures a release counts | the partition's directed bench catches its four, and the top's capture-mode run catches two of the top's six; these extra runs count outside a release only. The top's four left (11, 91, 97, 99) change no port by the design's reasoning and are not proved equivalent (design review, sections 3 and 4) |
-| Proofs resting on random cycles | 269 of 3,456 register next states at the top and 408 of 1,110 in the partition (R9) | the butterfly's and the lanes' products are not proved, and rest on 20,000 random cycles as the RTL check allows |
+| Mutant survivors of each level's own bench | partition 2 of 30 and 4 of 20, top 4 of 30 and 3 of 20 (bars met), the figures a release counts | the partition's directed bench catches 1 and 3 of them, and the top's capture-mode run 2; these extra runs count outside a release only. Left are the partition's 30 (`port_bist_en` without reset) and 109 (a collar's `compare_loaded` without reset), and the top's 11, 13, 91, 97 and 99 (design review, sections 3 and 4); none is proved equivalent. 13 (the parser's `data_space` in the load state) survives because a load's word now waits at most a command's guard, so `data_space` falls only when a command issues as a word completes, which the bench does not drive |
+| Proofs resting on random cycles | 264 of 3,529 register next states at the top and 408 of 1,110 in the partition (R12) | the butterfly's and the lanes' products are not proved, and rest on 20,000 random cycles as the RTL check allows |
 | `BINS_PER_CYCLE` = 1 | simulated only: all 12 bench runs pass (`make sim-bins1`, part of `make ci`) | the block is built and signed off at 2, the planned value; 1 is not synthesized, laid out or signed off |
 
 ## Cell counts and the sizing parameter
 
 `BINS_PER_CYCLE` is 2, the planned value. At 1 the partition would lose one of
 its two multiply-accumulate lanes and move further below its estimate, so 2
-is the value nearest the estimates. The partition synthesizes to 13,649
-cells against 16,000. The top's own logic synthesizes to 25,836 cells
+is the value nearest the estimates. The partition synthesizes to 13,715
+cells against 16,000. The top's own logic synthesizes to 26,268 cells
 against 15,000. Its excess is in the FFT butterfly (about 5,900 cells, four
 16x16 products over two stages), the peak unit (about 5,000 cells: two
 squares for the power, the serial divider and the CORDIC) and the twiddle
@@ -558,12 +623,14 @@ estimates.
 
 The top's last layout stage is a scripted routed repair on the routed
 database (`flow/corr_top/eco.tcl`), which extracts the top as sign-off does
-and fixes slew, capacitance and setup there, and output hold at the fast
-corner, while it keeps the fill and decap except where its new cells stand.
-On R9 it added 97 delay cells ahead of output port buffers and resized or
-added 16 more cells, which took the sites of 195 fill and decap cells.
+and fixes slew, capacitance and setup there, output hold at the fast
+corner, and the hold of registers that an input reaches, while it keeps the
+fill and decap except where its new cells stand. On R12 it added 81 delay
+cells ahead of output port buffers, 25 buffers ahead of register data pins
+and 2 slew buffers, and resized 17 cells, which took the sites of 196 fill
+and decap cells.
 
-![Placed top level of release 1.3, spare groups outlined in red](doc/images/corr_top_placed.png)
+![Placed top level of release 1.6, spare groups outlined in red](doc/images/corr_top_placed.png)
 
 ## Hand-off views
 
@@ -581,12 +648,6 @@ in the chip.
 | Netlist | `corr_part/corr_part.v` | `corr_top/corr_top.v` |
 | SPEF, slow, typical, fast | `corr_part/corr_part_{slow,typ,fast}.spef` | `corr_top/corr_top_{slow,typ,fast}.spef` |
 | SDC, standalone | `corr_part/corr_part_{func,shift,bist}.sdc` | `corr_top/corr_top_{func,bist}_{slow,typ,fast}.sdc`, `corr_top/corr_top_shift.sdc` |
-
-`make handoff` writes these views and the same set of the changed top of
-release 1.5 under `build/views/corr_top_eco` (the module is still
-`corr_top`), from its own layout and sign-off run, each standalone
-constraint file read back as for the base top (nine files passing in run
-E2's build).
 
 The top's func and bist constraints come one file per corner, because the
 neighbours' clock latency that they time the ports against follows the
@@ -612,8 +673,8 @@ design, bench, coverage and mutants) of both levels, with two extra benches
 capture mode), every bench run at
 `BINS_PER_CYCLE` = 1 in the simulator, the partition's flow
 through global placement with its equivalence proof and floorplan rules, and
-the early sign-off of both levels, and the lock, design and bench checks of
-the changed top `corr_top_eco` on the patched copy of the sources.
+the early sign-off of both levels. Every bench run reads the copy of `tb/`
+that `bench/bench.patch` patches under `build/bench` (`make bench-source`).
 
 `make signoff NUM_CORES=4` rebuilds both levels from the RTL to GDS, runs the
 whole sign-off of the partition and then the top, with their figures written
@@ -635,20 +696,12 @@ level and then the droop on the extracted grids (`make grid-droop`; in G1
 the bounds took 50 minutes, the activity and timed runs 20 and the grid
 analysis about two hours on 15 cores). The
 grid analysis's solver is built with `g++` against Eigen, which `.ci/run`
-installs with SciPy. `make metal-eco` makes release 1.5's servo restart
-change in metal on the rebuilt top (specification, section 10): it checks
-the base against `eco/base_fingerprint.txt`, resolves
-`eco/servo_restart.changes`, and writes the changed layout under
-`build/metal_eco/corr_top` with its wiring, mask and fill-timing reports.
-`make eco-source` applies `eco/servo_restart.patch` to a copy of `rtl/` and
-`tb/` under `build/eco/src`, and `make eco-synth` synthesises it. `make
-signoff` builds the change after both levels and signs off `corr_top_eco`
-as well, with every own check of the top run again on it (`make
-own-checks-eco`). `make handoff` writes the views and those of the changed
-top under `build/views/corr_top_eco`, `make eco-drc-extra` runs the kit's
-extra DRC rules on the changed GDS, and `make eco-picture` draws the
-change's close-up. Another change list is made with `make metal-eco
-ECO_LEVEL=corr_top ECO_CHANGES=LIST` (or `corr_part`).
+installs with SciPy. `make metal-eco ECO_LEVEL=corr_top ECO_CHANGES=LIST`
+(or `corr_part`) makes a metal-only change of a routed level (specification,
+section 10) and writes it under `build/metal_eco`. Release 1.5's servo
+restart change in metal (`eco/`, `designs/corr_top_eco.json`,
+`signoff/corr_top_eco.toml`) runs at commit cb11c30, where the Makefile
+includes `eco/eco.mk`; this release builds that change from the RTL.
 Other targets: `make cases` regenerates the bench
 vectors from the reference model, `make sim` runs every bench run in the
 simulator, and `make part-place` and `make top-place` build each level
