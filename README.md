@@ -590,7 +590,7 @@ power-table` writes.
 | Supply droop of release 1.6's layout | not analysed; the droop figures are release 1.3's layout (G1) | both levels were laid out again; `make supply-droop` takes about three and a half hours and was not run |
 | Static IR drop of the top | 0.902% of 1.0% (R12) | passes, 0.10% below the limit |
 | Strict antenna deck at the top | 0 markers, worst ratio 199.5 | passes; not analysed further |
-| Hand-off views of release 1.6 | `make views` not run, so its 18 standalone constraint files were not read back on this layout | the session closed after the release run's sign-off |
+| Hand-off views of release 1.6 | `make views` not run, so its 18 standalone constraint files were not read back on this layout | not run before the release was recorded |
 | Kit's extra DRC rules on release 1.6's GDS | not run | a release leaves them out; `make part-drc-extra top-drc-extra` takes about an hour |
 | Restart bit of an epoch aborted as its last inverse transform ends | not simulated | found by reading the RTL: the sequencer has then already left for the servo step, so the result reports bits 1 and 2 as an epoch that reached the servo (interface specification, section 2.6); the ports cannot place a sample reset on that edge |
 | Restart bit of an epoch whose servo does not update | modelled by the bench with a capture placed within 64 cycles before the result's header | that capture shows at no port; the bench fails if a clear lands in that window |
